@@ -91,6 +91,7 @@ module bp_row_control (
   logic [15:0] row_length;
   logic        row_single;
 
+  // Gate enables, loaded a cycle ahead
   always_ff @(posedge clk) begin
     steps_enable   <= incoming_reset || (!reset && incoming_valid && (incoming_kind == 2'd2));
     weights_enable <= incoming_reset || (!reset && incoming_valid && (incoming_kind == 2'd3));
@@ -136,8 +137,8 @@ module bp_row_control (
   // Header slot and current row
   // ==========================================================================
 
-  // Row_last marks the last slot of the current row. It is set one slot
-  // ahead, so that no count compare lies before take.
+  // The flag row_last marks the last slot of the current row. It is loaded
+  // from the count one slot ahead, so that no compare lies in front of take.
   logic        advance;
   logic        take;
   logic        header_waiting;
@@ -238,14 +239,20 @@ module bp_row_control (
 
   (* keep *)
   always_ff @(posedge clk) begin
-    advance           <= next_advance;
-    take              <= take_next;
-    lane_take         <= {9{take_next}};
-    lane_issue_enable <= {9{issue_enable_next}};
-    lane_post_enable  <= {9{post_enable_next}};
-    rank_enable       <= post_enable_next;
-    sum_enable        <= post_enable_next;
-    divide_enable     <= post_enable_next;
+    advance       <= next_advance;
+    take          <= take_next;
+    rank_enable   <= post_enable_next;
+    sum_enable    <= post_enable_next;
+    divide_enable <= post_enable_next;
+  end
+
+  for (genvar v = 0; v < 9; v++) begin : g_lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_take[v]         <= take_next;
+      lane_issue_enable[v] <= issue_enable_next;
+      lane_post_enable[v]  <= post_enable_next;
+    end
   end
 
   // ==========================================================================

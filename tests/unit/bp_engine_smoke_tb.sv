@@ -215,6 +215,25 @@ module bp_engine_smoke_tb;
     send_row(start);
   endtask
 
+  // Sends a header in this cycle without waiting for the credit. The caller
+  // sends it only when the waiting slot is free.
+  task automatic send_scheduled_row();
+    logic [255:0] data;
+    int           start [9];
+    credit--;
+    data = '0;
+    for (int v = 0; v < 9; v++) begin
+      start[v]         = int'(next_random() & 32'hFF_FFFF);
+      data[24*v +: 24] = 24'(start[v]);
+    end
+    for (int k = 0; k <= row_length; k++) begin
+      expected_value.push_back(reference_voxel(start, k));
+      expected_last.push_back(k == row_length);
+    end
+    send_beat(2'd1, ENGINE, 12'd0, data);
+    headers_sent++;
+  endtask
+
   always @(posedge clk) begin
     if (rst_n && stat_hdr_taken) begin
       pulses_seen++;
@@ -246,6 +265,7 @@ module bp_engine_smoke_tb;
   // cycles, so none is seen five edges after the testbench drove it. Each
   // tile write in that window delays the freeze by one more cycle.
   int         hold_percent;
+  logic       hold_force;
   logic [4:0] hold_history;
   logic [5:0] write_history;
 
@@ -256,7 +276,7 @@ module bp_engine_smoke_tb;
       $display("SMOKE error: voxel presented five cycles after hold");
       errors++;
     end
-    vox_hold <= (hold_percent > 0) && (random_below(100) < hold_percent);
+    vox_hold <= ((hold_percent > 0) && (random_below(100) < hold_percent)) || hold_force;
   end
 
   // ==========================================================================
@@ -305,6 +325,7 @@ module bp_engine_smoke_tb;
     tile_data    = '0;
     vox_hold     = 1'b0;
     hold_percent = 0;
+    hold_force   = 1'b0;
     hold_history = '0;
     write_history = '0;
     credit       = 1;
@@ -417,6 +438,56 @@ module bp_engine_smoke_tb;
     end
     hold_percent = 0;
     wait_idle();
+
+    // Rows of two and then of one voxel back to back. A header on the bus
+    // in cycle c is taken in cycle c + 2 by an idle engine, so the next
+    // header follows after as many cycles as the row has voxels. A length
+    // change needs a steps beat between the two headers.
+    window_voxels = 0;
+    window_open   = 1'b1;
+    for (int r = 0; r < 7; r++) begin
+      if (r == 0 || r == 3) begin
+        row_length = (r == 0) ? 1 : 0;
+        send_steps();
+      end
+      else if (row_length == 1) begin
+        @(posedge clk);
+      end
+      send_scheduled_row();
+      rows_sent++;
+    end
+    wait_idle();
+    window_open = 1'b0;
+    $display("SMOKE short rows: %0d voxels in %0d cycles", window_voxels, last_cycle - first_cycle + 1);
+    if (window_voxels != 10 || last_cycle - first_cycle + 1 != 10) begin
+      $display("SMOKE error: short rows left bubbles");
+      errors++;
+    end
+
+    // A second header follows a row of one or two voxels back to back, and
+    // a one- or two-cycle hold or a tile write stops the issue stage near
+    // the end of that row. Stall k reaches the row control in cycle k + 2,
+    // and the first row ends in cycle 2 + length.
+    for (int length = 1; length <= 2; length++) begin
+      row_length = length - 1;
+      send_steps();
+      for (int stall = 1; stall <= 5; stall++)
+        for (int kind = 0; kind < 3; kind++) begin
+          for (int k = 0; k < 8; k++) begin
+            hold_force <= (kind < 2) && (k >= stall) && (k <= stall + kind);
+            if (k == 0 || k == length) begin
+              send_scheduled_row();
+              rows_sent++;
+            end
+            else if (kind == 2 && k == stall)
+              send_tile_beat(int'(random_below(576)), ENGINE);
+            else
+              @(posedge clk);
+          end
+          hold_force <= 1'b0;
+          wait_idle();
+        end
+    end
 
     repeat (10) @(posedge clk);
     if (pulses_seen != headers_sent) begin
