@@ -37,17 +37,32 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
-# AXI4 master and scan, clk
+# AXI4 master, clk
 # ----------------------------------------------------------------------------
 
 set outside      [at_mean_arrival clk]
-set main_inputs  [get_ports -filter "direction == input"  {m_axi_* scan_en scan_in*}]
-set main_outputs [get_ports -filter "direction == output" {m_axi_* scan_out*}]
+set main_inputs  [get_ports -filter "direction == input"  m_axi_*]
+set main_outputs [get_ports -filter "direction == output" m_axi_*]
 
 set_input_delay  {*}$outside -max 375  $main_inputs
 set_input_delay  {*}$outside -min 0    $main_inputs
 set_output_delay {*}$outside -max 375  $main_outputs
 set_output_delay {*}$outside -min 0    $main_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports, clk
+# ----------------------------------------------------------------------------
+
+# The scan ports carry no functional data, but the tester drives them from
+# beside the west edge. They get 100 ps outside the block, so that the chain
+# ends far down the strip still have a cycle of wire and repeaters.
+set scan_inputs  [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+
+set_input_delay  {*}$outside -max 100  $scan_inputs
+set_input_delay  {*}$outside -min 0    $scan_inputs
+set_output_delay {*}$outside -max 100  $scan_outputs
+set_output_delay {*}$outside -min 0    $scan_outputs
 
 # ----------------------------------------------------------------------------
 # AXI4-Lite slave and interrupt, clk_cfg

@@ -181,16 +181,16 @@ The bits of ``STATUS`` are listed in the following table. Bits 8 to 11 are
 sticky and cleared by writing 1. An interrupt is raised while any sticky
 bit and its enable in ``IRQ_EN`` are both 1.
 
-=====  ============  ==========================================================
-Bit    Name          Meaning
-=====  ============  ==========================================================
-0      ``RUNNING``   A start was accepted and its job has not ended
-1      ``MAIN_BUSY`` The main domain runs or aborts a job, or is in reset
-8      ``DONE``      A job ended normally
-9      ``RD_ERR``    A read response was not OKAY
-10     ``WR_ERR``    A write response was not OKAY
-11     ``CMD_ERR``   A command was malformed and skipped
-=====  ============  ==========================================================
+=====  =============  =========================================================
+Bit    Name           Meaning
+=====  =============  =========================================================
+0      ``RUNNING``    A start was accepted and its job has not ended
+1      ``MAIN_BUSY``  The main domain runs or aborts a job, or is in reset
+8      ``DONE``       A job ended normally
+9      ``RD_ERR``     A read response was not OKAY
+10     ``WR_ERR``     A write response was not OKAY
+11     ``CMD_ERR``    A command was malformed and skipped
+=====  =============  =========================================================
 
 4.3 Outcomes of colliding requests
 ----------------------------------
@@ -198,19 +198,18 @@ Bit    Name          Meaning
 The following table gives the outcome wherever requests meet on one
 register or resource of the register file.
 
-===========================================  ==================================
-Case                                         Outcome
-===========================================  ==================================
-Configuration write while ``RUNNING`` or     SLVERR, register unchanged
-``MAIN_BUSY``
-``START`` while ``RUNNING`` or ``MAIN_BUSY`` SLVERR, no new job
-``START`` while the main domain is in reset  SLVERR, no new job
-``CTRL`` write with ``START`` = 0            OKAY, no effect
-Write to ``STATUS``, ``IRQ_EN`` during a     OKAY, performed
-job
-Sticky event in the cycle of its W1C write   The bit stays set
-Partial byte enables                         Only enabled bytes are written
-===========================================  ==================================
+=======================================================  ===========================
+Case                                                     Outcome
+=======================================================  ===========================
+Configuration write while ``RUNNING`` or ``MAIN_BUSY``   SLVERR, register unchanged
+``START`` while ``RUNNING`` or ``MAIN_BUSY``             SLVERR, no new job
+``START`` while the main domain is in reset              SLVERR, no new job
+``CTRL`` write with ``START`` = 0                        OKAY, no effect
+Write to ``STATUS`` or ``IRQ_EN`` during a job           OKAY, performed
+Sticky event in the cycle of its W1C write               The bit stays set
+Partial byte enables                                     Only enabled bytes are
+                                                         written
+=======================================================  ===========================
 
 5. Command list
 ===============
@@ -364,19 +363,19 @@ frozen cycle they present ``vox_valid``, ``vox_last`` and
 The outcomes where requests meet in the engine are listed in the
 following table.
 
-===========================================  ==================================
-Case                                         Outcome
-===========================================  ==================================
-Tile write and voxel read on one SRAM in     The write is performed and the
-one cycle                                    read is not issued in that cycle
-Header while the waiting slot is full        The new header replaces the
-                                             waiting one; the loader's header
-                                             credit prevents this case
-``vox_hold`` during a tile stream            Tile writes go on; only reads
-                                             stop
-Steps or weights beat during a row           Taken at once; the loader sends
-                                             them only at a job's start
-===========================================  ==================================
+==================================================  ================================
+Case                                                Outcome
+==================================================  ================================
+Tile write and voxel read on one SRAM in one cycle  The write is performed and the
+                                                    read is not issued in that cycle
+Header while the waiting slot is full               The new header replaces the
+                                                    waiting one; the loader's header
+                                                    credit prevents this case
+``vox_hold`` during a tile stream                   Tile writes go on; only reads
+                                                    stop
+Steps or weights beat during a row                  Taken at once; the loader sends
+                                                    them only at a job's start
+==================================================  ================================
 
 9. Results and collector
 ========================

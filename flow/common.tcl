@@ -88,15 +88,12 @@ proc report_stage {stage} {
     }
     close $report
 
-    if {[llength [sta::corners]] > 1} {
+    if {[llength [sta::scenes]] > 1} {
         report_corners $stage
     }
 
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 1 > $report_dir/$stage.setup.rpt
-    if {[llength [sta::corners]] > 1} {
-        report_corners $stage
-    }
 
     report_checks -path_delay max -group_path_count 200 -format end > $report_dir/$stage.endpoints.rpt
     report_cell_usage -verbose -file $report_dir/$stage.cells.rpt
@@ -108,23 +105,23 @@ proc report_corners {stage} {
     set report [open $report_dir/$stage.corners w]
     puts $report [format "%-8s %10s %12s %10s %12s %10s %10s %10s" \
         corner setup_wns setup_tns hold_wns hold_tns latency spread sram_offset]
-    foreach corner [sta::corners] {
-        set name [$corner name]
-        set clock [clock_figures $name]
-        puts $report [format "%-8s %10.1f %12.1f %10.1f %12.1f %10s %10s %10s" $name \
+    foreach scene [sta::scenes] {
+        set name $scene
+        set slacks [list \
             [worst_slack -max -corner $name] [total_negative_slack -max -corner $name] \
-            [worst_slack -min -corner $name] [total_negative_slack -min -corner $name] \
-            {*}$clock]
+            [worst_slack -min -corner $name] [total_negative_slack -min -corner $name]]
+        puts $report [format "%-8s %10.1f %12.1f %10.1f %12.1f %10s %10s %10s" $name \
+            {*}$slacks {*}[clock_figures $name]]
     }
     close $report
 
-    foreach corner [sta::corners] {
-        set name [$corner name]
-        report_checks -path_delay min -corner $name -group_path_count 10 -format full_clock_expanded \
+    foreach scene [sta::scenes] {
+        set name $scene
+        report_checks -path_delay min -scenes $name -group_path_count 10 -format full_clock_expanded \
             -fields {slew cap input_pins fanout} -digits 1 > $report_dir/$stage.hold_$name.rpt
-        report_checks -path_delay max -corner $name -group_path_count 10 -format full_clock_expanded \
+        report_checks -path_delay max -scenes $name -group_path_count 10 -format full_clock_expanded \
             -fields {slew cap input_pins fanout} -digits 1 > $report_dir/$stage.setup_$name.rpt
-        report_clock_skew -setup -corner $name -digits 1 > $report_dir/$stage.skew_$name.rpt
+        report_clock_skew -setup -scenes $name -digits 1 > $report_dir/$stage.skew_$name.rpt
     }
 }
 

@@ -1,0 +1,78 @@
+# ============================================================================
+# checks.mk    Project checks beyond sign-off
+# ============================================================================
+
+CHECKS_DIR    := $(BUILD)/checks
+EXPECT_FAIL   := checks/expect_failure.sh
+CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
+
+ENGINE_PLACED ?= $(BUILD)/bp_engine/4_place.odb
+TOP_PLACED    ?= $(BUILD)/bp_top/4_place.odb
+
+.PHONY: checks checks-bad
+.PHONY: check-fourstate check-fourstate-bad
+.PHONY: check-floorplan-engine check-floorplan-top check-floorplan-bad
+.PHONY: check-scan-shift check-scan-shift-bad
+
+checks:     check-fourstate check-floorplan-engine check-scan-shift
+checks-bad: check-fourstate-bad check-floorplan-bad check-scan-shift-bad
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+check-fourstate:
+	FOURSTATE_BUILD=$(CHECKS_DIR)/fourstate checks/fourstate/run_fourstate.sh
+
+# The patched loader leaves m_axi_arvalid unknown, and the run must name it.
+check-fourstate-bad:
+	@mkdir -p $(CHECKS_DIR)/fourstate_bad
+	patch -s -o - rtl/bp_loader.sv < tests/cases/fourstate_bad/bp_loader_arvalid_no_reset.patch \
+	  > $(CHECKS_DIR)/fourstate_bad/bp_loader.sv
+	FOURSTATE_BUILD=$(CHECKS_DIR)/fourstate_bad \
+	  $(EXPECT_FAIL) fourstate_arvalid $(CHECKS_DIR)/fourstate_bad/check.log "^FOURSTATE unknown m_axi_arvalid " \
+	  checks/fourstate/run_fourstate.sh $(CHECKS_DIR)/fourstate_bad/bp_loader.sv
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan structure
+# ----------------------------------------------------------------------------
+
+check-floorplan-engine:
+	CHECK_DB=$(ENGINE_PLACED) $(CHECK_OPENROAD) checks/floorplan_check.tcl
+
+check-floorplan-top:
+	CHECK_DB=$(TOP_PLACED) $(CHECK_OPENROAD) checks/floorplan_check.tcl
+
+# Each fault is planted in a copy of the engine's placed database and must
+# fail its own item.
+FLOORPLAN_FAULTS := sram_orientation:sram_orientation north_pin:pin_edge keepout:keepouts cut_chain:scan_chains
+FLOORPLAN_BAD    := $(CHECKS_DIR)/floorplan_bad
+
+check-floorplan-bad:
+	@mkdir -p $(FLOORPLAN_BAD)
+	@set -e; for entry in $(FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; item=$${entry##*:}; \
+	  GOOD_DB=$(ENGINE_PLACED) FAULT=$$fault BAD_DB=$(FLOORPLAN_BAD)/$$fault.odb \
+	    $(CHECK_OPENROAD) tests/cases/floorplan_bad/break_floorplan.tcl > $(FLOORPLAN_BAD)/$$fault.break.log 2>&1 \
+	    || { tail -5 $(FLOORPLAN_BAD)/$$fault.break.log; exit 1; }; \
+	  CHECK_DB=$(FLOORPLAN_BAD)/$$fault.odb CHECK_NETLIST=$(dir $(ENGINE_PLACED))1_synth.v \
+	    $(EXPECT_FAIL) floorplan_$$fault $(FLOORPLAN_BAD)/$$fault.log "^FAIL $$item " \
+	    $(CHECK_OPENROAD) checks/floorplan_check.tcl; \
+	done
+	CHECK_DB=$(ENGINE_PLACED) CHECK_CFG=tests/cases/floorplan_bad/bp_engine_m7.cfg \
+	  $(EXPECT_FAIL) floorplan_m7 $(FLOORPLAN_BAD)/m7.log "^FAIL routing_layers " \
+	  $(CHECK_OPENROAD) checks/floorplan_check.tcl
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+check-scan-shift:
+	CHECK_DB=$(ENGINE_PLACED) SCAN_BUILD=$(CHECKS_DIR)/scan_shift OPENROAD=$(OPENROAD) YOSYS=$(YOSYS) \
+	  checks/scan_shift/run_scan_shift.sh
+
+# One scan input of the netlist is left open, and a chain must fail.
+check-scan-shift-bad:
+	CHECK_DB=$(ENGINE_PLACED) SCAN_BUILD=$(CHECKS_DIR)/scan_shift_bad OPENROAD=$(OPENROAD) YOSYS=$(YOSYS) \
+	  $(EXPECT_FAIL) scan_shift_cut $(CHECKS_DIR)/scan_shift_bad/check.log "^SCAN chain [0-9]+ FAIL" \
+	  checks/scan_shift/run_scan_shift.sh tests/cases/scan_shift_bad/cut_scan_input.py

@@ -1,0 +1,192 @@
+.. ===========================================================================
+.. design_review.rst    Findings of the plan review and their cover
+.. ===========================================================================
+
+=========================================
+Baroque-BP Design Review
+=========================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in
+it and read only the requirements and the plan. Every finding is listed
+in the following table with its failing case, its severity, the fix now
+in the specification and the run that covers it. Runs named ``+test=...``
+are runs of the top testbench. Sign-off runs and CI checks marked
+planned are not configured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A reset of one domain alone creates or loses a start toggle, so a
+       job starts unrequested or is not aborted.
+     - Serious
+     - Each domain samples the other's reset and the receiving register
+       follows the toggle. A ``clk_cfg`` reset aborts the main job.
+       ``START`` during a main reset gets SLVERR.
+     - ``+test=reset_sweep +seed=9``, ``+test=reset_main +seed=6``,
+       ``+test=reset_cfg +seed=7``
+   * - 2
+     - A frozen output register repeats its voxel, so later voxels land
+       late and credits return twice.
+     - Serious
+     - Output registers are never frozen and present valid, last and the
+       header pulse as 0 in frozen cycles.
+     - ``+test=stress +seed=3`` (short W stalls)
+   * - 3
+     - Freezing one cycle after the read stop loses the read in the SRAM.
+     - Serious
+     - Stages after the SRAM freeze and release two cycles after the issue
+       stage. A tile-write cycle counts as an advance.
+     - ``+test=stress +seed=3`` (short W stalls, new tiles under stalls)
+   * - 4
+     - A tile set is replaced under rows still reading it.
+     - Serious
+     - Row count for each engine, tile beats only at zero.
+     - ``+test=tiles +seed=5``, ``+test=stress +seed=3``
+   * - 5
+     - A 576-beat tile load of one engine starves another of headers.
+     - Serious
+     - Payload bursts of at most 16 beats. Headers for other engines pass
+       a waiting or streaming tile command.
+     - ``+test=tiles +seed=5`` (engine 2 during engine 5's load)
+   * - 6
+     - The row address does not fit the header and never reaches the
+       collector. A row at byte 200 misplaces voxel 0.
+     - Serious
+     - Rows on 32-byte boundaries, address bits 39 to 5 in the header, a
+       row address queue in the collector, strobes on a partial last beat.
+     - ``+test=stress +seed=3`` (rows of 17), ``+test=workload``
+   * - 7
+     - Unbalanced ``clk`` and ``clk_cfg`` trees need thousands of hold
+       buffers on the static bits.
+     - Serious
+     - The ``clk_cfg`` tree is built to the ``clk`` insertion delay at the
+       west block, within 30 ps at slow and fast corners.
+     - Clock tree stage of the top flow (planned), sign-off hold timing of
+       ``bp_top`` (planned)
+   * - 8
+     - The engine's tile write cycle cannot divide a flat word index by 9
+       within 937.5 ps.
+     - Serious
+     - The loader sends address and view on ``tile_index``. The mid-strip
+       station is dropped, so each path takes 4 cycles with one spare.
+     - Sign-off setup timing of ``bp_engine`` (planned), and the
+       collector's latency assertion in every run
+   * - 9
+     - The IR drop split leaves the top grid less than its drop.
+     - Serious
+     - 0.75% in the engine and 2.25% in the top, with source points along
+       the M9 straps under each pad.
+     - Sign-off ir check of ``bp_engine`` and ``bp_top`` (planned)
+   * - 10
+     - The SRAM pins lie on a long edge, so rotated columns do not fit the
+       engine.
+     - Serious
+     - Columns in R0 or MY with their pins facing vertical channels, two
+       columns sharing one channel.
+     - Engine floorplan stage (``2_floorplan``), CI check of macro
+       orientation (planned)
+   * - 11
+     - A synchronous reset gets no clock in frozen stages, so stale voxels
+       leave after it.
+     - Minor
+     - Every clock gate is enabled during its domain's reset, and the
+       minimum ``rst_n`` covers the last voxel's return.
+     - ``+test=reset_main +seed=6``, ``+test=reset_both +seed=8``
+   * - 12
+     - Two events on consecutive ``clk`` cycles toggle a bit there and back
+       between two ``clk_cfg`` edges.
+     - Minor
+     - Events are held as levels in the main domain.
+     - ``+test=errors +seed=4``
+   * - 13
+     - A weight written one cycle after ``START`` may or may not reach the
+       weights beat.
+     - Minor
+     - The start write marks the job as running. Configuration writes
+       during a job get SLVERR.
+     - ``+test=errors +seed=4``, ``+test=tiles +seed=5``
+   * - 14
+     - Engines that fill a beat in the same cycle wait for one W data
+       register.
+     - Minor
+     - A beat register for each engine. The latency is counted for a free
+       path, plus one cycle for each beat ahead.
+     - ``+test=inphase``
+   * - 15
+     - A weight of 40,000 read as signed becomes -25,536.
+     - Minor
+     - Weights are unsigned 16-bit, with 32-bit products, a 36-bit sum and
+       a 20-bit weight sum.
+     - ``+test=cases`` (limits)
+   * - 16
+     - With equal samples the dropped view decides the voxel (33 or 14).
+     - Minor
+     - Equal values are ordered by view number.
+     - ``+test=cases`` (trim1_ties)
+   * - 17
+     - An engine sized at 53% at synthesis grows to 56 to 59% when placed.
+     - Minor
+     - Engines of about 118 um, a strip of about 1,100 by 212 um and a top
+       of about 17,000 cells.
+     - Utilization report of the engine placement stage (``4_place``),
+       CI utilization check (planned)
+   * - 18
+     - Three compare levels (1.26 ns) or two dependent division steps
+       (1,030 ps) exceed a stage.
+     - Minor
+     - At most two compare levels a stage, and divider stages of two bits
+       from three parallel subtractions.
+     - Sign-off setup timing of ``bp_engine`` (planned)
+   * - 19
+     - A registered FIFO stage adds a cycle to the result path.
+     - Minor
+     - The W data register is loaded directly when nothing waits.
+     - Collector latency assertion, in every run
+
+2. Later cases
+==============
+
+Three cases were found after the plan was fixed. They are listed in the
+following table in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A
+     - A row ending in a partial beat overflows the packing register
+       before ``vox_hold`` acts (rows of 17 with ``m_axi_wready`` low, or
+       three engines completing beats in one cycle).
+     - Serious
+     - A voxel FIFO of 12 entries for each engine ahead of the packing
+       register, with ``vox_hold`` from its occupancy (threshold 4).
+     - ``+test=stress +seed=3`` (rows of 17, W held low), ``+test=inphase``
+   * - B
+     - A ``START`` written after a ``clk_cfg`` reset reaches a main domain
+       that is still aborting.
+     - Serious
+     - ``MAIN_BUSY`` is 1 until the abort is complete, and ``START`` and
+       configuration writes get SLVERR while it is 1.
+     - ``+test=reset_cfg +seed=7``
+   * - C
+     - The job-end rule holds while the loader is between tiles, so the
+       job ends early.
+     - Serious
+     - The job also needs ``CMD_COUNT`` commands executed and nothing
+       pending.
+     - ``+test=tiles +seed=5`` (``DONE`` checked while rows are due)

@@ -1,0 +1,706 @@
+.. ===========================================================================
+.. specification.rst    Baroque-BP design specification
+.. ===========================================================================
+
+=========================================
+Baroque-BP Specification
+=========================================
+
+1. Design
+=========
+
+Baroque-BP is the backprojector of a breast tomosynthesis reconstruction
+chip. It makes voxels from nine filtered views and rejects, at each voxel,
+the samples that calcifications and clips cast into other slices. It is
+implemented in ASAP7 at 1.0667 GHz as two levels. The top, ``bp_top``,
+holds the tile loader, the result collector, the AXI4-Lite register file
+and the tap registers. It instantiates ``NUM_ENGINES`` copies of one
+hardened partition, ``bp_engine``, each with nine view SRAMs
+(``fakeram_256x64``, 16.72 by 42.0 um).
+
+Ports, registers, command and tile-bus formats and the voxel arithmetic
+are given in the Baroque-BP Interface. This specification covers the
+structure behind them, the behaviour at limits and in reset, the
+floorplan, the clocking and the budgets.
+
+1.1 Size
+--------
+
+``NUM_ENGINES`` is set within 6 to 8 to come nearest to 222,000 placed
+cells. The count on which that choice rests is given in the following
+table. Its cell counts are estimates (e), to be replaced by the counts of
+the first full synthesis, and ``NUM_ENGINES`` is chosen again with them.
+
+=====================  =========  ===========  ==========  ============
+Level                  Instances  Cells each   SRAMs each  Cells
+=====================  =========  ===========  ==========  ============
+``bp_engine``          8          26,000 (e)   9           208,000 (e)
+``bp_top``, own logic  1          17,000 (e)   0           17,000 (e)
+Total                                          72          225,000 (e)
+=====================  =========  ===========  ==========  ============
+
+With these counts, 6, 7 and 8 engines give 173,000, 199,000 and 225,000
+cells, so ``NUM_ENGINES`` is 8.
+
+2. Engine
+=========
+
+2.1 Operation
+-------------
+
+An engine makes one voxel a cycle while its tiles are resident. For each
+of the nine views a coordinate stepper adds the view's step to the view's
+coordinate, and the SRAM word that holds both interpolation neighbours is
+read. The two samples are selected and interpolated. A compare network
+ranks the nine samples, the ``TRIM`` lowest and highest are dropped, and
+the weighted mean of the rest is divided out with rounding. The
+arithmetic is exact and is given in the Baroque-BP Interface, section 6.2.
+
+The engine holds a current row and one waiting header. When the waiting
+header becomes the current row, ``stat_hdr_taken`` pulses once. The engine
+issues no read in a cycle with a tile write, and none while ``vox_hold``
+holds it.
+
+2.2 Pipeline
+------------
+
+The engine pipeline is given in the following table. Every input is
+registered at the pins and every output comes from a register. A voxel
+leaves the output register 19 cycles after its SRAM address is
+registered.
+
+==========================  ======  ============================================
+Stage                       Cycles  Content
+==========================  ======  ============================================
+Input                       1       Registers at the engine pins
+Issue                       2       Coordinate stepper, then word and lane
+                                    (``i / 3`` as a multiply by 683), SRAM
+                                    address and enable
+Read                        2       SRAM access, SRAM output registered
+                                    unchanged
+Lane select                 1       Both samples selected, their difference
+Interpolate                 2       Fraction multiply in two 7-bit halves, then
+                                    rounding and add
+Compare, partial products   1       36 comparisons, and each sample times the
+                                    two bytes of its weight
+Rank, products              1       Ranks and keep mask, products combined
+Weighted sum                2       Masked carry-save trees of nine terms for
+                                    ``S`` and ``W``, then final adders
+Divide                      9       ``2|S| + W`` and the multiples of ``2W``,
+                                    then eight stages of two quotient bits
+Output                      1       ``vox_data``, ``vox_valid``, ``vox_last``
+                                    and status registered at the pins
+==========================  ======  ============================================
+
+A stage holds at most two dependent compare or add-and-select levels,
+since three compare levels take about 1.26 ns at the slow corner. Each
+divider stage forms its two quotient bits from three subtractions in
+parallel, because two dependent restoring steps take about 1,030 ps. The
+sign is applied to the quotient as it enters the output register.
+
+2.3 Rank network
+----------------
+
+The samples are not sorted. Each of the 36 pairs of views ``u < v`` has
+one comparator, which gives ``b(u,v) = 1`` when ``x_u <= x_v``, so a tie
+puts the lower view first and the order is total. The rank of view ``v``
+is the number of views before it in that order::
+
+    r_v = sum over u < v of b(u,v)  +  sum over u > v of (1 - b(v,u))
+
+The ranks of the nine views are a permutation of 0 to 8, and ``r_v`` is
+the position that a sort by value, then view, gives to ``x_v``. The keep
+mask ``TRIM <= r_v <= 8 - TRIM`` therefore selects the same samples as
+sorting and dropping ``TRIM`` at each end. The weighted mean does not
+depend on the order of its terms, so no sample is moved. The network takes
+two stages, where a compare-exchange sort of nine values takes 25 elements
+in seven levels.
+
+2.4 Behaviour at limits
+-----------------------
+
+The engine's behaviour at the limits of its inputs is given in the
+following table.
+
+====================================  ========================================
+Case                                  Behaviour
+====================================  ========================================
+Coordinate outside the tile           The sample is 0 (``i >= 768``). It takes
+                                      part in ranking and weighting as any
+                                      other sample.
+Coordinate at ``i = 767``             Word 255, lane 2, interpolated between
+                                      samples 767 and 768 of the tile
+Coordinate overflow                   The coordinate wraps modulo 2^24. A
+                                      coordinate below 0 wraps to an integer
+                                      part of 768 or more and reads 0.
+Weight sum of kept views is 0         The voxel is 0.
+Saturation                            None is needed. An interpolated sample
+                                      lies between its two neighbours, and a
+                                      voxel between the smallest and largest
+                                      kept sample.
+``TRIM`` = 0                          All nine views are kept.
+``TRIM`` = 3                          Three views are kept, ranks 3 to 5.
+``ROW_LEN`` = 0                       A row of one voxel, with ``vox_last``
+                                      set
+====================================  ========================================
+
+2.5 Freeze
+----------
+
+While ``vox_hold`` is 1 at the input register, the issue stage does not
+advance. It reads its held slot again every cycle, and the stages after
+the SRAM take only the first read of each slot. Those stages are frozen
+through clock gates two cycles after the issue stage stops and released
+two cycles after it restarts, because the SRAM access and its output
+register lie between them. A tile-write cycle carries no slot and counts
+as an advance of the issue stage.
+
+The output registers are never frozen. A voxel is presented only in the
+cycle after the last divider stage was loaded, and in every other cycle
+``vox_valid``, ``vox_last`` and ``stat_hdr_taken`` are 0, so each voxel
+and each pulse is presented once. A header taken while the output is
+frozen is pulsed in the next cycle that is not.
+
+3. Tile loader
+==============
+
+3.1 Commands
+------------
+
+The loader is the AXI4 read master. At the start of a job it sends one
+steps beat and one weights beat to all engines. It then reads the command
+list, ``CMD_COUNT`` beats from ``CMD_BASE``, into a command queue of 8
+entries. A command read is issued only when the queue has room for every
+beat of it, and at most 4 reads are outstanding. A malformed command is
+found as it arrives and is skipped at the head of the queue.
+
+A row header is sent as one header beat. A tile command is taken into
+the tile slot, which holds one tile command at a time, and its payload is
+read in bursts of at most 16 beats that never cross a 512-byte boundary.
+When both want the read address channel, command and payload reads
+alternate. ``m_axi_rready`` is 1 whenever the main domain is out of reset.
+
+3.2 Tile bus
+------------
+
+The tile bus carries one beat a cycle and has no back-pressure. The
+loader drives one select line for each engine in place of a shared valid.
+A select is 1 for a beat that the engine takes (its own tile and header
+beats, and every steps and weights beat), and it is the engine's
+``tile_valid`` after the tap. The taps of other engines therefore do not
+load the beat. For each tile beat the loader counts the address and view
+of its first word and sends them on ``tile_index``, so the engine needs no
+division in its write cycle. A tile write takes the SRAM port for its
+cycle.
+
+3.3 Header credits and row counts
+---------------------------------
+
+The loader holds one header credit for each engine. Sending a header
+takes the credit, and the engine's ``stat_hdr_taken`` pulse returns it 3
+cycles after the header becomes the current row. The next header reaches
+the engine's waiting slot 4 cycles later, so rows of 8 voxels or more
+never wait for their header.
+
+For each engine the loader counts the rows whose header has been sent
+and whose last voxel has not yet been packed in the collector. It sends a
+header only while this count is below 4, the depth of the engine's row
+address queue in the collector. With each header it pushes the row
+address into that queue.
+
+3.4 Tile interlock and order
+----------------------------
+
+Tile beats are sent to an engine only while its row count is zero, so a
+tile set is never replaced under a row that still reads it. Commands keep
+their order for each engine. A header for another engine passes a tile
+command that waits in the slot for its engine's rows to end or streams, so
+a tile load of one engine does not starve the others of headers. A
+command behind a second tile command waits until the slot is free.
+
+4. Collector
+============
+
+4.1 Data path
+-------------
+
+Each engine's results enter the collector through an input register and a
+voxel FIFO of 12 entries. The FIFO feeds a packing register, which fills
+with sixteen voxels, and a beat register, which holds one full beat. While
+the FIFO is empty and the packing register can take a voxel, the voxel
+passes the FIFO, so the FIFO adds no cycle to the result path.
+
+The W data register takes full beats from the beat registers in turn,
+starting after the engine served last. It takes a beat directly from a
+packing register only when no beat register is full. Each write presents
+its address and data together, and at most 32 writes are outstanding.
+
+A row that is not a multiple of sixteen voxels ends with a partial beat,
+written with strobes for its voxels only. Each beat is written to its
+engine's row address from the address queue, plus 32 bytes for each beat
+before it in the row. The writes of one engine keep their order, and the
+order between engines is free.
+
+4.2 Hold round trip and threshold
+---------------------------------
+
+The collector registers ``vox_hold``, shared by every engine, as 1 while
+the occupancy that any engine's FIFO will have after the current edge is
+at or above a threshold. The voxels that can still be written to that
+FIFO after the edge at which ``vox_hold`` is set (edge 0) are counted in
+the following table, with one voxel arriving at every edge.
+
+======  ===================================================================
+Edge    Event
+======  ===================================================================
+0       ``vox_hold`` set, FIFO at the threshold
+1       Tap register under each engine
+2       Engine input register. The issue stage does not advance at edge 3.
+3, 4    The stages after the SRAM advance for the last two times.
+5       The output register loads the last voxel, one edge after the last
+        advance of the stage before it.
+6       Tap register
+7       Collector input register
+8       FIFO write of the last voxel
+======  ===================================================================
+
+Voxels are written at edges 1 to 8, so a FIFO of depth ``D`` takes the
+threshold ``D - 8``. Since the occupancy rises by at most one a cycle, it
+is exactly at the threshold when the hold is set. The FIFO has 12 entries
+and the threshold is 4, which leaves 4 voxels for the packing register
+while a release makes its round trip. A release follows only a
+blocked write path, so it does not lower the sustained rate.
+
+The FIFO replaces a hold taken from the packing register alone. A row of
+17 voxels ends in a partial beat of one voxel, after which a new beat is
+packed, so the packing register can be full and waiting while the voxels
+of the round trip arrive. With ``m_axi_wready`` low, or with three engines
+completing beats in one cycle, they would overflow it. The FIFO holds
+them whatever the row length.
+
+4.3 Throughput
+--------------
+
+Each engine issues one voxel a cycle while its tiles are resident, its
+rows are 16 voxels or longer and the W channel takes a beat every cycle.
+Rows of fewer than 8 voxels wait for the header credit, and rows of fewer
+than about 10 voxels for the row address queue. Eight engines with rows
+of 17 voxels fill 16 beats in 17 cycles, which the W channel takes at one
+beat a cycle.
+
+5. Jobs, errors and limits
+==========================
+
+5.1 Job end
+-----------
+
+A job ends when every command has been executed and nothing is pending.
+The conditions are the following:
+
+- ``CMD_COUNT`` commands have left the command queue, each executed or
+  skipped, and the steps and weights beats have been sent.
+- No tile command is in the slot, and no read is outstanding.
+- Every engine's row count is zero and every engine's ``stat_busy`` is 0.
+- Every collector FIFO, packing register, beat register and row address
+  queue is empty.
+- The W data register is empty and every write response has returned.
+
+The conditions must hold for 4 consecutive cycles, which covers the delay
+of ``stat_busy`` through the engine's output register and the tap. The
+first two conditions keep a job from ending while the loader is between
+tiles, when the row counts are zero and the collector is empty. ``DONE``
+is then set and ``RUNNING`` cleared. A job with ``CMD_COUNT`` = 0 sends
+the steps and weights beats and ends.
+
+5.2 Events
+----------
+
+The main domain holds each of its four events (job end, read error, write
+error and malformed command) as a level from its first occurrence in a
+job until the next start. The register file sets the sticky bit in
+``STATUS`` on the rising edge of that level. Each sticky bit is therefore
+set at most once a job, and a bit cleared during a job is not set again by
+a later event of the same kind in that job. An event that occurs during
+an abort is not recorded.
+
+5.3 Error responses
+-------------------
+
+The responses to errors are given in the following table. The outcomes of
+refused register writes are given in the Baroque-BP Interface, section
+4.3.
+
+============================================  ================================
+Case                                          Response
+============================================  ================================
+AXI4 read response other than OKAY            ``RD_ERR`` is set. The data is
+                                              used as returned, and the job
+                                              goes on.
+AXI4 write response other than OKAY           ``WR_ERR`` is set, and the job
+                                              goes on.
+Malformed command                             The command is skipped and
+                                              ``CMD_ERR`` is set.
+AXI4-Lite access to an unlisted offset        SLVERR. A read returns 0.
+Write to ``ID`` or ``HWCFG``                  OKAY and no effect
+============================================  ================================
+
+An AXI4 response is never refused, since ``m_axi_rready`` and
+``m_axi_bready`` are 1 whenever the main domain is out of reset. A read
+response with an error still counts its beat, so a burst always ends with
+its last beat.
+
+6. Clocks and resets
+====================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table. Both enter at the west
+edge, and their rising edges are aligned at the ports.
+
+===========  ================  =================  ===========================
+Clock        Period, ``func``  Period, ``shift``  Domain
+===========  ================  =================  ===========================
+``clk``      0.9375 ns         10 ns              Loader, collector, taps,
+                                                  every engine
+``clk_cfg``  1.875 ns          10 ns              AXI4-Lite register file
+===========  ================  =================  ===========================
+
+``clk_cfg`` is ``clk`` divided by two outside the block and is synchronous
+to it, so transfers between the two are timed and need no synchronizer.
+The tree of ``clk_cfg`` is built to the insertion delay of ``clk`` at the
+west-block registers, within 30 ps at the slow and fast corners. A
+``clk`` tree that reaches engine 7 is several hundred picoseconds deep at
+the west block, and without this balance every static configuration bit
+read by the main domain would need as much hold delay.
+
+``START`` crosses from ``clk_cfg`` to ``clk`` as a toggle, which the main
+domain echoes back. Events, ``MAIN_BUSY`` and the echo cross from ``clk``
+to ``clk_cfg`` as levels, since a toggle could change twice between two
+``clk_cfg`` edges. The configuration registers are read by the main
+domain as static values, and the start write itself marks the job as
+running.
+
+6.2 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_n`` and ``rst_cfg_n``,
+asserted asynchronously at the port and released through a two-stage
+synchronizer (``bp_sync``) in its own domain. All logic after the
+synchronizers is reset synchronously, because the kit's scan flip-flops
+have no asynchronous reset. Clocks run during reset, and every clock gate
+is enabled while the reset of its domain is asserted. The top resets the
+engines through their ``rst_n``, which passes a register in the west block
+and one in each tap. Each tap clears its own valid bits with the reset it
+passes on.
+
+Each domain samples the synchronized reset of the other. The register
+that receives the start toggle takes its present value in every cycle,
+and a start is taken only while both domains are out of reset and no
+abort runs, so a reset neither creates nor loses a start. Every port holds its valid and ready outputs low while
+the logic behind it is in reset.
+
+The outcome of each reset is given in the following table.
+
+=======================  =====================================================
+Reset                    Outcome
+=======================  =====================================================
+``rst_n`` alone          The job is abandoned. Every AXI4 valid and ready is
+                         held low, and the engines return to idle. The NoC
+                         bridge shares ``rst_n``, so no response of an
+                         abandoned transaction arrives after it. The engines
+                         leave reset one cycle after the main domain, and
+                         ``MAIN_BUSY`` stays 1 for 4 cycles more while that
+                         release passes the taps. The register file keeps
+                         its configuration and clears ``RUNNING`` once
+                         ``MAIN_BUSY`` is 0.
+``rst_cfg_n`` alone      The registers return to their reset values and
+                         ``irq`` falls. The main domain aborts the job. It
+                         issues no new transfer, completes every outstanding
+                         AXI4 transfer, drops the data of outstanding reads
+                         and restores every header credit. It holds the
+                         engines in reset for at least 16 cycles, until the
+                         register reset has ended and every transfer is
+                         complete. ``MAIN_BUSY`` stays 1 until then and 4
+                         cycles more.
+Both together            Both domains return to reset values. The domain
+                         released first sees the other still in reset. If
+                         the register file is released first, ``START`` gets
+                         SLVERR until the main domain is idle. If the main
+                         domain is released first, it completes an abort
+                         with nothing outstanding once ``rst_cfg_n`` is
+                         released.
+=======================  =====================================================
+
+While ``MAIN_BUSY`` is 1 the register file answers ``START`` and every
+configuration write with SLVERR. A ``START`` written after a ``clk_cfg``
+reset therefore never reaches a main domain that is still aborting.
+
+6.3 Minimum reset lengths
+-------------------------
+
+A synchronizer of two stages asserts its output two or three edges after
+the port falls and releases it two or three edges after the port rises.
+A port held low for ``L`` cycles therefore gives at least ``L - 1``
+cycles of synchronized reset. The ``rst_n`` edges that the synchronized
+reset must cover are counted in the following table, where it is
+asserted just after edge 0.
+
+====  ========================================================================
+Edge  Event
+====  ========================================================================
+1     Collector, loader and register of the engine reset take the reset.
+      The engine output register loads the last voxel that its tap passes.
+2     Tap takes the reset and the last voxel
+3     Tap drops the engine's later voxels. The collector input register,
+      which would take the last voxel, must still be in reset.
+4     Engine logic and its opened clock gates take the reset
+====  ========================================================================
+
+The synchronized reset must cover edges 1 to 3, and the engines then get
+a reset as long as the main domain's, so the port needs at least 4
+cycles. The ``clk_cfg`` domain sees a main reset of 2 cycles or more at
+one of its edges.
+
+A synchronized ``rst_cfg_n`` drops the AXI4-Lite ready outputs at once.
+At the next ``clk_cfg`` edge the register file, its opened clock gates
+and the valid outputs take the reset, and the main domain has already
+sampled it at the ``clk`` edge in between and started the abort. One cycle of
+synchronized reset is enough, so the port needs at least 2 ``clk_cfg``
+cycles.
+
+The minimum length of ``rst_n`` is 16 ``clk`` cycles, and that of
+``rst_cfg_n`` is 8 ``clk_cfg`` cycles, which is also 16 ``clk`` cycles.
+Both are four times the need, so a register added to a reset path in
+layout or a third synchronizer stage leaves them unchanged. An abort holds
+the engine reset for at least the same 16 cycles. The abort itself can last as
+long as an outstanding AXI4 transfer and is covered by ``MAIN_BUSY``, not
+by the reset length.
+
+7. Scan
+=======
+
+Every flip-flop is on a scan chain at both levels (full scan). Each
+engine has ``ENGINE_CHAINS`` = 4 chains and the top's own logic has
+``TOP_CHAINS`` = 8, so the top has ``SCAN_CHAINS`` = 40 chain ports,
+mapped as given in the Baroque-BP Interface, section 3.1. Chains are
+inserted after synthesis and stitched by placement location, and no
+chain ends on the first stage of a synchronizer. In ``shift`` mode
+``scan_en`` is 1 and both clocks run at 100 MHz with aligned edges. Every
+clock gate (``ICGx1``) takes ``scan_en`` on its test enable. Clock gates,
+SRAMs and synchronizers are instantiated through the wrappers
+``bp_clock_gate``, ``bp_view_ram`` and ``bp_sync``.
+
+8. Floorplan
+============
+
+8.1 Engine outline
+------------------
+
+Engine utilization is 53%, counted as the area of the synthesized cells,
+with every flip-flop taken as its scan twin, plus the SRAMs, over the
+core area. The engine's height is fixed by the strip and its core width
+follows from this area. Until the first full synthesis the cell area is
+an estimate of 0.16 um2 a cell, for a netlist in which a quarter of the
+cells are scan flip-flops of 0.36 um2 and the rest average 0.09 um2. The
+derivation is given in the following table.
+
+=========================================  ====================
+Quantity                                   Value
+=========================================  ====================
+Cells                                      26,000 (e)
+Cell area at 0.16 um2                      4,160 um2 (e)
+SRAM area, 9 x 16.72 x 42.0 um             6,320 um2
+Core area at 53%                           19,774 um2 (e)
+Die height, on the 2.16 um grid            179.28 um
+Core height, 2.16 um margins               174.96 um
+Core width                                 113.02 um (e)
+Die width                                  117.34 um (e)
+=========================================  ====================
+
+The cell area grows by 8 to 24% from the scan netlist to routing, so the
+placed utilization is expected between 55% and 58%.
+
+The nine SRAMs stand in three columns of three at the north of the core,
+at a pitch of 43.2 um, which is their height rounded up to the 2.16 um
+grid. They leave a south band about 45 um tall for the compare, weight,
+sum and divide stages next to the pins. Every signal pin of an SRAM lies
+on its west edge on M4, along the 42.0 um side, so each column is placed
+with its pins facing a vertical logic channel. The west column (MY) and
+the middle column (R0) share one channel, which serves six SRAMs and gets
+two thirds of the free width (41.9 um). The east column (R0) stands at
+the core's east edge and faces the second channel (21.0 um). Each
+view's stepper, lane select and interpolator are placed at its SRAM's
+pins.
+
+The engine's 309 pins are spread along its south edge on M5, in one order
+for every copy, with the clock in the middle and the tile data on both
+sides of it.
+
+8.2 Strip outline
+-----------------
+
+The strip is about 1,100 um long and 212 um tall, with the west edge
+toward the NoC bridge. The projection filter lies to the north and the
+DRAM controller to the south, so every port is on the west edge. The west
+block holds the ports, the loader, the collector and the register file.
+The outline is built up as in the following table.
+
+==============================================  ================
+Part                                            Size
+==============================================  ================
+West block, full height                         70.08 um
+8 engines at 117.34 um                          938.7 um (e)
+7 channels between engines at 9.60 um           67.2 um
+East margin                                     4.8 um
+Length                                          1,081 um (e)
+Corridor                                        28.08 um
+Engine                                          179.28 um
+North margin                                    4.05 um
+Height                                          211.41 um
+==============================================  ================
+
+Engine origins lie on a 0.192 um grid, so the M5 and M7 tracks of the
+engines line up with those of the top. The channels between engines are
+plain, 9.60 um wide and hold no cells, since M7 runs north-south in this
+kit and no west-east bus can cross an engine. The rows above the corridor
+are trimmed to the west block.
+
+8.3 Corridor
+------------
+
+A corridor 28.08 um tall (104 rows) runs along the south edge under the
+whole engine row and carries every west-east signal of the top. Under
+each engine it holds that engine's 296 tap registers, in a band 10.8 um
+tall right below the engine's pin field: 274 for the tile bus, 20 for the
+results and status, one for ``vox_hold`` and one for the engine reset.
+Every copy therefore sees the same short path and the same port budget.
+
+The wires at the west end of the corridor, where all result returns run
+together, are counted in the following table.
+
+=====================================================  ======
+Signals                                                Wires
+=====================================================  ======
+Tile data                                              256
+Tile kind, engine and index                            17
+Tile selects, one for each engine                      8
+Results and status, 20 for each of 8 engines           160
+Engine scan chains, 8 for each of 8 engines            64
+``vox_hold``, engine reset, ``scan_en``                3
+Clock trunk, double width and spacing                  3
+Total                                                  511
+=====================================================  ======
+
+The tracks come from the pitches of the ASAP7 technology LEF. A quarter
+of each layer is set aside for supply vias, pin access and the taps' own
+wiring. The tile data and clock run on M6, whose resistance is about 60%
+of that of M4, and the rest on M4. The count is given in the following
+table.
+
+=====  ======  ===============  ======  =====  ===  =====
+Layer  Pitch   Tracks in 28 um  Usable  Wires  Use  Spare
+=====  ======  ===============  ======  =====  ===  =====
+M4     48 nm   583              437     252    58%  185
+M6     64 nm   437              328     259    79%  69
+Both                            765     511    67%  254
+=====  ======  ===============  ======  =====  ===  =====
+
+At 70% of the usable tracks, the wires need 26.7 um, so the corridor of
+28.08 um holds them with a few tracks to spare.
+
+8.4 Latencies
+-------------
+
+The latencies on the two long paths are counted in the following table.
+The limit is 5 cycles on each, counted for a beat that finds the write
+path free. A beat that waits behind other beats or behind a low
+``m_axi_wready`` takes one more cycle for each.
+
+============  =================================================  ======  =====
+Path          Registers                                          Cycles  Limit
+============  =================================================  ======  =====
+Tile write    R data, loader output, tap, engine input, then     4       5
+              the SRAM write
+Result        Engine output, tap, collector input, packing,      4       5
+              then the W data register
+============  =================================================  ======  =====
+
+The loader's output register drives the taps of every engine in one
+cycle, about 1 mm of repeated M6, and each tap returns its results to the
+collector in one cycle on M4. The spare cycle on each path is held for a
+mid-strip station, added only if the single hop misses timing.
+
+8.5 Engine port budget
+----------------------
+
+Every engine input comes from a tap register right below the engine, and
+every output goes to one. The 937.5 ps cycle is split between the top and
+the engine as in the following table, counted from the mean clock arrival
+at the registers. The engine is hardened once against this budget, and
+the top meets it for every copy.
+
+=========  ===================================  ============================
+Direction  Top's share                          Engine's share
+=========  ===================================  ============================
+Inputs     300 ps at most, 0 ps at least. Tap   637.5 ps less 28 ps of
+           clock to output, wire to the pin     uncertainty, from the pin to
+           and the offset between the top's     the input register
+           and the engine's clock
+Outputs    300 ps at most, 0 ps at least. Wire  637.5 ps less 28 ps of
+           from the pin, tap setup and the      uncertainty, from the output
+           offset between the clocks            register to the pin
+=========  ===================================  ============================
+
+Both ends are registers close to the pins, so each share holds a wide
+margin. The top's share covers the offset between the clock at the tap
+registers and at the engine's registers, which the top's tree balances
+through the engine's insertion delay. The engine meets hold with no
+outside delay.
+
+9. Power
+========
+
+Engines route on M1 to M6 and have their supply pins on M6. Their grid
+has M5 straps over every SRAM, whose supply pins are M4 stripes, and M6
+straps that form the pins. The top routes signals on M1 to M7 and carries
+power on M7 to M9. M7 straps run north-south over the engines and reach
+their M6 pins, and M8 and M9 carry only power.
+
+The static IR drop limit of 3% for each rail is shared between the levels,
+since their drops add. The engine has 0.75% and the top grid 2.25%. Each
+SRAM is taken at 3 mW, 27 mW for an engine and 216 mW for the block. Each
+bump is modelled as source points along the M9 straps under its pad, with
+each rail's bumps at most 50 um apart.
+
+10. Sign-off configuration
+==========================
+
+The levels are ``bp_engine`` and ``bp_top``, each configured in its own
+sign-off file that includes its locked limits. The modes are ``func`` and
+``shift``, and the clocks are named ``clk`` and ``clk_cfg`` in every
+constraint file. The workload run of the top testbench prints ``FIGURE
+voxels_per_engine_kcycle N``, the voxels written for each engine in 1,000
+cycles while every tile is resident, and at least 995 are required. The
+engine's port budget, the crossings, utilization, channel widths, the
+SLVT share, the latencies and flat timing are checked by the project's own
+configuration and scripts.
+
+11. Estimates
+=============
+
+The numbers in the following table rest on estimates. Each is replaced by
+the figure named beside it, and the outlines and ``NUM_ENGINES`` follow
+the cell counts.
+
+==============================================  ==============================
+Number                                          Replaced by
+==============================================  ==============================
+26,000 cells an engine, 17,000 in the top       Synthesis count
+``NUM_ENGINES`` = 8                             Synthesis count (section 1.1)
+0.16 um2 a cell with scan twins                 Synthesized area
+Placed utilization of 55% to 58%                Placement
+Engine width 117.34 um, strip length 1,081 um   Engine floorplan
+3 mW for each SRAM                              SRAM power model
+Slow-corner stage delays of section 2.2         Engine timing
+==============================================  ==============================

@@ -1,0 +1,174 @@
+# ============================================================================
+# top_common.tcl    Shared OpenROAD session setup of the top
+# ============================================================================
+
+source flow/platform.tcl
+source flow/top/bp_top.cfg
+
+set build_dir  $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+proc read_physical_views {} {
+    global tech_lef flow_vts
+    read_lef $tech_lef
+    foreach file [cell_lefs $flow_vts] {
+        read_lef $file
+    }
+    read_lef $::env(ENGINE_LEF)
+}
+
+# Without the engine's timing model, which comes from its placed database,
+# the floorplan and grid still build; placement stops.
+proc read_libraries {} {
+    global flow_vts
+    suppress_message STA 1212
+    foreach file [cell_liberty slow $flow_vts] {
+        read_liberty $file
+    }
+    if {[file exists $::env(ENGINE_LIB_SLOW)]} {
+        read_liberty $::env(ENGINE_LIB_SLOW)
+    }
+}
+
+proc load_stage {stage} {
+    global build_dir design_sdc rc_tcl dont_use_cells min_route_layer max_route_layer
+    read_libraries
+    read_db $build_dir/$stage.odb
+    read_sdc $design_sdc
+    source $rc_tcl
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+}
+
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb
+}
+
+# ----------------------------------------------------------------------------
+# Engines and their taps
+# ----------------------------------------------------------------------------
+
+proc engine_index {inst} {
+    regexp {\[(\d+)\\?\]} [$inst getName] -> index
+    return $index
+}
+
+proc find_engines {} {
+    global engine_master
+    set engines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $engine_master} {
+            lappend engines [list [engine_index $inst] $inst]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $engines] {lindex $entry 1}]
+}
+
+proc is_flop {inst} {
+    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+# The taps of an engine are the flops that drive its inputs and capture its
+# outputs, directly or through one gate, and the clock gates of those flops.
+proc find_taps {engine} {
+    set taps {}
+    foreach iterm [$engine getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                continue
+            }
+            if {[is_flop $driver]} {
+                lappend taps $driver
+                continue
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set source [net_driver [$input getNet]]
+                    if {$source ne "" && [is_flop $source]} {
+                        lappend taps $source
+                    }
+                }
+            }
+        } else {
+            foreach load [net_loads $net] {
+                if {[is_flop $load]} {
+                    lappend taps $load
+                    continue
+                }
+                if {[[$load getMaster] getType] eq "BLOCK"} {
+                    continue
+                }
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        foreach sink [net_loads [$output getNet]] {
+                            if {[is_flop $sink]} {
+                                lappend taps $sink
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+
+    set taps [lsort -unique $taps]
+    set gates {}
+    foreach flop $taps {
+        set clock [[$flop findITerm CLK] getNet]
+        set driver [net_driver $clock]
+        if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+            lappend gates $driver
+        }
+    }
+    return [concat $taps [lsort -unique $gates]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+
+# Taps go into the group of their engine's fence, made at the floorplan.
+proc fence_taps {engines} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach engine $engines {
+        set index [engine_index $engine]
+        set group [$block findGroup tap_group_$index]
+        foreach inst [find_taps $engine] {
+            if {[$inst getGroup] ne "NULL"} {
+                [$inst getGroup] removeInst $inst
+            }
+            $group addInst $inst
+            incr count
+        }
+    }
+    return $count
+}
