@@ -76,7 +76,8 @@
   "spec": "doc/specification.rst",
   "model": "model/bp_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "bp_engine"
   ],
   "platform": "asap7",
   "flow": null,
