@@ -82,11 +82,38 @@ $$($(1)_DIR)/4_place.odb: STAGE := 4_place
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.hash $$($(1)_DIR)/3_pdn.odb
 	$$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/4_place.tcl)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-clean
+$$($(1)_DIR)/5_cts.hash: $$($(1)_DIR)/4_place.hash FORCE
+	$$(call write_hash,$$($(1)_BASE) flow/5_cts.tcl $$<)
+
+$$($(1)_DIR)/5_cts.odb: LEVEL := $(1)
+$$($(1)_DIR)/5_cts.odb: STAGE := 5_cts
+$$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.hash $$($(1)_DIR)/4_place.odb
+	$$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/5_cts.tcl)
+
+$$($(1)_DIR)/6_route.hash: $$($(1)_DIR)/5_cts.hash FORCE
+	$$(call write_hash,$$($(1)_BASE) flow/6_route.tcl $$<)
+
+$$($(1)_DIR)/6_route.odb: LEVEL := $(1)
+$$($(1)_DIR)/6_route.odb: STAGE := 6_route
+$$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.hash $$($(1)_DIR)/5_cts.odb
+	$$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/6_route.tcl)
+
+$$($(1)_DIR)/7_finish.hash: $$($(1)_DIR)/6_route.hash FORCE
+	$$(call write_hash,$$($(1)_BASE) flow/7_finish.tcl flow/stream_gds.py flow/picture.tcl $$<)
+
+$$($(1)_DIR)/7_finish.odb: LEVEL := $(1)
+$$($(1)_DIR)/7_finish.odb: STAGE := 7_finish
+$$($(1)_DIR)/7_finish.odb: $$($(1)_DIR)/7_finish.hash $$($(1)_DIR)/6_route.odb
+	$$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/7_finish.tcl)
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-finish $(2)-clean
 $(2)-synth:     $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-pdn:       $$($(1)_DIR)/3_pdn.odb
 $(2)-place:     $$($(1)_DIR)/4_place.odb
+$(2)-cts:       $$($(1)_DIR)/5_cts.odb
+$(2)-route:     $$($(1)_DIR)/6_route.odb
+$(2)-finish:    $$($(1)_DIR)/7_finish.odb
 
 $(2)-clean:
 	rm -rf $$($(1)_DIR)
@@ -99,4 +126,57 @@ endef
 
 $(eval $(call level_rules,bp_engine,engine,constraints/bp_engine_func.sdc))
 
+# ----------------------------------------------------------------------------
+# Engine design checks
+# ----------------------------------------------------------------------------
+
+# The placed engine is held to its constraints, macro legality and supply
+# connections. ENGINE_CHECK_DB and ENGINE_CHECK_SDC point the check at other
+# inputs; the first SDC is the functional mode.
+ENGINE_CHECK_DB  ?= $(bp_engine_DIR)/4_place.odb
+ENGINE_CHECK_SDC ?= constraints/bp_engine_func.sdc constraints/bp_engine_shift.sdc
+ENGINE_CHECK_RUN  = env LEVEL=bp_engine THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit flow/check_setup.tcl
+
+$(bp_engine_DIR)/check_setup.hash: $(bp_engine_DIR)/4_place.hash FORCE
+	$(call write_hash,$(FLOW_SHARED) flow/bp_engine.cfg flow/check_setup.tcl $(ENGINE_CHECK_SDC) $<)
+
+$(bp_engine_DIR)/check_setup.pass: LEVEL := bp_engine
+$(bp_engine_DIR)/check_setup.pass: STAGE := check_setup
+$(bp_engine_DIR)/check_setup.pass: $(bp_engine_DIR)/check_setup.hash $(ENGINE_CHECK_DB)
+	$(call run_stage,env CHECK_DB=$(ENGINE_CHECK_DB) CHECK_SDC="$(ENGINE_CHECK_SDC)" $(ENGINE_CHECK_RUN))
+	@grep -E "^(PASS|FAIL)" $(@D)/reports/check_setup.rpt
+	@cp $(@D)/reports/check_setup.rpt $@
+
+# Each bad input must fail its own item: a bad SDC is passed as the check's
+# SDC, and a planted fault goes into a copy of the placed database.
+ENGINE_BAD_DIR   := $(bp_engine_DIR)/check_bad
+ENGINE_BAD_SDC   := unmatched:sdc_objects unconstrained:constrained
+ENGINE_BAD_DB    := macro_overlap:macros macro_off_grid:macros macro_outside:macros macro_unplaced:macros supply_open:supply_pins
+EXPECT_FAILURE   := checks/expect_failure.sh
+
+.PHONY: engine-check engine-check-bad ci-engine
+engine-check: $(bp_engine_DIR)/check_setup.pass
+
+engine-check-bad: $(bp_engine_DIR)/4_place.odb
+	@status=0; \
+	for entry in $(ENGINE_BAD_SDC); do \
+	    name=$${entry%%:*}; item=$${entry##*:}; dir=$(ENGINE_BAD_DIR)/$$name; mkdir -p $$dir; \
+	    BUILD_DIR=$$dir CHECK_DB=$(bp_engine_DIR)/4_place.odb CHECK_SDC=tests/cases/engine_check/$$name.sdc \
+	        $(EXPECT_FAILURE) $$name $$dir/check.log "^FAIL $$item " $(ENGINE_CHECK_RUN) || status=1; \
+	done; \
+	for entry in $(ENGINE_BAD_DB); do \
+	    name=$${entry%%:*}; item=$${entry##*:}; dir=$(ENGINE_BAD_DIR)/$$name; mkdir -p $$dir; \
+	    if ! GOOD_DB=$(bp_engine_DIR)/4_place.odb BAD_DB=$$dir/bad.odb FAULT=$$name \
+	        $(OPENROAD) -no_init -no_splash -exit tests/cases/engine_check/break_placement.tcl > $$dir/break.log 2>&1; then \
+	        tail -5 $$dir/break.log; status=1; continue; \
+	    fi; \
+	    BUILD_DIR=$$dir CHECK_DB=$$dir/bad.odb CHECK_SDC="$(ENGINE_CHECK_SDC)" \
+	        $(EXPECT_FAILURE) $$name $$dir/check.log "^FAIL $$item " $(ENGINE_CHECK_RUN) || status=1; \
+	done; \
+	exit $$status
+
+ci-engine: engine-place engine-check
+
 include flow/top.mk
+include checks/checks.mk
+include flow/ci.mk

@@ -28,10 +28,10 @@ The top is configured by the parameters in the following table.
 =================  =======  ==============================================
 Parameter          Default  Meaning
 =================  =======  ==============================================
-``NUM_ENGINES``    8        Engines in the row, 6 to 8
+``NUM_ENGINES``    6        Engines in the row, 6 to 8
 ``ENGINE_CHAINS``  4        Scan chains in each engine
 ``TOP_CHAINS``     8        Scan chains in the top's own logic
-``SCAN_CHAINS``    40       ``NUM_ENGINES * ENGINE_CHAINS + TOP_CHAINS``
+``SCAN_CHAINS``    32       ``NUM_ENGINES * ENGINE_CHAINS + TOP_CHAINS``
 =================  =======  ==============================================
 
 3. Top-level ports
@@ -288,7 +288,8 @@ table.
 =======================  ===================================================
 Signal                   Content
 =======================  ===================================================
-``tile_valid``           A beat is on the bus
+``tile_valid``           A beat for this engine or a broadcast is on the
+                         bus; each tap passes only those
 ``tile_kind[1:0]``       0 tile, 1 header, 2 steps, 3 weights
 ``tile_engine[2:0]``     Target engine for kinds 0 and 1
 ``tile_index[11:0]``     Kind 0: [11:8] view ``v`` and [7:0] address ``a``
@@ -317,8 +318,11 @@ to all engines, before any other beat of the job.
 ===============
 
 The ports of ``bp_engine`` are listed in the following table. They lie on
-the engine's south edge in one order, the same for every copy. Every
-input is registered at the pins and every output comes from a register.
+the engine's south edge in one order, the same for every copy, which the
+flow's pin script gives. Every output comes from a register, and every
+input goes to a register at the pins. ``rst_n``, ``vox_hold`` and the tile
+control bits also pass a few gates into the flops that enable the clock
+gates one cycle ahead.
 
 ===================================  =====  ===================================
 Port                                 Dir    Description
@@ -409,9 +413,11 @@ on.
 11. Resets
 ==========
 
-Each reset is asserted asynchronously at its port and released through a
-synchronizer in its own domain. Every port holds its valid and ready
-outputs low while the logic behind it is in reset.
+Each reset may be asserted at its port at any time and is taken into its
+own domain through a two-stage synchronizer, so the domain is in reset from
+the third rising edge of its clock after the port falls until the third
+edge after it rises. Every port holds its valid and ready outputs low while
+the logic behind it is in reset.
 
 A reset of ``rst_n`` alone abandons the job, holds every AXI4 valid and
 ready low and returns the engines to idle. The register file then clears

@@ -281,6 +281,17 @@ module bp_loader #(
   logic [NUM_ENGINES-1:0] row_room;
   logic [NUM_ENGINES-1:0] header_send;
 
+  // The collector's row-done strobes are registered before they reach the
+  // counters, so that the count is never one long path from the voxel FIFOs.
+  logic [NUM_ENGINES-1:0] row_done_seen;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      row_done_seen <= '0;
+    else
+      row_done_seen <= row_done;
+  end
+
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : engine_count
     assign row_room[engine] = (row_count[engine] < ROW_WIDTH'(ADDRESS_QUEUE_DEPTH));
 
@@ -293,14 +304,14 @@ module bp_loader #(
           credit[engine] <= 1'b0;
         else if (header_taken[engine])
           credit[engine] <= 1'b1;
-        row_count[engine] <= row_count[engine] + ROW_WIDTH'(row_push[engine]) - ROW_WIDTH'(row_done[engine]);
+        row_count[engine] <= row_count[engine] + ROW_WIDTH'(row_push[engine]) - ROW_WIDTH'(row_done_seen[engine]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (!clear) begin
         assert (!(header_taken[engine] && credit[engine]));
-        assert (!(row_done[engine] && row_count[engine] == '0 && !row_push[engine]));
+        assert (!(row_done_seen[engine] && row_count[engine] == '0 && !row_push[engine]));
       end
     end
   end
@@ -418,19 +429,75 @@ module bp_loader #(
   logic bus_free;
   logic head_skip;
   logic head_header;
+  logic head_ready;
   logic header_allowed;
+  logic header_waiting;
+  logic park_valid;
+  logic park_load;
+  logic park_send;
+  logic park_sent;
+  logic park_pending;
+  logic park_clock;
+  logic [255:0]           park_data;
+  logic [NUM_ENGINES-1:0] park_select;
 
   assign bus_free = !send_steps && !send_weights && !(read_is_payload && !abort);
 
-  assign header_allowed = |(head_select & credit & row_room) && !(slot_busy && |(head_select & slot_select));
+  assign header_allowed = |(head_select & credit & row_room)
+                       && !(slot_busy && |(head_select & slot_select))
+                       && !(park_valid && |(head_select & park_select));
 
+  // A header for the tile slot's engine is parked, so that headers for the
+  // other engines behind it are not held up by the stream.
   assign head_skip   = head_valid && head_malformed;
-  assign slot_load   = head_valid && !head_malformed && head_is_tile && !slot_busy && !clear;
-  assign head_header = head_valid && !head_malformed && !head_is_tile && header_allowed && bus_free && !clear;
-  assign queue_pop   = head_skip || slot_load || head_header;
+  assign slot_load   = head_valid && !head_malformed && head_is_tile && !slot_busy && !park_valid && !clear;
+  assign park_load   = head_valid && !head_malformed && !head_is_tile && slot_busy && |(head_select & slot_select)
+                    && !park_valid && !clear;
+  assign park_send   = park_valid && !slot_busy && |(park_select & credit & row_room) && bus_free && !clear;
+  assign head_ready  = head_valid && !head_malformed && !head_is_tile && header_allowed;
+  assign head_header = head_ready && bus_free && !park_send && !clear;
+  assign queue_pop   = head_skip || slot_load || park_load || head_header;
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : header_decode
-    assign header_send[engine] = head_header && head_select[engine];
+    assign header_send[engine] = (head_header && head_select[engine]) || (park_send && park_select[engine]);
+  end
+
+  // Parked header
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      park_valid <= 1'b0;
+      park_sent  <= 1'b0;
+    end else begin
+      if (park_load)
+        park_valid <= 1'b1;
+      else if (park_send)
+        park_valid <= 1'b0;
+      park_sent <= park_send;
+    end
+  end
+
+  // The parked header stays pending until its row is counted.
+  assign park_pending = park_valid || park_sent;
+
+  bp_clock_gate park_gate (
+    .clk       (clk),
+    .enable    (park_load || !main_reset_n),
+    .scan_en   (scan_en),
+    .clk_gated (park_clock)
+  );
+
+  always_ff @(posedge park_clock) begin
+    park_data   <= head_data;
+    park_select <= head_select;
+  end
+
+  // Payload reads pause while a header waits only for the bus, since the
+  // beats of back-to-back bursts would leave it no free cycle.
+  always_ff @(posedge clk) begin
+    if (clear)
+      header_waiting <= 1'b0;
+    else
+      header_waiting <= head_ready && !bus_free;
   end
 
   assign command_error = head_skip && !clear;
@@ -468,7 +535,7 @@ module bp_loader #(
   assign payload_length   = (slot_request_left < 10'(payload_boundary)) ? 5'(slot_request_left) : payload_boundary;
 
   assign request_command = job_active && fetch_left != 20'd0 && command_length != 5'd0 && fetch_enough;
-  assign request_payload = slot_state == SLOT_STREAM && slot_request_left != 10'd0;
+  assign request_payload = slot_state == SLOT_STREAM && slot_request_left != 10'd0 && !header_waiting;
 
   assign address_load       = !clear && !address_valid && track_count != 3'(TRACK_DEPTH) && (request_command || request_payload);
   assign address_is_payload = request_payload && (!request_command || prefer_payload);
@@ -572,7 +639,7 @@ module bp_loader #(
   logic                   payload_forward;
 
   assign payload_forward = read_is_payload && !abort;
-  assign output_load     = !clear && (send_steps || send_weights || payload_forward || head_header);
+  assign output_load     = !clear && (send_steps || send_weights || payload_forward || head_header || park_send);
 
   always_comb begin
     select_next = '0;
@@ -580,6 +647,10 @@ module bp_loader #(
     engine_next = head_engine;
     index_next  = '0;
     data_next   = head_data;
+    if (park_send) begin
+      engine_next = park_data[253:251];
+      data_next   = park_data;
+    end
     if (send_steps) begin
       select_next = '1;
       kind_next   = KIND_STEPS;
@@ -635,7 +706,9 @@ module bp_loader #(
   end
 
   always_ff @(posedge clk) begin
-    if (head_header)
+    if (park_send)
+      row_address <= park_data[250:216];
+    else if (head_header)
       row_address <= head_data[250:216];
   end
 
@@ -643,7 +716,7 @@ module bp_loader #(
   // Idle
   // ---------------------------------------------------------------------------
 
-  assign loader_idle = commands_left == 20'd0 && !slot_busy && reads_drained && !send_steps && !send_weights;
+  assign loader_idle = commands_left == 20'd0 && !slot_busy && !park_pending && reads_drained && !send_steps && !send_weights;
 
   // ---------------------------------------------------------------------------
   // Checks
@@ -670,6 +743,12 @@ module bp_loader #(
                 && head_select == queue_select[queue_head]);
       if (read_is_payload)
         assert (slot_state == SLOT_STREAM);
+      if (park_load)
+        assert (!park_valid);
+      if (park_valid && slot_busy)
+        assert (park_select == slot_select);
+      if (park_send)
+        assert (!head_header && !payload_forward);
       if (track_pop)
         assert (read_last);
     end
