@@ -54,13 +54,13 @@ set_output_delay {*}$outside -min 0    $main_outputs
 # ----------------------------------------------------------------------------
 
 # The scan ports are static in functional mode and reach only scan-in pins
-# and chain ends. Their inputs take no outside delay and their outputs 100 ps,
-# so that chains ending far down the strip keep a cycle of repeated wire.
-# Shift mode holds them to the 2.5 ns budget.
+# and chain ends. Inputs take 10 ps outside the block and outputs 100 ps, so
+# that chains ending far down the strip keep a cycle of repeated wire. Shift
+# mode holds them to the 2.5 ns budget.
 set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay  {*}$outside -max 0    $scan_inputs
+set_input_delay  {*}$outside -max 10   $scan_inputs
 set_input_delay  {*}$outside -min 0    $scan_inputs
 set_output_delay {*}$outside -max 100  $scan_outputs
 set_output_delay {*}$outside -min 0    $scan_outputs

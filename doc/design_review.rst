@@ -13,8 +13,8 @@ The plan was reviewed before design work by reviewers who had no part in
 it and read only the requirements and the plan. Every finding is listed
 in the following table with its failing case, its severity, the fix now
 in the specification and the run that covers it. Runs named ``+test=...``
-are runs of the top testbench. Sign-off runs and CI checks marked
-planned are not configured yet.
+are runs of the top testbench. Runs named in ``runs/`` are flow and
+sign-off runs. Items marked planned have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -79,22 +79,23 @@ planned are not configured yet.
      - Serious
      - The loader sends address and view on ``tile_index``. The mid-strip
        station is dropped, so each path takes 4 cycles with one spare.
-     - Sign-off setup timing of ``bp_engine`` (planned), and the
-       collector's latency assertion in every run
+     - Sign-off setup timing of ``bp_engine`` (run engine_signoff_1,
+       +42.5 ps), and the latency assertions of the RTL in every run
    * - 9
      - The IR drop split leaves the top grid less than its drop.
      - Serious
      - 0.75% in the engine and 2.25% in the top, with source points along
        the M9 straps under each pad.
-     - Sign-off ir check of ``bp_engine`` and ``bp_top`` (planned)
+     - Sign-off ir check of ``bp_engine`` (run engine_signoff_1, 0.749%
+       against 0.75%); that of ``bp_top`` (planned)
    * - 10
      - The SRAM pins lie on a long edge, so rotated columns do not fit the
        engine.
      - Serious
      - Columns in R0 or MY with their pins facing vertical channels, two
        columns sharing one channel.
-     - Engine floorplan stage (``2_floorplan``), CI check of macro
-       orientation (planned)
+     - Engine floorplan stage (``2_floorplan``), and the CI floorplan
+       check ``checks/floorplan_check.tcl`` (macro orientation)
    * - 11
      - A synchronous reset gets no clock in frozen stages, so stale voxels
        leave after it.
@@ -138,15 +139,15 @@ planned are not configured yet.
      - Minor
      - Engines of about 118 um, a strip of about 1,100 by 212 um and a top
        of about 17,000 cells.
-     - Utilization report of the engine placement stage (``4_place``),
-       CI utilization check (planned)
+     - Utilization of the engine floorplan (53.0%) and placement (53.5%)
+       in the CI floorplan check; 56.7% routed (run engine_route_1)
    * - 18
      - Three compare levels (1.26 ns) or two dependent division steps
        (1,030 ps) exceed a stage.
      - Minor
      - At most two compare levels a stage, and divider stages of two bits
        from three parallel subtractions.
-     - Sign-off setup timing of ``bp_engine`` (planned)
+     - Sign-off setup timing of ``bp_engine`` (run engine_signoff_1)
    * - 19
      - A registered FIFO stage adds a cycle to the result path.
      - Minor

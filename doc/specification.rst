@@ -27,20 +27,23 @@ floorplan, the clocking and the budgets.
 --------
 
 ``NUM_ENGINES`` is set within 6 to 8 to come nearest to 222,000 placed
-cells. The count on which that choice rests is given in the following
-table. Its cell counts are estimates (e), to be replaced by the counts of
-the first full synthesis, and ``NUM_ENGINES`` is chosen again with them.
+cells. The counts of the first synthesis and placement, on which that
+choice rests, are given in the following table (run records sizing and
+engine_place_1).
 
 =====================  =========  ===========  ==========  ============
 Level                  Instances  Cells each   SRAMs each  Cells
 =====================  =========  ===========  ==========  ============
-``bp_engine``          8          26,000 (e)   9           208,000 (e)
-``bp_top``, own logic  1          17,000 (e)   0           17,000 (e)
-Total                                          72          225,000 (e)
+``bp_engine``          6          48,400       9           290,400
+``bp_top``, own logic  1          40,100       0           40,100
+Total                                          54          330,500
 =====================  =========  ===========  ==========  ============
 
-With these counts, 6, 7 and 8 engines give 173,000, 199,000 and 225,000
-cells, so ``NUM_ENGINES`` is 8.
+The engine cells are placed cells and the top's are synthesized cells.
+With these counts, 6, 7 and 8 engines give about 330,000, 385,000 and
+440,000 cells, so ``NUM_ENGINES`` is 6. The engine is about 1.9 times
+the plan's estimate of 26,000 cells, mostly in its eighteen multiplier
+trees.
 
 2. Engine
 =========
@@ -225,7 +228,7 @@ command behind a second tile command waits until the slot is free.
 -------------
 
 Each engine's results enter the collector through an input register and a
-voxel FIFO of 12 entries. The FIFO feeds a packing register, which fills
+voxel FIFO of 16 entries. The FIFO feeds a packing register, which fills
 with sixteen voxels, and a beat register, which holds one full beat. While
 the FIFO is empty and the packing register can take a voxel, the voxel
 passes the FIFO, so the FIFO adds no cycle to the result path.
@@ -266,9 +269,9 @@ Edge    Event
 
 Voxels are written at edges 1 to 8, so a FIFO of depth ``D`` takes the
 threshold ``D - 8``. Since the occupancy rises by at most one a cycle, it
-is exactly at the threshold when the hold is set. The FIFO has 12 entries
-and the threshold is 4, which leaves 4 voxels for the packing register
-while a release makes its round trip. A release follows only a
+is exactly at the threshold when the hold is set. The FIFO has 16 entries
+and the threshold is 8, so the voxels of the round trip fill it exactly
+and none is lost. A release follows only a
 blocked write path, so it does not lower the sustained rate.
 
 The FIFO replaces a hold taken from the packing register alone. A row of
@@ -500,26 +503,24 @@ SRAMs and synchronizers are instantiated through the wrappers
 Engine utilization is 53%, counted as the area of the synthesized cells,
 with every flip-flop taken as its scan twin, plus the SRAMs, over the
 core area. The engine's height is fixed by the strip and its core width
-follows from this area. Until the first full synthesis the cell area is
-an estimate of 0.16 um2 a cell, for a netlist in which a quarter of the
-cells are scan flip-flops of 0.36 um2 and the rest average 0.09 um2. The
-derivation is given in the following table.
+follows from this area. The derivation from the synthesized netlist of
+run engine_route_1 is given in the following table.
 
 =========================================  ====================
 Quantity                                   Value
 =========================================  ====================
-Cells                                      26,000 (e)
-Cell area at 0.16 um2                      4,160 um2 (e)
-SRAM area, 9 x 16.72 x 42.0 um             6,320 um2
-Core area at 53%                           19,774 um2 (e)
+Cells, synthesized                         49,384
+Cell area with scan twins                  6,486.5 um2
+SRAM area, 9 x 16.72 x 42.0 um             6,320.2 um2
+Core area at 53%                           24,168 um2
 Die height, on the 2.16 um grid            179.28 um
 Core height, 2.16 um margins               174.96 um
-Core width                                 113.02 um (e)
-Die width                                  117.34 um (e)
+Core width                                 138.13 um
+Die width                                  142.45 um
 =========================================  ====================
 
-The cell area grows by 8 to 24% from the scan netlist to routing, so the
-placed utilization is expected between 55% and 58%.
+Placement, the clock tree and hold buffers raise the utilization to 56.7%
+in the routed engine.
 
 The nine SRAMs stand in three columns of three at the north of the core,
 at a pitch of 43.2 um, which is their height rounded up to the 2.16 um
@@ -540,7 +541,7 @@ sides of it.
 8.2 Strip outline
 -----------------
 
-The strip is about 1,100 um long and 212 um tall, with the west edge
+The strip is about 998 um long and 211 um tall, with the west edge
 toward the NoC bridge. The projection filter lies to the north and the
 DRAM controller to the south, so every port is on the west edge. The west
 block holds the ports, the loader, the collector and the register file.
@@ -549,11 +550,11 @@ The outline is built up as in the following table.
 ==============================================  ================
 Part                                            Size
 ==============================================  ================
-West block, full height                         70.08 um
-8 engines at 117.34 um                          938.7 um (e)
-7 channels between engines at 9.60 um           67.2 um
+West block, full height                         90.24 um
+6 engines at 142.45 um                          854.7 um
+5 channels between engines at 9.61 um           48.1 um
 East margin                                     4.8 um
-Length                                          1,081 um (e)
+Length                                          997.8 um
 Corridor                                        28.08 um
 Engine                                          179.28 um
 North margin                                    4.05 um
@@ -689,18 +690,16 @@ configuration and scripts.
 11. Estimates
 =============
 
-The numbers in the following table rest on estimates. Each is replaced by
-the figure named beside it, and the outlines and ``NUM_ENGINES`` follow
-the cell counts.
+The numbers in the following table still rest on estimates. Every other
+size in this specification comes from the runs named beside it.
 
 ==============================================  ==============================
-Number                                          Replaced by
+Number                                          Source of the estimate
 ==============================================  ==============================
-26,000 cells an engine, 17,000 in the top       Synthesis count
-``NUM_ENGINES`` = 8                             Synthesis count (section 1.1)
-0.16 um2 a cell with scan twins                 Synthesized area
-Placed utilization of 55% to 58%                Placement
-Engine width 117.34 um, strip length 1,081 um   Engine floorplan
-3 mW for each SRAM                              SRAM power model
-Slow-corner stage delays of section 2.2         Engine timing
+3 mW for each SRAM                              Specification; the SRAM has
+                                                no power model
+SRAM timing                                     Typical-only view, derated by
+                                                10% at every corner
+Top outline and timing                          Placement only (run
+                                                top_place_6c); not routed
 ==============================================  ==============================

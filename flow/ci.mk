@@ -7,11 +7,11 @@ CI_DIR := $(BUILD)/ci
 .PHONY: ci ci-bench ci-early ci-checks
 
 # ----------------------------------------------------------------------------
-# Bench on the RTL
+# Bench and mutants on the RTL
 # ----------------------------------------------------------------------------
 
 ci-bench:
-	signoff run signoff/bp_top.toml --only lock,design,bench --out $(CI_DIR)/bench
+	signoff run signoff/bp_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -21,7 +21,7 @@ ci-bench:
 # the engine's views from that placement.
 ci-early: ci-engine engine-abstract top-synth
 	signoff run signoff/bp_engine.toml --early $(bp_engine_DIR)/4_place.odb --out $(CI_DIR)/early_engine
-	signoff run signoff/bp_top.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/early_top
+	signoff run signoff/bp_top.toml -D engine=$(ABSTRACT_DIR) --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/early_top
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -51,6 +51,18 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location at placement"
 
 # ----------------------------------------------------------------------------
+# Scan ports in functional mode
+# ----------------------------------------------------------------------------
+
+# The scan ports are static in functional mode; shift mode holds them to
+# the specification's 2.5 ns.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.010]
+output_ns = [0.0, 0.100]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

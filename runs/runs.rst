@@ -1,0 +1,41 @@
+.. ===========================================================================
+.. runs.rst    Table of implementation runs
+.. ===========================================================================
+
+=========================================
+Baroque-BP Runs
+=========================================
+
+1. Table of runs
+================
+
+Every run that decided something is listed in the following table. Slacks
+are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup
+uncertainty, and hold is at the fast corner, both from the flow's own
+reports unless the run is a sign-off run. Figures that rest on the
+typical-only SRAM view are estimates. The commit is the one whose RTL,
+constraints and scripts the run used; "tree" marks a working tree that
+was committed later with changes named in the record.
+
+=====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
+Run                    Level      Stage        WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Util.   Commit
+=====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
+engine_place_1         bp_engine  4_place      0 (+73.5) 0          n/a      0         n/a    53.5%   ca33af9
+top_place_8            bp_top     4_place      -545.7    -118,344   n/a      n/a       n/a    n/a     tree before ae52a2f
+top_place_6a           bp_top     4_place      -423.4    -20,630    n/a      n/a       n/a    n/a     tree before ae52a2f
+engine_route_1         bp_engine  7_finish     0 (+43.2) 0          +7.9     0         0      56.7%   51720d3
+engine_signoff_1       bp_engine  sign-off     0 (+42.5) 0          +7.9     0         0      56.7%   51720d3
+top_place_6b           bp_top     4_place      -97.2     -3,894     n/a      n/a       n/a    n/a     51720d3
+=====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
+
+The utilization column is placed cells, taps and macros over the core.
+For the top it is not a single figure: the west block and the corridor are
+given in each record.
+
+2. Records
+==========
+
+The records of the runs are the following files in this folder:
+``sizing.rst`` (first synthesis of both levels and the choice of
+``NUM_ENGINES``), ``engine_place_1.rst``, ``engine_route_1.rst`` (with the
+physical sign-off run), and ``top_place.rst`` (the three top placements).
