@@ -35,7 +35,7 @@ puts "tap cells fenced: $tap_count"
 
 # The west block is dense and the corridor almost empty, and with the stock
 # step limit the placer diverged (GPL-0307) once the taps were fenced.
-global_placement -timing_driven -density $place_density -max_phi_cof 1.02
+global_placement -timing_driven -density $place_density -max_phi_coef 1.02
 
 # ----------------------------------------------------------------------------
 # Scan chains
