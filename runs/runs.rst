@@ -26,6 +26,7 @@ top_place_6a           bp_top     4_place      -423.4    -20,630    n/a      n/a
 engine_route_1         bp_engine  7_finish     0 (+43.2) 0          +7.9     0         0      56.7%   51720d3
 engine_signoff_1       bp_engine  sign-off     0 (+42.5) 0          +7.9     0         0      56.7%   51720d3
 top_place_6b           bp_top     4_place      -97.2     -3,894     n/a      n/a       n/a    n/a     51720d3
+top_place_6c           bp_top     4_place      -37.6     -95.4      n/a      n/a       n/a    n/a     dc532d8
 =====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.

@@ -53,7 +53,7 @@ the W data register. The same revision brought the top from 42,445 to
 
 Commit 51720d3 placed with WNS -97.2 ps and TNS -3,894 ps. Utilization was
 35.4% in the west block and 7.0% in the corridor rows. The worst paths are
-given below (``excerpts/bp_top_place_paths_run1.txt``).
+given below (``excerpts/bp_top_place_paths_6b.txt``).
 
 ::
 
@@ -72,3 +72,32 @@ crosses the whole strip to engine 5 needs about 650 ps of repeated wire.
 They now take 10 ps, since they are static in functional mode. The
 row-done strobes of the collector are registered before the loader's row
 counters, which removes the second path.
+
+5. Six engines, final constraints (top_place_6c)
+================================================
+
+The RTL of commit 5599ea2 with the flow of commit dc532d8 placed with WNS
+-37.6 ps and TNS -95.4 ps, within the 47 ps that the trial netlist allows.
+Global placement no longer diverged with a step limit of 1.02. The worst
+paths are given below (``excerpts/bp_top_place_paths_6c.txt``).
+
+::
+
+    Startpoint: scan_in[20] (input port clocked by clk)
+    Endpoint: engine_column[5].engine_core
+                                 -37.6   slack (VIOLATED)
+    Startpoint: scan_in[19] (input port clocked by clk)
+    Endpoint: engine_column[4].engine_core
+                                 -27.7   slack (VIOLATED)
+    Startpoint: loader.fetch_left[13]$_SDFFE_PP0P_
+    Endpoint: loader.fetch_address[33]$_DFFE_PP_
+                                  -0.8   slack (VIOLATED)
+
+The functional paths are within 1 ps. The remaining misses are scan inputs
+that cross the strip to engines 4 and 5 in functional mode, where the
+engine's port budget leaves them about 600 ps for 800 to 900 um of wire.
+The planned fix is a scan input register stage in each engine's tap
+column, or ports for the far engines' chains placed by the flow's pin
+script nearest the corridor. Utilization was 37.8% in the west block and
+6.4% in the corridor rows, with 46,573 instances. The clock tree and
+routing of the top were not run.

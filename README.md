@@ -35,10 +35,10 @@ commit whose sources made it.
 | Engine clock slew at TT | 60 ps | 66.4 ps at 3 pins | engine_signoff_1, 51720d3 | open |
 | Engine port buffers | every port | 6 ports unbuffered | engine_signoff_1, 51720d3 | open |
 | Engine utilization | 53% | 53.0% scan netlist, 56.7% routed | engine_route_1, 51720d3 | see note |
-| SLVT share | <= 35% | 6.8% engine, 15.2% top | engine_route_1, top_place_6b | met (flow report) |
-| Top placed WNS, slow corner | >= -47 ps | -97.2 ps (scan ports), -47.6 ps functional | top_place_6b, 51720d3 | open |
-| Top cells (synthesis) | <= 42,000 | 40,087 | top_place_6b, 51720d3 | met |
-| Channels between engines | <= 12 um | 9.612 um | top_place_6b, 51720d3 | met |
+| SLVT share | <= 35% | 6.8% engine, 14.8% top | engine_route_1, top_place_6c | met (flow report) |
+| Top placed WNS, slow corner | >= -47 ps | -37.6 ps (scan ports), -0.8 ps functional | top_place_6c, dc532d8 | met at placement |
+| Top cells (synthesis) | <= 42,000 | 40,579 | top_place_6c, dc532d8 | met |
+| Channels between engines | <= 12 um | 9.612 um | top_place_6c, dc532d8 | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 5599ea2 | met |
 | Bench on RTL | every run passes | 10 of 10 runs (14 of 14 items) | `signoff --only bench`, 5599ea2 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90.0% (6 survivors) | `signoff --only mutants`, 5599ea2 | met |
