@@ -92,7 +92,7 @@ module bp_axi_memory #(
   bit          gap_taken     = 1'b0;
 
   // --------------------------------------------------------------------------
-  // Address helpers
+  // Address arithmetic
   // --------------------------------------------------------------------------
 
   function automatic bit inside_memory(input logic [39:0] address, input int beats);
