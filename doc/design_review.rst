@@ -9,8 +9,8 @@ Baroque-BP Design Review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who had no part in
-it and read only the requirements and the plan. Every finding is listed
+The plan was reviewed before design work, independently of its design and
+from the requirements and the plan alone. Every finding is listed
 in the following table with its failing case, its severity, the fix now
 in the specification and the run that covers it. Runs named ``+test=...``
 are runs of the top testbench. Runs named in ``runs/`` are flow and
