@@ -47,7 +47,7 @@ FLOW_SHARED := flow/platform.tcl flow/common.tcl
 define level_rules
 
 $(1)_DIR   := $(BUILD)/$(1)
-$(1)_RTL    = $$(shell cat $(BUILD)/$(1)/1_synth.files 2>/dev/null || ls rtl/*.sv)
+$(1)_RTL   := $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 $(1)_BASE  := $(FLOW_SHARED) flow/$(1).cfg $(3)
 
 $$($(1)_DIR)/1_synth.hash: FORCE

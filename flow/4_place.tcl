@@ -26,6 +26,10 @@ global_placement -timing_driven -density $place_density
 # Chains are stitched by location once the flops have their places.
 set chain_lengths [stitch_scan_chains $scan_chains $scan_strip_width]
 
+# Every port that switches meets a buffer, the chain ends included, so the
+# level's pin timing does not hang on the logic behind the pin.
+buffer_ports -inputs -outputs
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

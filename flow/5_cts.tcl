@@ -74,6 +74,10 @@ proc ungated_leaves {root} {
     return $leaves
 }
 
+# Each SRAM gets a clock buffer of its own beside it, fed from the net that
+# drives the nearest register leaf, so that it sits at the leaves' level of
+# the tree without loading a leaf and slowing its registers' edges.
+set sram_buffers 0
 foreach entry $sram_clocks {
     lassign $entry inst root
     set pin    [$inst findITerm clk]
@@ -91,8 +95,18 @@ foreach entry $sram_clocks {
     if {$best eq ""} {
         error "no register leaf of [$root getName] for [$inst getName]"
     }
-    $pin connect $best
-    puts [format "%s clocked from %s, driver %.1f um away" [$inst getName] [$best getName] [ord::dbu_to_microns $reach]]
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent      [[$leaf_buffer findITerm A] getNet]
+    set buffer      [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_buffers]
+    set output      [odb::dbNet_create $block clknet_sram_$sram_buffers]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation [expr {$x - [ord::microns_to_dbu 4.0]}] $y
+    $buffer setPlacementStatus PLACED
+    incr sram_buffers
+    puts [format "%s clocked beside %s, %.1f um away" [$inst getName] [$leaf_buffer getName] [ord::dbu_to_microns $reach]]
 }
 
 global_connect
