@@ -150,6 +150,7 @@ CASES = [
     ("trim2_mixed", lambda: resident_case(13, 2, [5, 4, 3, 2, 1, 2, 3, 4, 5], "mixed", 15, 3, 45)),
     ("trim3_zero_weights", lambda: resident_case(14, 3, [0, 0, 0, 0, 0, 0, 5, 7, 9], "ties", 31, 2, 24)),
     ("limits", lambda: limits_case(15)),
+    ("single_voxel_rows", lambda: resident_case(16, 2, [7, 1, 300, 2, 65535, 9, 4, 1, 30], "mixed", 0, 8, 50)),
 ]
 
 

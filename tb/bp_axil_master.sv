@@ -47,6 +47,10 @@ module bp_axil_master (
   int     check_errors    = 0;
   int     reset_cycles    = 0;
 
+  // Register cycles that BREADY or RREADY stay low after a request is taken
+  int     response_stall  = 0;
+  int     stalled_seen    = 0;
+
   // Request queue and results
   request_t    requests[$];
   int          issued    = 0;
@@ -128,6 +132,11 @@ module bp_axil_master (
     end
   endfunction
 
+  function automatic void stall_error(input string message);
+    protocol_errors++;
+    $display("ERROR: axi-lite: %s at cycle %0d", message, cycle);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Transfers
   // --------------------------------------------------------------------------
@@ -171,6 +180,29 @@ module bp_axil_master (
       end
     end
     accept_cycle = cycle;
+    if (response_stall > 0) begin
+      bready = 1'b0;
+      response_seen = 1'b0;
+      for (int i = 0; i < response_stall; i++) begin
+        @(negedge clk);
+        if (response_seen && (!bvalid || bresp !== response))
+          stall_error("B response changed while BREADY was low");
+        if (bvalid && (awready || wready))
+          stall_error("write channel ready while a B response waits");
+        if (bvalid && !response_seen) begin
+          response_seen = 1'b1;
+          response = bresp;
+          stalled_seen++;
+        end
+        @(negedge clk_cfg);
+        if (!rst_cfg_n) begin
+          bready = 1'b1;
+          response = LOST;
+          return;
+        end
+      end
+      bready = 1'b1;
+    end
     do begin
       @(negedge clk);
       response_seen = bvalid;
@@ -202,6 +234,32 @@ module bp_axil_master (
     end while (!taken);
     arvalid = 1'b0;
     accept_cycle = cycle;
+    if (response_stall > 0) begin
+      logic [31:0] held_data;
+      rready = 1'b0;
+      response_seen = 1'b0;
+      held_data = '0;
+      for (int i = 0; i < response_stall; i++) begin
+        @(negedge clk);
+        if (response_seen && (!rvalid || rdata !== held_data || rresp !== response))
+          stall_error("R response changed while RREADY was low");
+        if (rvalid && arready)
+          stall_error("AR ready while an R response waits");
+        if (rvalid && !response_seen) begin
+          response_seen = 1'b1;
+          held_data = rdata;
+          response = rresp;
+          stalled_seen++;
+        end
+        @(negedge clk_cfg);
+        if (!rst_cfg_n) begin
+          rready = 1'b1;
+          response = LOST;
+          return;
+        end
+      end
+      rready = 1'b1;
+    end
     do begin
       @(negedge clk);
       response_seen = rvalid;

@@ -615,6 +615,49 @@ module bp_top_tb;
     lite_wait(ticket);
   endtask
 
+  // Every configuration register and IRQ_EN, with its readable bits
+  localparam int SETTING_COUNT = 6 + 2 * NUM_VIEWS;
+
+  function automatic logic [11:0] setting_offset(input int i);
+    case (i)
+      0:       return REG_CMD_BASE_LO;
+      1:       return REG_CMD_BASE_HI;
+      2:       return REG_CMD_COUNT;
+      3:       return REG_ROW_LEN;
+      4:       return REG_TRIM;
+      5:       return REG_IRQ_EN;
+      default: return i < 6 + NUM_VIEWS ? REG_STEP0 + 12'(4 * (i - 6)) : REG_WEIGHT0 + 12'(4 * (i - 6 - NUM_VIEWS));
+    endcase
+  endfunction
+
+  function automatic logic [31:0] setting_bits(input int i);
+    case (i)
+      0:       return 32'hFFFF_FFE0;
+      1:       return 32'h0000_00FF;
+      2:       return 32'h000F_FFFF;
+      3:       return 32'h0000_FFFF;
+      4:       return 32'h0000_0003;
+      5:       return 32'h0000_0F00;
+      default: return i < 6 + NUM_VIEWS ? 32'h00FF_FFFF : 32'h0000_FFFF;
+    endcase
+  endfunction
+
+  task automatic fill_settings();
+    int ticket;
+    for (int i = 0; i < SETTING_COUNT; i++)
+      void'(lite.push(1'b0, setting_offset(i), 32'hFFFF_FFFF, 4'hF, OKAY, 1'b0, '0));
+    for (int i = 0; i < SETTING_COUNT; i++)
+      ticket = lite.push(1'b1, setting_offset(i), setting_bits(i), '0, OKAY, 1'b1, '1);
+    lite_wait(ticket);
+  endtask
+
+  task automatic expect_settings_reset();
+    int ticket;
+    for (int i = 0; i < SETTING_COUNT; i++)
+      ticket = lite.push(1'b1, setting_offset(i), 32'h0, '0, OKAY, 1'b1, '1);
+    lite_wait(ticket);
+  endtask
+
   task automatic start_job();
     reads_allowed = 1'b1;
     reg_write(REG_CTRL, 32'h1);
@@ -728,7 +771,8 @@ module bp_top_tb;
       1:       return "trim1_ties";
       2:       return "trim2_mixed";
       3:       return "trim3_zero_weights";
-      default: return "limits";
+      4:       return "limits";
+      default: return "single_voxel_rows";
     endcase
   endfunction
 
@@ -1235,6 +1279,18 @@ module bp_top_tb;
     reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
     reg_expect(REG_IRQ_EN, 32'h0000_0F00);
     reg_write(REG_IRQ_EN, 32'h0);
+
+    // Responses held while BREADY and RREADY are low
+    lite.response_stall = 4;
+    reg_write(REG_TRIM, 32'h2);
+    reg_expect(REG_TRIM, 32'h2);
+    reg_write(12'h034, 32'h1, SLVERR);
+    reg_read(12'h0A4, data, SLVERR);
+    reg_expect(REG_ID, 32'h4250_0100);
+    lite.response_stall = 0;
+    if (lite.stalled_seen != 5)
+      fail($sformatf("%0d of 5 responses waited on a low ready", lite.stalled_seen));
+
     reads_before = memory.ar_count;
     reg_write(REG_CTRL, 32'hFFFF_FFFE);
     wait_cycles(40);
@@ -1327,7 +1383,7 @@ module bp_top_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_cases();
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < 6; i++)
       act(RUN_CASE, i);
     $display("cases: %0d zero weight sums, %0d samples outside the tile",
              scoreboard.zero_weight_voxels, scoreboard.outside_samples);
@@ -1424,6 +1480,18 @@ module bp_top_tb;
              voxels_during, stream_last - stream_first);
     if (voxels_during * 2 < int'(stream_last - stream_first))
       fail("engine 2 starved while engine 5's tiles streamed");
+
+    // Every engine gets a header behind its own tile command, which waits
+    // for the stream, and a header of the next engine passes it
+    act(JOB_BEGIN, 20, 2, 45);
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      act(HEADER, e, 45);
+      act(NEW_IMAGE, e, 2);
+      act(TILE, e, 0, tile_beats_for(45));
+      act(HEADER, e, 45);
+      act(HEADER, (e + 1) % NUM_ENGINES, 45);
+    end
+    run_job();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1561,6 +1629,21 @@ module bp_top_tb;
     act(CHECK_MEMORY, 0);
     reg_expect(REG_WEIGHT0, weight_taken ? 32'h3 : 32'h0);
     act(QUIET);
+    run_job();
+
+    // A second register reset in each cycle around the end of the abort
+    for (int gap = 0; gap < 8; gap++) begin
+      act(WAIT_IDLE, 4000);
+      fill_settings();
+      cfg_reset(8);
+      repeat (gap) @(negedge clk);
+      cfg_reset(8, 1'b0);
+      lite_write(REG_CTRL, 32'h1, response);
+      expect_equal($sformatf("START right after a second register reset, gap %0d", gap), 32'(response), 32'(SLVERR));
+      act(WAIT_IDLE, 4000);
+      expect_settings_reset();
+      reg_expect(REG_STATUS, 32'h0);
+    end
     run_job();
   endtask
 
