@@ -76,3 +76,56 @@ check-scan-shift-bad:
 	CHECK_DB=$(ENGINE_PLACED) SCAN_BUILD=$(CHECKS_DIR)/scan_shift_bad OPENROAD=$(OPENROAD) YOSYS=$(YOSYS) \
 	  $(EXPECT_FAIL) scan_shift_cut $(CHECKS_DIR)/scan_shift_bad/check.log "^SCAN chain [0-9]+ FAIL" \
 	  checks/scan_shift/run_scan_shift.sh tests/cases/scan_shift_bad/cut_scan_input.py
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+.PHONY: check-vt-share check-vt-share-bad
+
+VT_SHARE_DBS ?= $(ENGINE_PLACED)
+
+check-vt-share:
+	@set -e; for db in $(VT_SHARE_DBS); do CHECK_DB=$$db $(CHECK_OPENROAD) checks/vt_share.tcl | grep -E "^(PASS|FAIL)"; done
+
+# Most low-Vt cells of the placed engine are swapped to SLVT.
+check-vt-share-bad:
+	@mkdir -p $(CHECKS_DIR)/vt_share_bad
+	GOOD_DB=$(ENGINE_PLACED) BAD_DB=$(CHECKS_DIR)/vt_share_bad/bad.odb \
+	  $(CHECK_OPENROAD) tests/cases/vt_share_bad/swap_to_slvt.tcl > $(CHECKS_DIR)/vt_share_bad/swap.log 2>&1
+	CHECK_DB=$(CHECKS_DIR)/vt_share_bad/bad.odb \
+	  $(EXPECT_FAIL) slvt_share $(CHECKS_DIR)/vt_share_bad/check.log "^FAIL slvt_share " \
+	  $(CHECK_OPENROAD) checks/vt_share.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing and the engine port budget
+# ----------------------------------------------------------------------------
+
+.PHONY: check-flat-timing check-flat-timing-bad
+
+# Both levels are read from their sign-off runs' final netlists and
+# parasitics.
+FLAT_ENGINE ?= $(BUILD)/signoff/bp_engine
+FLAT_TOP    ?= $(BUILD)/signoff/bp_top
+FLAT_DIR    := $(CHECKS_DIR)/flat_timing
+
+check-flat-timing:
+	FLAT_ENGINE=$(FLAT_ENGINE) FLAT_TOP=$(FLAT_TOP) FLAT_BUILD=$(FLAT_DIR) checks/flat_timing.sh
+
+# The budgets are read against engine constraints of 10 ps, which the
+# design's own figures break, and the flat run is repeated with the main
+# clock at 400 ps, which it cannot meet.
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS_DIR)/flat_bad/sdc
+	for mode in func shift; do \
+	  sed -E 's/(set_(input|output)_delay +\{\*\}\$$outside +-max) +[0-9.]+/\1 10/' \
+	    constraints/bp_engine_$$mode.sdc > $(CHECKS_DIR)/flat_bad/sdc/bp_engine_$$mode.sdc; \
+	done
+	$(EXPECT_FAIL) flat_budget $(CHECKS_DIR)/flat_bad/budget.log "^FAIL engine_port_budget: " \
+	  tclsh checks/flat_budget.tcl $(FLAT_DIR) $(CHECKS_DIR)/flat_bad/sdc "func shift" "slow fast"
+	sed -E 's/^create_clock -name clk +-period [0-9.]+/create_clock -name clk -period 400/' \
+	  constraints/bp_top_func.sdc > $(CHECKS_DIR)/flat_bad/sdc/bp_top_func.sdc
+	FLAT_ENGINE=$(FLAT_ENGINE) FLAT_TOP=$(FLAT_TOP) FLAT_BUILD=$(CHECKS_DIR)/flat_bad/run \
+	  SDC_DIR=$(CHECKS_DIR)/flat_bad/sdc FLAT_MODES=func FLAT_CORNERS=slow \
+	  $(EXPECT_FAIL) flat_period $(CHECKS_DIR)/flat_bad/period.log "^FAIL flat_timing: func slow setup" \
+	  checks/flat_timing.sh
