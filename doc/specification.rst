@@ -659,6 +659,32 @@ registers and at the engine's registers, which the top's tree balances
 through the engine's insertion delay. The engine meets hold with no
 outside delay.
 
+8.6 RTL freeze
+--------------
+
+The RTL of both levels is frozen at the sources of commit 5599ea2, the last
+change to ``rtl/``. The runs of the first full pass (engine_route_2 and the
+top runs after it) call for no further RTL change, and the bench, coverage
+and mutant runs found no fault against this specification. Later RTL
+changes need a reason from a report, a review finding or a failing test.
+
+At freeze the engine synthesizes to 49,384 cells, and at 53% utilization
+the outline follows as derived in section 8.1. The outlines at freeze are
+given in the following table.
+
+===========  =====================  =====================  ===============
+Level        Die                    Core                   Utilization
+===========  =====================  =====================  ===============
+bp_engine    142.45 x 179.28 um     138.13 x 174.96 um     53.0%
+bp_top       997.8 x 211.41 um      995.64 x 209.25 um     see 8.2 and 8.3
+===========  =====================  =====================  ===============
+
+The engine's core width is the area of its synthesized cells with scan
+twins and its SRAMs, 12,807 um2, divided by 0.53 and by the core height of
+174.96 um. Its die adds the 2.16 um margin on each side. The strip's length
+is the west block, six engines and five channels and the east margin, and
+its height is the corridor, the engine and the north margin.
+
 9. Power
 ========
 
