@@ -129,3 +129,4 @@ check-flat-timing-bad:
 	  SDC_DIR=$(CHECKS_DIR)/flat_bad/sdc FLAT_MODES=func FLAT_CORNERS=slow \
 	  $(EXPECT_FAIL) flat_period $(CHECKS_DIR)/flat_bad/period.log "^FAIL flat_timing: func slow setup" \
 	  checks/flat_timing.sh
+include checks/scan_top.mk
