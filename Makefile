@@ -98,21 +98,30 @@ $$($(1)_DIR)/6_route.odb: STAGE := 6_route
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.hash $$($(1)_DIR)/5_cts.odb
 	$$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/6_route.tcl)
 
-$$($(1)_DIR)/7_finish.hash: $$($(1)_DIR)/6_route.hash FORCE
+$$($(1)_DIR)/6_eco.hash: $$($(1)_DIR)/6_route.hash FORCE
+	$$(call write_hash,$$($(1)_BASE) flow/6_eco.tcl flow/extract.tcl $$<)
+
+$$($(1)_DIR)/6_eco.odb: LEVEL := $(1)
+$$($(1)_DIR)/6_eco.odb: STAGE := 6_eco
+$$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.hash $$($(1)_DIR)/6_route.odb
+	$$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/6_eco.tcl)
+
+$$($(1)_DIR)/7_finish.hash: $$($(1)_DIR)/6_eco.hash FORCE
 	$$(call write_hash,$$($(1)_BASE) flow/7_finish.tcl flow/stream_gds.py flow/picture.tcl $$<)
 
 $$($(1)_DIR)/7_finish.odb: LEVEL := $(1)
 $$($(1)_DIR)/7_finish.odb: STAGE := 7_finish
-$$($(1)_DIR)/7_finish.odb: $$($(1)_DIR)/7_finish.hash $$($(1)_DIR)/6_route.odb
+$$($(1)_DIR)/7_finish.odb: $$($(1)_DIR)/7_finish.hash $$($(1)_DIR)/6_eco.odb
 	$$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/7_finish.tcl)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-finish $(2)-clean
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-finish $(2)-clean
 $(2)-synth:     $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-pdn:       $$($(1)_DIR)/3_pdn.odb
 $(2)-place:     $$($(1)_DIR)/4_place.odb
 $(2)-cts:       $$($(1)_DIR)/5_cts.odb
 $(2)-route:     $$($(1)_DIR)/6_route.odb
+$(2)-eco:       $$($(1)_DIR)/6_eco.odb
 $(2)-finish:    $$($(1)_DIR)/7_finish.odb
 
 $(2)-clean:

@@ -5,7 +5,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage 6_route $repair_corners
+load_stage 6_eco $repair_corners
 
 # ----------------------------------------------------------------------------
 # Fill
