@@ -22,7 +22,8 @@ suppress_message STA 1212
 foreach file [concat [cell_liberty $corner $flow_vts] [macro_liberty $macro_master]] {
     read_liberty $file
 }
-read_db $engine_dir/4_place.odb
+set stage $::env(ABSTRACT_STAGE)
+read_db $engine_dir/$stage.odb
 
 # The model is written from the constraints without their driving cell,
 # which would otherwise count into every arc and hide hold at the top.
@@ -36,9 +37,18 @@ foreach line [split [read $source_file] "\n"] {
 close $source_file
 close $model_file
 
-read_sdc $build_dir/bp_engine_model.sdc
-source $rc_tcl
-estimate_parasitics -placement
+# The routed views count the tree's latency into every arc, so the port
+# budgets are measured from it as in sign-off. The placed views, which CI
+# uses, have ideal clocks and estimated wires.
+if {$stage eq "7_finish"} {
+    set ::clock_tree_built 1
+    read_spef $engine_dir/7_finish.spef
+    read_sdc $build_dir/bp_engine_model.sdc
+} else {
+    read_sdc $build_dir/bp_engine_model.sdc
+    source $rc_tcl
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $build_dir/${design_name}_$corner.lib
@@ -47,8 +57,8 @@ write_timing_model -library_name ${design_name}_$corner -cell_name $design_name 
 # Abstract LEF
 # ----------------------------------------------------------------------------
 
-# The placed engine has no signal wiring yet, so every routing layer up to
-# its top one is covered, and the top routes over it on M7 only.
+# Every routing layer up to the engine's top one is covered, so the top
+# routes over it on M7 only.
 if {$corner eq "slow"} {
     set block [ord::get_db_block]
     set die   [$block getDieArea]

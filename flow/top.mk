@@ -11,6 +11,8 @@ ENGINE_CORNERS := slow fast typical
 # elsewhere on make's command line.
 export ENGINE_LEF      ?= $(ABSTRACT_DIR)/bp_engine.lef
 export ENGINE_LIB_SLOW ?= $(ABSTRACT_DIR)/bp_engine_slow.lib
+export ENGINE_LIB_FAST ?= $(ABSTRACT_DIR)/bp_engine_fast.lib
+export ENGINE_GDS      ?= $(ENGINE_DIR)/7_finish.gds
 
 TOP_SHARED := flow/platform.tcl flow/top/bp_top.cfg flow/top/top_common.tcl
 
@@ -18,17 +20,28 @@ TOP_SHARED := flow/platform.tcl flow/top/bp_top.cfg flow/top/top_common.tcl
 # Engine abstract
 # ----------------------------------------------------------------------------
 
-$(ABSTRACT_DIR)/abstract.hash: $(ENGINE_DIR)/4_place.hash FORCE
-	$(call write_hash,flow/platform.tcl flow/bp_engine.cfg flow/engine_abstract.tcl constraints/bp_engine_func.sdc $<)
+# $(1) folder, $(2) engine stage. The hand-off views come from the finished
+# engine; CI's early run of the top reads views of the placed one.
+define abstract_rules
+
+$(1)/abstract.hash: $(ENGINE_DIR)/$(2).hash FORCE
+	$$(call write_hash,flow/platform.tcl flow/bp_engine.cfg flow/engine_abstract.tcl constraints/bp_engine_func.sdc $$<)
 
 # One session for each corner; the slow one also writes the LEF.
-$(ABSTRACT_DIR)/bp_engine_%.lib: LEVEL := bp_engine
-$(ABSTRACT_DIR)/bp_engine_%.lib: STAGE = abstract_$*
-$(ABSTRACT_DIR)/bp_engine_%.lib: $(ABSTRACT_DIR)/abstract.hash $(ENGINE_DIR)/4_place.odb
-	$(call run_stage,env CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/engine_abstract.tcl)
+$(1)/bp_engine_%.lib: LEVEL := bp_engine
+$(1)/bp_engine_%.lib: STAGE = abstract_$$*
+$(1)/bp_engine_%.lib: $(1)/abstract.hash $(ENGINE_DIR)/$(2).odb
+	$$(call run_stage,env CORNER=$$* ABSTRACT_STAGE=$(2) $(OPENROAD) -no_init -no_splash -exit flow/engine_abstract.tcl)
 
-$(ABSTRACT_DIR)/bp_engine.lef: $(ABSTRACT_DIR)/bp_engine_slow.lib
-	@test -f $@
+$(1)/bp_engine.lef: $(1)/bp_engine_slow.lib
+	@test -f $$@
+
+endef
+
+PLACED_ABSTRACT_DIR := $(ENGINE_DIR)/abstract_place
+
+$(eval $(call abstract_rules,$(ABSTRACT_DIR),7_finish))
+$(eval $(call abstract_rules,$(PLACED_ABSTRACT_DIR),4_place))
 
 # ----------------------------------------------------------------------------
 # Top stages
@@ -58,24 +71,58 @@ $(TOP_DIR)/3_pdn.odb: STAGE := 3_pdn
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash $(TOP_DIR)/2_floorplan.odb
 	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/3_pdn.tcl)
 
-$(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.hash $(ENGINE_LIB_SLOW) FORCE
-	$(call write_hash,$(TOP_SHARED) flow/top/4_place.tcl flow/scan_chains.tcl flow/picture.tcl constraints/bp_top_func.sdc $(ENGINE_LIB_SLOW) $<)
+# Placement reads the engine's slow view but is not redone when only its
+# figures move: the clock tree stage and every later one are, and they
+# repair against the current views.
+$(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.hash FORCE | $(ENGINE_LIB_SLOW)
+	$(call write_hash,$(TOP_SHARED) flow/top/4_place.tcl flow/scan_chains.tcl flow/picture.tcl constraints/bp_top_func.sdc $<)
 
 $(TOP_DIR)/4_place.odb: LEVEL := bp_top
 $(TOP_DIR)/4_place.odb: STAGE := 4_place
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash $(TOP_DIR)/3_pdn.odb
 	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/4_place.tcl)
 
+$(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_place.hash $(ENGINE_LIB_FAST) FORCE
+	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/5_cts.tcl constraints/bp_top_func.sdc $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $<)
+
+$(TOP_DIR)/5_cts.odb: LEVEL := bp_top
+$(TOP_DIR)/5_cts.odb: STAGE := 5_cts
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash $(TOP_DIR)/4_place.odb
+	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/5_cts.tcl)
+
+$(TOP_DIR)/6_route.hash: $(TOP_DIR)/5_cts.hash FORCE
+	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/6_route.tcl $<)
+
+$(TOP_DIR)/6_route.odb: LEVEL := bp_top
+$(TOP_DIR)/6_route.odb: STAGE := 6_route
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash $(TOP_DIR)/5_cts.odb
+	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/6_route.tcl)
+
+$(TOP_DIR)/7_finish.hash: $(TOP_DIR)/6_route.hash $(ENGINE_GDS) FORCE
+	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/7_finish.tcl flow/top/stream_gds.py flow/picture.tcl $(ENGINE_GDS) $<)
+
+$(TOP_DIR)/7_finish.odb: LEVEL := bp_top
+$(TOP_DIR)/7_finish.odb: STAGE := 7_finish
+$(TOP_DIR)/7_finish.odb: $(TOP_DIR)/7_finish.hash $(TOP_DIR)/6_route.odb
+	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/7_finish.tcl)
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: engine-abstract top-synth top-floorplan top-pdn top-place top-clean
+.PHONY: engine-abstract engine-abstract-placed top-synth top-floorplan top-pdn top-place top-cts top-route top-finish top-clean
 engine-abstract: $(foreach corner,$(ENGINE_CORNERS),$(ABSTRACT_DIR)/bp_engine_$(corner).lib)
+engine-abstract-placed: $(foreach corner,$(ENGINE_CORNERS),$(PLACED_ABSTRACT_DIR)/bp_engine_$(corner).lib)
 top-synth:       $(TOP_DIR)/1_synth.v
 top-floorplan:   $(TOP_DIR)/2_floorplan.odb
 top-pdn:         $(TOP_DIR)/3_pdn.odb
 top-place:       $(TOP_DIR)/4_place.odb
+top-cts:         $(TOP_DIR)/5_cts.odb
+top-route:       $(TOP_DIR)/6_route.odb
+top-finish:      $(TOP_DIR)/7_finish.odb
 
 top-clean:
 	rm -rf $(TOP_DIR)
+
+$(ENGINE_DIR)/7_finish.gds: $(ENGINE_DIR)/7_finish.odb
+	@test -f $@

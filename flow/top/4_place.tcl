@@ -120,6 +120,9 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
 }
 puts "scan chains: $chain_lengths"
 
+# Every port that switches meets a buffer, the chain ends included.
+buffer_ports -inputs -outputs
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -24,27 +24,50 @@ proc read_physical_views {} {
     read_lef $::env(ENGINE_LEF)
 }
 
-# Without the engine's timing model, which comes from its placed database,
-# the floorplan and grid still build; placement stops.
-proc read_libraries {} {
+# Without the engine's timing model the floorplan and grid still build;
+# placement stops. Several corners are read only once the model exists.
+proc read_libraries {{corners slow}} {
     global flow_vts
     suppress_message STA 1212
-    foreach file [cell_liberty slow $flow_vts] {
-        read_liberty $file
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    if {[file exists $::env(ENGINE_LIB_SLOW)]} {
-        read_liberty $::env(ENGINE_LIB_SLOW)
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach file [cell_liberty $corner $flow_vts] {
+            read_liberty {*}$option $file
+        }
+        set model [engine_liberty $corner]
+        if {[file exists $model]} {
+            read_liberty {*}$option $model
+        } elseif {[llength $corners] > 1} {
+            error "no $corner timing model of the engine at $model"
+        }
     }
 }
 
-proc load_stage {stage} {
-    global build_dir design_sdc rc_tcl dont_use_cells min_route_layer max_route_layer
-    read_libraries
+proc engine_liberty {corner} {
+    return [file join [file dirname $::env(ENGINE_LIB_SLOW)] bp_engine_$corner.lib]
+}
+
+proc load_stage {stage {corners slow}} {
+    global build_dir rc_tcl dont_use_cells min_route_layer max_route_layer
+    read_libraries $corners
     read_db $build_dir/$stage.odb
-    read_sdc $design_sdc
+    read_constraints
     source $rc_tcl
     set_dont_use $dont_use_cells
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+}
+
+# The flow leaves the scan enable free, so that its tree is buffered for
+# slew and the shift paths get hold repair. Its own paths are timed in
+# sign-off's shift mode, at 10 ns.
+proc read_constraints {} {
+    global design_sdc
+    read_sdc $design_sdc
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
 }
 
 proc save_stage {stage} {
