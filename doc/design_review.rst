@@ -174,8 +174,8 @@ following table in the same form.
        before ``vox_hold`` acts (rows of 17 with ``m_axi_wready`` low, or
        three engines completing beats in one cycle).
      - Serious
-     - A voxel FIFO of 12 entries for each engine ahead of the packing
-       register, with ``vox_hold`` from its occupancy (threshold 4).
+     - A voxel FIFO of 16 entries for each engine ahead of the packing
+       register, with ``vox_hold`` from its occupancy (threshold 8).
      - ``+test=stress +seed=3`` (rows of 17, W held low), ``+test=inphase``
    * - B
      - A ``START`` written after a ``clk_cfg`` reset reaches a main domain

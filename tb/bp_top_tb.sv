@@ -68,6 +68,14 @@ module bp_top_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Assertions are judged once both resets have acted, because a random
+  // start state before that need not meet their invariants.
+  initial begin
+    $assertoff;
+    wait (rst_n && rst_cfg_n);
+    $asserton;
+  end
+
   // --------------------------------------------------------------------------
   // Design and bench modules
   // --------------------------------------------------------------------------
