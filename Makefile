@@ -189,3 +189,27 @@ ci-engine: engine-place engine-check
 include flow/top.mk
 include checks/checks.mk
 include flow/ci.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from their sources to GDS, the engine's ECO included, then the
+# sign-off command on each level and every own check with its bad input.
+# Every step runs, and the target fails if any of them failed.
+FINAL_DBS := $(bp_engine_DIR)/7_finish.odb $(TOP_DIR)/7_finish.odb
+
+.PHONY: signoff signoff-checks
+signoff:
+	$(MAKE) engine-finish engine-abstract
+	$(MAKE) top-finish
+	@status=0; \
+	signoff run signoff/bp_engine.toml || status=1; \
+	signoff run signoff/bp_top.toml || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: VT_SHARE_DBS = $(FINAL_DBS)
+signoff-checks: check-fourstate check-floorplan-engine check-floorplan-top check-scan-shift check-scan-shift-top \
+                check-vt-share check-flat-timing checks-bad check-scan-shift-top-bad check-vt-share-bad \
+                check-flat-timing-bad engine-check-bad
