@@ -27,6 +27,10 @@ engine_route_1         bp_engine  7_finish     0 (+43.2) 0          +7.9     0  
 engine_signoff_1       bp_engine  sign-off     0 (+42.5) 0          +7.9     0         0      56.7%   51720d3
 top_place_6b           bp_top     4_place      -97.2     -3,894     n/a      n/a       n/a    n/a     51720d3
 top_place_6c           bp_top     4_place      -37.6     -95.4      n/a      n/a       n/a    n/a     dc532d8
+engine_route_2         bp_engine  6_eco        0 (+26.0) 0          +2.6     0         0      56.7%   d38b1d9
+engine_signoff_2       bp_engine  sign-off     0 (+15.9) 0          +2.6     0         0      56.7%   1cc2901
+top_route_1 place      bp_top     4_place      -262.9    -1,978.7   n/a      n/a       n/a    n/a     b6e6218
+top_route_1 tree       bp_top     5_cts        -449.2    -866,980   -468.8   n/a       n/a    n/a     f3d7d23   
 =====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.
@@ -39,4 +43,9 @@ given in each record.
 The records of the runs are the following files in this folder:
 ``sizing.rst`` (first synthesis of both levels and the choice of
 ``NUM_ENGINES``), ``engine_place_1.rst``, ``engine_route_1.rst`` (with the
-physical sign-off run), and ``top_place.rst`` (the three top placements).
+physical sign-off run), ``top_place.rst`` (the three top placements),
+``engine_route_2.rst`` (the engine after the clock and port fixes, its ECO
+stage and its whole sign-off runs) and ``top_route_1.rst`` (the top's first
+pass to GDS, with the clock tree findings). The excerpts of reports that
+the records cite are in ``excerpts/``, and ``signoff.csv`` holds the
+figures of the last recorded sign-off run of each level.

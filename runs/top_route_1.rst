@@ -1,0 +1,100 @@
+.. ===========================================================================
+.. top_route_1.rst    First pass of the top to GDS
+.. ===========================================================================
+
+=========================================
+Run top_route_1: Top to GDS
+=========================================
+
+1. Run
+======
+
+The top was placed with the flow of commit b6e6218 against the engine's
+views from run engine_route_2, then taken through the clock tree, routing
+and finish with the flow of commit f3d7d23. The clock tree
+and routing read the engine's views as written before its ECO stage (the
+ECO changed four buffers inside the engine and no pin), and the finish
+stage merged the engine's final GDS. Timing repair was left out of the
+clock tree and route stages (``SKIP_REPAIR``), for the reason given in
+section 3, so that the layout classes of sign-off could be seen in this
+pass.
+
+2. Placement
+============
+
+Placement gave a setup WNS of -262.9 ps at the slow corner, all of it on
+the scan ports. The functional paths met. The placed top has 47,376
+instances, 12,878 scan flops in 8 chains of 1,608 to 1,610 and 24 engine
+chains through the top. The west block is at 37.9% and the corridor at
+6.7%.
+
+In functional mode the scan ports are timed at the main clock with 10 ps
+outside the block for inputs and 100 ps for outputs, and their paths run
+the whole strip with no register. Once the engines' views carry their
+clock latency, the engine-to-``scan_out`` paths miss by up to 263 ps and
+the ``scan_in`` paths by up to 74 ps at placement. The clock tree and
+route stages no longer repair these paths (``skip_scan_ports``), and
+sign-off still times them. The planned fix is to stitch each engine's
+chain through top flops along the corridor, so that no scan net spans
+more than one engine pitch.
+
+3. Clock tree
+=============
+
+The first tree let the tree builder drive the engines' clock pins early by
+their insertion delay. It puts the engines on one macro tree with the 127
+clock gates of the top and pads the register tree to meet them, which
+left plain and gated registers up to 580 ps apart at the slow corner. The
+engines' clock pins now leave the net before the tree, and a trunk of
+clock buffers every 80 um along the corridor drives each pin through a
+buffer of its own, padded with delay buffers to the mean arrival of the
+engine's taps less the engine's insertion delay (312.8 ps slow). The
+result is given in the following table (``excerpts/bp_top_cts_balance.txt``).
+
+==============  ==========  =============  ==========================
+Engine          Taps, mean  Pin arrival    Engine registers less taps
+==============  ==========  =============  ==========================
+0               943.1 ps    643.1 ps       +12.8 ps
+1               925.0 ps    623.8 ps       +11.6 ps
+2               924.1 ps    603.4 ps       -7.9 ps
+3               908.6 ps    607.6 ps       +11.8 ps
+4               919.0 ps    623.4 ps       +17.2 ps
+5               923.3 ps    715.2 ps       +104.7 ps
+==============  ==========  =============  ==========================
+
+The trunk reaches engine 5 too late by 105 ps with no padding, so the
+trunk needs fewer or faster stages toward the east end. The ``clk_cfg``
+tree was brought to the west block's ``clk`` registers with 27 delay
+buffers, from -674.1 ps to +4.8 ps at the slow corner.
+
+The register tree is the open problem. With 3,719 plain registers and 127
+clock gates spread over the whole strip, the builder still gives the
+plain registers and the gated ones separate trees with a mean latency of
+919 ps, and individual leaves up to 1,275 ps. The worst path before
+repair (``excerpts/bp_top_cts_tree_path.txt``) launches from a plain
+register at 1,275.5 ps and is captured behind the write clock gate at
+764 ps after the period, so 511 ps of skew stand against a 850 ps path:
+
+::
+
+    1275.5 ^ collector.lane[2].collector_lane.beat_valid$_SDFFE_PP0P_/CLK
+    1701.9 ^ m_axi_wdata[177]$_DFF_P_/CLK   (937.5 ps later edge)
+    -453.7   slack (VIOLATED)
+
+Before repair the slow corner had a setup WNS of -449.2 ps (TNS
+-867 ns) and hold WNS of -468.8 ps; the fast corner -399.1 ps of hold.
+Timing repair on that tree did not converge: after 960 passes the WNS
+had moved from -310 to -269 ps over 3,437 endpoints, so it was stopped.
+A skew of this size is a clock structure fault, not a path to buffer.
+
+The planned clock structure follows the data: a compact tree for the west
+block, and the corridor trunk also driving one small tree for each
+engine's taps, with the engine pin and the tap tree of each engine
+balanced against each other and the tile and result pipelines allowed
+the small skew between neighbouring engines.
+
+4. Routing and finish
+=====================
+
+Routing, the finish stage and the top's sign-off run are in progress at
+the time of this record.

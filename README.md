@@ -12,84 +12,98 @@ at each end and divides out the weighted mean. The top level `bp_top` holds
 the tile loader (AXI4 read master), the result collector (AXI4 write master),
 the AXI4-Lite register file and the tap registers of the tile bus, and places
 `NUM_ENGINES` = 6 hardened engines `bp_engine` (nine 256x64 SRAMs each, 54 in
-all) in a row along a strip of about 998 by 211 um.
+all) in a row along a strip of 997.8 by 211.4 um.
 
-![Routed bp_engine, run engine_route_1](runs/bp_engine_final.png)
+![Routed bp_engine, run engine_route_2](runs/bp_engine_final.png)
 
-The design is **not signed off**. The engine has been taken to GDS and has
-passed sign-off's timing, layout and deck checks except the two listed below;
-the top is placed but not yet routed.
+The design is **not signed off**. The engine's whole sign-off run is OPEN on
+one item, its static drop of 0.7519% against its 0.75% share. The top is placed
+and has its clock tree; its routing, GDS and sign-off run are the next steps
+(run top_route_1).
 
 ## Status
 
-The targets of the specification against the measured results are given in
-the following table. Each figure names its run (records in `runs/`) and the
-commit whose sources made it.
+The RTL is frozen at commit 5599ea2 (`doc/specification.rst`, section 8.6):
+the engine outline is 142.45 by 179.28 um at 53% utilization, and the strip
+997.8 by 211.41 um. The targets of the specification against the measured
+results are given in the following table. Each figure names its run
+(records in `runs/`) and the commit whose sources made it.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Engine setup, slow corner, extracted | >= 0 | +42.5 ps | engine_signoff_1, 51720d3 | met |
-| Engine hold, fast corner, extracted | >= 0 | +7.9 ps | engine_signoff_1, 51720d3 | met |
-| Engine DRC, LVS, routing | clean | 0 violations | engine_signoff_1, 51720d3 | met |
-| Engine static IR drop | 0.75% | 0.749% (estimate) | engine_signoff_1, 51720d3 | met |
-| Engine clock slew at TT | 60 ps | 66.4 ps at 3 pins | engine_signoff_1, 51720d3 | open |
-| Engine port buffers | every port | 6 ports unbuffered | engine_signoff_1, 51720d3 | open |
-| Engine utilization | 53% | 53.0% scan netlist, 56.7% routed | engine_route_1, 51720d3 | see note |
-| SLVT share | <= 35% | 6.8% engine, 14.8% top | engine_route_1, top_place_6c | met (flow report) |
-| Top placed WNS, slow corner | >= -47 ps | -37.6 ps (scan ports), -0.8 ps functional | top_place_6c, dc532d8 | met at placement |
-| Top cells (synthesis) | <= 42,000 | 40,579 | top_place_6c, dc532d8 | met |
-| Channels between engines | <= 12 um | 9.612 um | top_place_6c, dc532d8 | met |
-| Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 5599ea2 | met |
-| Bench on RTL | every run passes | 10 of 10 runs (14 of 14 items) | `signoff --only bench`, 5599ea2 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90.0% (6 survivors) | `signoff --only mutants`, 5599ea2 | met |
+| Engine sign-off, every check | PASS | OPEN: 26 passed, drop open | engine_signoff_2, 1cc2901 | open |
+| Engine setup, slow corner, extracted | >= 0 | +15.9 ps | engine_signoff_2, 1cc2901 | met |
+| Engine hold, fast corner, extracted | >= 0 | +2.6 ps | engine_signoff_2, 1cc2901 | met |
+| Engine DRC, LVS, routing, electrical, clocks | clean | pass | engine_signoff_2, 1cc2901 | met |
+| Engine static IR drop | 0.75% | 0.7519% (estimate) | engine_signoff_2, 1cc2901 | open |
+| Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_2, d38b1d9 | met |
+| SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_2 and top_route_1 | met |
+| Top sign-off, every check | PASS | not yet run | top_route_1 | open |
+| Top setup, slow corner, after the tree | >= 0 | -449.2 ps (skew of the register tree) | top_route_1, working tree | open |
+| Top hold, fast corner, after the tree | >= 0 | -399.1 ps | top_route_1, working tree | open |
+| Top static IR drop | 2.25% | not yet run | top_route_1 | open |
+| Top cells (synthesis) | <= 42,000 | 40,579 | top_route_1, b6e6218 | met |
+| Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, b6e6218 | met |
+| Flat timing, both levels | >= 0 | not yet run | `check-flat-timing` | open |
+| Engine port budget at every placement | 300 ps in and out | not yet run | `check-flat-timing` | open |
+| Scan chains flushed | every chain | engine 4 of 4, top 32 of 32 | `check-scan-shift`, `check-scan-shift-top` | met |
+| Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 1cc2901 | met |
+| Bench on RTL | every run passes | 10 of 10 runs (14 of 14 items) | `signoff --only bench`, 1cc2901 | met |
+| Coverage, lines and branches | 90% | 100% and 100%, both levels | `signoff --only coverage`, f5af542 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90%; engine 100%, 85% | `signoff --only mutants`, f5af542 | met |
 | Tile and result latency | <= 5 cycles | 4 and 4, asserted in the RTL | bench | met |
 
-The engine utilization is 53.0% of the scan netlist and SRAMs over the core
-at the floorplan; placement, the clock tree and hold buffers raise it to
-56.7%. Figures of later runs replace these rows.
+Power and IR drop rest on the SRAM's typical-only view and its 3 mW from the
+specification, so they are estimates.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review tables (`doc/`), the
-reference model (`model/`), the RTL of both levels (`rtl/`), the self-checking
-top-level testbench (`tb/`), the constraints of both levels in `func` and
-`shift` (`constraints/`), the engine flow from synthesis to GDS, and the top
-flow through placement (`flow/`). The project's own checks are the four-state
-reset simulation, the floorplan and scan check and the scan shift flush
-(`checks/`), each shown to fail on a bad input under `tests/cases/`.
+reference model (`model/`), the frozen RTL of both levels (`rtl/`), the
+self-checking top-level testbench (`tb/`), the constraints of both levels in
+`func` and `shift` (`constraints/`), the engine flow from synthesis to GDS
+with its ECO stage, the top flow from synthesis to GDS, and the engine's
+hand-off views (LEF and a Liberty view per corner, each written in a session
+of its own from the finished engine). The project's own checks are the
+four-state reset simulation, the floorplan and scan check of both levels,
+the scan shift flush of both levels, the SLVT share, and flat timing with
+the engine port budget at every placement (`checks/`), each shown to fail
+on a bad input under `tests/cases/`.
 
-Open, each listed with its figure in `signoff/pending`: the top's clock tree,
-routing and GDS; flat timing across both levels and the engine port budget
-at every placement that rests on it; the engine's port buffers and three
-clock pins over the slew limit; an own check of the SLVT share. Coverage,
-gate simulation and the equivalence checks have not been run. Six mutants
-survive the bench (`runs/excerpts/bp_top_mutants.txt`) and still need better
-tests, although both mutant bars are met.
+Open, each listed with its figure and cause in `signoff/pending`:
+the engine's static drop; the top's clock tree, whose register and gated
+trees stand up to 580 ps apart, so that timing repair does not converge
+(`runs/top_route_1.rst`); the scan ports in functional mode, whose paths run
+the whole strip with no register; the top's routing, GDS and sign-off run;
+and flat timing with the engine port budget, which read both levels'
+sign-off runs.
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off of every level), Yosys
-with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, all used in
-place. Python 3 with its standard library runs the reference model.
+with `read_slang`, OpenROAD with OpenSTA (`sta`), Verilator, Icarus Verilog,
+KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7`, all used in place. Python 3 with its standard
+library runs the reference model, and `tclsh` the flat timing summary.
 
 ## Use
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: bench on the RTL, engine flow through placement with its checks, early sign-off of both levels, own checks and their bad inputs |
-| `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/` |
-| `make engine-abstract` | Engine LEF and a timing model per corner |
-| `make top-place` | Top through placement in `build/bp_top/` |
-| `make checks` / `make checks-bad` | Own checks, and their bad inputs |
-| `signoff run signoff/bp_engine.toml` | Sign-off of the engine |
+| `make ci` | The test command: bench, coverage and mutants on the RTL, engine flow through placement with its checks, early sign-off of both levels, own checks and their bad inputs |
+| `make signoff` | Both levels from the sources to GDS, the sign-off command on each, and every own check with its bad input (hours) |
+| `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/`, ECO stage included |
+| `make engine-abstract` | Engine LEF and a timing model per corner from the finished engine |
+| `make top-finish` | Top from RTL to GDS in `build/bp_top/` |
+| `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
+| `make check-flat-timing` | Flat timing of both levels from their sign-off runs |
 
 `THREADS` (default 8) sets the thread count of every OpenROAD run. `build/` is
 the build folder; stages rerun when the content of their inputs changes.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking and budgets
+- `doc/specification.rst`: the specification, with floorplan, clocking, budgets and the RTL freeze
 - `doc/interface.rst`: ports, registers, command list and tile-bus formats
 - `doc/design_review.rst`: the findings of the plan review and the tests that cover them
 - `doc/integration.rst`: notes for chip integration, including the west-edge pin order
