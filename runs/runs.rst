@@ -30,7 +30,7 @@ top_place_6c           bp_top     4_place      -37.6     -95.4      n/a      n/a
 engine_route_2         bp_engine  6_eco        0 (+26.0) 0          +2.6     0         0      56.7%   d38b1d9
 engine_signoff_2       bp_engine  sign-off     0 (+15.9) 0          +2.6     0         0      56.7%   1cc2901
 top_route_1 place      bp_top     4_place      -262.9    -1,978.7   n/a      n/a       n/a    n/a     b6e6218
-top_route_1 tree       bp_top     5_cts        -449.2    -866,980   -468.8   n/a       n/a    n/a     f3d7d23   
+top_route_1 tree       bp_top     5_cts        -449.2    -866,980   -468.8   n/a       n/a    n/a     f3d7d23
 =====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.
