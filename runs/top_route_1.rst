@@ -49,23 +49,31 @@ engines' clock pins now leave the net before the tree, and a trunk of
 clock buffers every 80 um along the corridor drives each pin through a
 buffer of its own, padded with delay buffers to the mean arrival of the
 engine's taps less the engine's insertion delay (312.8 ps slow). The
-result is given in the following table (``excerpts/bp_top_cts_balance.txt``).
+result after legalization is given in the following table
+(``excerpts/bp_top_cts_balance.txt``, which also gives the figures before
+legalization).
 
-==============  ==========  =============  ==========================
-Engine          Taps, mean  Pin arrival    Engine registers less taps
-==============  ==========  =============  ==========================
-0               943.1 ps    643.1 ps       +12.8 ps
-1               925.0 ps    623.8 ps       +11.6 ps
-2               924.1 ps    603.4 ps       -7.9 ps
-3               908.6 ps    607.6 ps       +11.8 ps
-4               919.0 ps    623.4 ps       +17.2 ps
-5               923.3 ps    715.2 ps       +104.7 ps
-==============  ==========  =============  ==========================
+==============  ==========  ===========  ==========================  ==========
+Engine          Taps, mean  Pin arrival  Engine registers less taps  Same, fast
+==============  ==========  ===========  ==========================  ==========
+0               915.5 ps    649.1 ps     +46.4 ps                    +1.6 ps
+1               896.0 ps    624.6 ps     +41.4 ps                    +2.2 ps
+2               859.1 ps    598.7 ps     +52.4 ps                    -0.6 ps
+3               843.0 ps    599.4 ps     +69.2 ps                    +12.7 ps
+4               899.9 ps    611.5 ps     +24.4 ps                    -21.4 ps
+5               908.9 ps    700.6 ps     +104.4 ps                   +28.6 ps
+==============  ==========  ===========  ==========================  ==========
 
-The trunk reaches engine 5 too late by 105 ps with no padding, so the
-trunk needs fewer or faster stages toward the east end. The ``clk_cfg``
-tree was brought to the west block's ``clk`` registers with 27 delay
-buffers, from -674.1 ps to +4.8 ps at the slow corner.
+Before legalization engines 0 to 4 met their targets within 18 ps at the
+slow corner; legalization then moved the taps' tree, not the trunk. The
+trunk reaches engine 5 too late with no padding at all, so it needs fewer
+or faster stages toward the east end. The ``clk_cfg`` tree was brought to
+the west block's ``clk`` registers with 27 delay buffers, from -674.1 ps
+to +9.7 ps at the slow corner, but it stands at -75.0 ps at the fast
+corner, against the specification's 30 ps. A chain of buffers scales
+between the corners unlike the wire-heavy ``clk`` tree, so balancing at
+both corners needs delay cells matched to the tree, or a shared root for
+both clocks.
 
 The register tree is the open problem. With 3,719 plain registers and 127
 clock gates spread over the whole strip, the builder still gives the
@@ -81,10 +89,11 @@ register at 1,275.5 ps and is captured behind the write clock gate at
     1701.9 ^ m_axi_wdata[177]$_DFF_P_/CLK   (937.5 ps later edge)
     -453.7   slack (VIOLATED)
 
-Before repair the slow corner had a setup WNS of -449.2 ps (TNS
--867 ns) and hold WNS of -468.8 ps; the fast corner -399.1 ps of hold.
-Timing repair on that tree did not converge: after 960 passes the WNS
-had moved from -310 to -269 ps over 3,437 endpoints, so it was stopped.
+With this tree the slow corner had a setup WNS of -449.2 ps (TNS
+-867 ns) and a hold WNS of -468.8 ps, and the fast corner -399.1 ps of
+hold. Timing repair on the first tree had not converged: after 960 passes
+its WNS had moved from -310 to -269 ps over 3,437 endpoints, so it was
+stopped, and this pass was run without repair.
 A skew of this size is a clock structure fault, not a path to buffer.
 
 The planned clock structure follows the data: a compact tree for the west
