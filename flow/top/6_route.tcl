@@ -43,7 +43,8 @@ repair_design
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_route.congestion_design.rpt
+global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $report_dir/6_route.congestion_design.rpt
 
 estimate_parasitics -global_routing
 # A quick layout pass (SKIP_REPAIR set) leaves timing as the tree gives it.
@@ -53,11 +54,12 @@ if {![info exists ::env(SKIP_REPAIR)]} {
         -hold_margin  $hold_margin \
         -repair_tns   100 \
         -verbose
-}
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_route.congestion_timing.rpt
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+        -congestion_report_file $report_dir/6_route.congestion_timing.rpt
+}
 
 check_placement -verbose
 global_connect

@@ -61,14 +61,30 @@ switch $fault {
         # The scan input of one flop of chain 1 is cut.
         set net    [[$block findBTerm "scan_in\[1\]"] getNet]
         set victim ""
-        for {set step 0} {$step < 100} {incr step} {
+        set step   0
+        while {$step < 100} {
+            set next ""
             foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
                     set victim [$iterm getInst]
+                    set next   [[$victim findITerm QN] getNet]
+                    incr step
                     break
                 }
             }
-            set net [[$victim findITerm QN] getNet]
+            # Port and hold buffers on the chain are passed.
+            if {$next eq ""} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                        set next [[[$iterm getInst] findITerm Y] getNet]
+                        break
+                    }
+                }
+            }
+            if {$next eq ""} {
+                error "chain 1 ends after $step flops"
+            }
+            set net $next
         }
         [$victim findITerm SI] disconnect
         puts "cut SI of [$victim getName]"
