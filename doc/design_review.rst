@@ -14,7 +14,7 @@ from the requirements and the plan alone. Every finding is listed
 in the following table with its failing case, its severity, the fix now
 in the specification and the run that covers it. Runs named ``+test=...``
 are runs of the top testbench. Runs named in ``runs/`` are flow and
-sign-off runs. Items marked planned have not been run yet.
+sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +71,9 @@ sign-off runs. Items marked planned have not been run yet.
      - Serious
      - The ``clk_cfg`` tree is built to the ``clk`` insertion delay at the
        west block, within 30 ps at slow and fast corners.
-     - Clock tree stage of the top flow (planned), sign-off hold timing of
-       ``bp_top`` (planned)
+     - Clock tree stage of the top flow (run top_route_1: +9.7 ps slow,
+       -75.0 ps fast, open at the fast corner), sign-off hold timing of
+       ``bp_top`` (run top_route_1)
    * - 8
      - The engine's tile write cycle cannot divide a flat word index by 9
        within 937.5 ps.
@@ -86,8 +87,8 @@ sign-off runs. Items marked planned have not been run yet.
      - Serious
      - 0.75% in the engine and 2.25% in the top, with source points along
        the M9 straps under each pad.
-     - Sign-off ir check of ``bp_engine`` (run engine_signoff_1, 0.749%
-       against 0.75%); that of ``bp_top`` (planned)
+     - Sign-off ir check of ``bp_engine`` (run engine_signoff_2, 0.7519%
+       against 0.75%, open); that of ``bp_top`` (run top_route_1)
    * - 10
      - The SRAM pins lie on a long edge, so rotated columns do not fit the
        engine.
