@@ -23,9 +23,13 @@ done
 mkdir -p "$out"
 pids=()
 names=()
+# Sign-off names its parasitics by process corner.
+declare -A process=([slow]=SS [typical]=TT [fast]=FF)
+
 for mode in $modes; do
     for corner in $corners; do
-        for file in "$engine_dir/parasitics/$corner.spef" "$top_dir/parasitics/$corner.spef"; do
+        spef=${process[$corner]}.spef
+        for file in "$engine_dir/parasitics/$spef" "$top_dir/parasitics/$spef"; do
             if [ ! -f "$file" ]; then
                 echo "FAIL flat_timing: no parasitics $file"
                 exit 1
@@ -34,8 +38,8 @@ for mode in $modes; do
         run=$out/$mode/$corner
         mkdir -p "$run"
         MODE=$mode CORNER=$corner FLAT_OUT=$run SDC_DIR=$sdc_dir \
-        ENGINE_NETLIST=$engine_dir/layout/final.v ENGINE_SPEF=$engine_dir/parasitics/$corner.spef \
-        TOP_NETLIST=$top_dir/layout/final.v TOP_SPEF=$top_dir/parasitics/$corner.spef \
+        ENGINE_NETLIST=$engine_dir/layout/final.v ENGINE_SPEF=$engine_dir/parasitics/$spef \
+        TOP_NETLIST=$top_dir/layout/final.v TOP_SPEF=$top_dir/parasitics/$spef \
             timeout 3600 sta -no_splash -exit checks/flat_timing.tcl > "$run/sta.log" 2>&1 &
         pids+=($!)
         names+=("$mode/$corner")
