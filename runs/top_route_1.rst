@@ -105,5 +105,26 @@ the small skew between neighbouring engines.
 4. Routing and finish
 =====================
 
-Routing, the finish stage and the top's sign-off run are in progress at
-the time of this record.
+Global routing left one gcell over capacity, on the engine 0 edge, where
+a tile-bus net meets a pin in a gcell that is half over the engine and
+has no horizontal M2 track. It kept an overflow of 1 through 100 congestion
+iterations, so the route stage now takes 30 and goes past up to four such
+gcells. The global route used 14.5% of the resources and 795,806 um of
+wire, with M7 almost unused (0.38%).
+
+The timing at global route, with the routed clock nets, is given in the
+following table. The clock nets' routes add to the skew of the tree, and
+repair_design (slew and capacitance only) changed little.
+
+=======================  ==========  ===========  ==========  ===========
+Step                     Setup slow  Setup fast   Hold slow   Hold fast
+=======================  ==========  ===========  ==========  ===========
+Clock tree, estimated    -449.2 ps   +23.4 ps     -468.8 ps   -399.1 ps
+Global route             -935.3 ps   -407.9 ps    -936.1 ps   -828.2 ps
+After repair_design      -823.2 ps   -312.0 ps    -815.3 ps   -706.0 ps
+=======================  ==========  ===========  ==========  ===========
+
+Detailed routing started at 01:55 with eight threads and had 12,420
+violations at 60% of its first pass after 18 minutes. At the time of this
+record it is still running, and the finish stage and the top's sign-off
+run follow it.

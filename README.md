@@ -17,9 +17,11 @@ all) in a row along a strip of 997.8 by 211.4 um.
 ![Routed bp_engine, run engine_route_2](runs/bp_engine_final.png)
 
 The design is **not signed off**. The engine's whole sign-off run is OPEN on
-one item, its static drop of 0.7519% against its 0.75% share. The top is placed
-and has its clock tree; its routing, GDS and sign-off run are the next steps
-(run top_route_1).
+one item, its static drop of 0.7519% against its 0.75% share. The top is placed,
+has its clock tree and is globally routed; its clock tree leaves plain and
+gated registers far apart, which shows as setup and hold misses of about
+800 ps at global route, and its detailed routing, GDS and sign-off run are
+not complete (run top_route_1).
 
 ## Status
 
@@ -39,8 +41,8 @@ results are given in the following table. Each figure names its run
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_2, d38b1d9 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_2 and top_route_1 | met |
 | Top sign-off, every check | PASS | not yet run | top_route_1 | open |
-| Top setup, slow corner, after the tree | >= 0 | -449.2 ps (skew of the register tree) | top_route_1, working tree | open |
-| Top hold, fast corner, after the tree | >= 0 | -399.1 ps | top_route_1, working tree | open |
+| Top setup, slow corner, global route | >= 0 | -823.2 ps (skew of the register tree) | top_route_1, f3d7d23 | open |
+| Top hold, fast corner, global route | >= 0 | -706.0 ps | top_route_1, f3d7d23 | open |
 | Top static IR drop | 2.25% | not yet run | top_route_1 | open |
 | Top cells (synthesis) | <= 42,000 | 40,579 | top_route_1, b6e6218 | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, b6e6218 | met |
@@ -72,11 +74,13 @@ on a bad input under `tests/cases/`.
 
 Open, each listed with its figure and cause in `signoff/pending`:
 the engine's static drop; the top's clock tree, whose register and gated
-trees stand up to 580 ps apart, so that timing repair does not converge
+trees stand up to 580 ps apart, so that timing repair does not converge,
+and whose `clk_cfg` balance misses 30 ps at the fast corner
 (`runs/top_route_1.rst`); the scan ports in functional mode, whose paths run
 the whole strip with no register; the top's routing, GDS and sign-off run;
 and flat timing with the engine port budget, which read both levels'
-sign-off runs.
+sign-off runs. The top's own floorplan and scan checks pass, and its 32
+chains flush.
 
 ## Tools
 
