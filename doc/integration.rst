@@ -9,13 +9,11 @@ Baroque-BP Integration Notes
 1. Block
 ========
 
-Baroque-BP is delivered as the hardened top ``bp_top``, a strip of about
-1,081 by 211.4 um that holds eight copies of the hardened engine
-``bp_engine``. The projection filter owns the north edge and the DRAM
+Baroque-BP is delivered as the hardened top ``bp_top``, a strip of 997.8
+by 211.41 um that holds six copies of the hardened engine ``bp_engine``. The projection filter owns the north edge and the DRAM
 controller the south edge, so every port is on the west edge, beside the
-NoC bridge. Signals route on M1 to M7 and power on M7 to M9. The outline
-rests on the cell-count estimate of the specification, section 11, and is
-fixed with the first full synthesis.
+NoC bridge. Signals route on M1 to M7 and power on M7 to M9. The outline is
+the one given at RTL freeze (specification, section 8.6).
 
 2. West-edge pin order
 ======================
@@ -48,7 +46,7 @@ Group  Ports, in order                                         Pins
        ``s_axil_b*``, ``s_axil_ar*``, then ``s_axil_r*``,
        each channel as its payload, valid, ready
 5      ``irq``                                                 1
-6      ``scan_en``, ``scan_in``, ``scan_out``                  81
+6      ``scan_en``, ``scan_in``, ``scan_out``                  65
 =====  ======================================================  ====
 
 3. Clocks and resets
@@ -105,19 +103,23 @@ outstanding, and single-beat writes with at most 32 outstanding. It keeps
 The static IR drop limit of 3% for each rail is shared as 2.25% in the
 top grid and 0.75% in the engines. The supply bumps of each rail must be
 at most 50 um apart over the strip, with pads on the M9 straps. Each SRAM
-is taken at 3 mW, 216 mW for the 72 SRAMs.
+is taken at 3 mW, 162 mW for the 54 SRAMs.
 
 5. Hand-off views
 =================
 
-The views planned for each level, ``bp_engine`` and ``bp_top``, are the
-following:
+The views of each level, ``bp_engine`` and ``bp_top``, are the following.
+Make builds them in ``build/LEVEL/`` (``make engine-finish engine-abstract``
+and ``make top-finish``).
 
-- GDS and LEF abstract
-- Liberty at the slow, fast and typical corners, each written in a session
-  that holds one corner, from constraints without a driving cell
-- Netlist and SPEF for each corner
-- Constraints for the modes ``func`` and ``shift``
+- GDS (``7_finish.gds``) and, for the engine, a LEF abstract that covers M1
+  to M6 (``abstract/bp_engine.lef``)
+- Liberty of the engine at the slow, fast and typical corners, each
+  written from the finished engine in a session that holds one corner, from
+  constraints without a driving cell (``abstract/bp_engine_CORNER.lib``)
+- Netlist, with and without supply pins, and SPEF (``7_finish.v``,
+  ``7_finish_power.v``, ``7_finish.spef``)
+- Constraints for the modes ``func`` and ``shift`` (``constraints/``)
 
 The hand-off also contains the flat timing reports across both levels,
 the engine's port budget (specification, section 8.5) and the west-edge
