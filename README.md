@@ -64,7 +64,9 @@ Closed: the specification, interface and design review tables (`doc/`), the
 reference model (`model/`), the frozen RTL of both levels (`rtl/`), the
 self-checking top-level testbench (`tb/`), the constraints of both levels in
 `func` and `shift` (`constraints/`), the engine flow from synthesis to GDS
-with its ECO stage, the top flow from synthesis to GDS, and the engine's
+with its ECO stage, the top flow from synthesis through global routing
+(its detailed routing and finish stage, with the GDS merge of the engines,
+are written but have not yet run to the end), and the engine's
 hand-off views (LEF and a Liberty view per corner, each written in a session
 of its own from the finished engine). The project's own checks are the
 four-state reset simulation, the floorplan and scan check of both levels,
@@ -98,7 +100,7 @@ library runs the reference model, and `tclsh` the flat timing summary.
 | `make signoff` | Both levels from the sources to GDS, the sign-off command on each, and every own check with its bad input (hours) |
 | `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/`, ECO stage included |
 | `make engine-abstract` | Engine LEF and a timing model per corner from the finished engine |
-| `make top-finish` | Top from RTL to GDS in `build/bp_top/` |
+| `make top-finish` | Top from RTL to GDS in `build/bp_top/` (not yet run to the end) |
 | `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
 | `make check-flat-timing` | Flat timing of both levels from their sign-off runs |
 
