@@ -128,3 +128,35 @@ Detailed routing started at 01:55 with eight threads and had 12,420
 violations at 60% of its first pass after 18 minutes. At the time of this
 record it is still running, and the finish stage and the top's sign-off
 run follow it.
+
+5. Clock tree experiment
+========================
+
+One more tree was built in a scratch session from the same placement, to
+test whether the engines' taps on trees of their own, fed from the
+corridor trunk, leave a compact tree for the west block. The tap clock
+gates and the few plain tap flops of each engine were moved to a net
+driven from the trunk beside the engine, and one tree call covered the
+main net, ``clk_cfg``, the six tap nets and every gated net. The engine
+pins were not padded. The balance at the slow corner is given in the
+following table.
+
+==========================  ==============  ===================
+Registers                   This tree       Tree of section 3
+==========================  ==============  ===================
+clk, all                    747 to 1,608 ps 772 to 1,330 ps
+clk, west block mean        848.6 ps        924.2 ps
+Taps of engine 0, mean      1,047.4 ps      915.5 ps
+Taps of engine 5, mean      1,601.1 ps      908.9 ps
+Setup WNS, slow             -728.3 ps       -449.2 ps
+Hold WNS, slow              -673.1 ps       -468.8 ps
+==========================  ==============  ===================
+
+The west block stayed at about 850 ps, because about 1,000 plain
+registers of the tile and result pipelines between the engines remain on
+the main net, so its tree still spans the whole strip. The taps follow
+the trunk's delay of about 110 ps for each engine pitch. The next
+structure therefore puts every corridor register, not only the taps, on
+the tree of the nearest engine, keeps the main tree to the west block,
+and lets the pipelines between engines take the neighbours' skew, which
+runs with the data on the tile bus and against it on the results.
