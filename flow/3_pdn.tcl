@@ -41,7 +41,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains Core -macro -cells $macro_master \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 
-add_pdn_stripe -grid sram -layer M5 -width $strap_m5_width -spacing 0.072 -pitch [expr {$strap_m5_pitch / 2}] \
+add_pdn_stripe -grid sram -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $sram_m5_pitch \
     -offset 1.0
 
 add_pdn_connect -grid sram -layers {M4 M5}
