@@ -480,6 +480,45 @@ the engine reset for at least the same 16 cycles. The abort itself can last as
 long as an outstanding AXI4 transfer and is covered by ``MAIN_BUSY``, not
 by the reset length.
 
+6.4 Clock trees of the top
+--------------------------
+
+The top's ``clk`` tree is built in regions, since one tree over the whole
+strip was about 900 ps deep and left plain and gated registers up to
+580 ps apart (run top_route_1). The regions are the west block and one
+column for each engine, which holds the engine's clock pin and the tap
+registers and clock gates under it. The regions are given in the
+following table.
+
+==================  ====================================  =======================
+Region              Source                                Balanced to
+==================  ====================================  =======================
+West block          Root buffer at the ``clk`` port,      The common target
+                    delay buffers, the builder's tree
+Engine column taps  Trunk buffer under the engine,        The common target
+                    delay buffers, a small tree
+Engine clock pin    Trunk buffer under the engine,        The common target less
+                    delay buffers                         the engine's insertion
+                                                          delay
+``clk_cfg``         Its port, wire steps along the        The west block, within
+                    corridor, delay buffers, its tree     30 ps at the slow and
+                                                          fast corners
+==================  ====================================  =======================
+
+The trunk is a chain of clock buffers along the south of the corridor,
+one at the corner of the west block and one under each engine, about
+150 um apart. It reaches the last engine's pin about 700 ps after the port
+at the slow corner, and that pin plus the engine's insertion delay
+(313 ps) sets the common target of about 1,020 ps. Within each region
+the tree builder keeps registers behind a clock gate on a tree of their own,
+which arrives a gate and a subtree later, so the plain registers' tree is
+delayed at its root to the gated registers' mean first.
+
+Delay buffers scale between the corners more than wire does, so the
+``clk_cfg`` delay is a mix of delay buffers and clock buffers 150 um apart
+along the corridor, in the counts that meet the slow and the fast corner
+together.
+
 7. Scan
 =======
 
@@ -690,7 +729,10 @@ its height is the corridor, the engine and the north margin.
 
 Engines route on M1 to M6 and have their supply pins on M6. Their grid
 has M5 straps over every SRAM, whose supply pins are M4 stripes, and M6
-straps that form the pins. The top routes signals on M1 to M7 and carries
+straps that form the pins. Each rail's M5 straps stand 3.6 um apart over
+the logic and 2.7 um over the SRAMs, so that no cell is more than 1.8 um of
+rail from a strap. At 5.4 um a clock buffer between two straps dropped
+0.752% (run engine_route_2). The top routes signals on M1 to M7 and carries
 power on M7 to M9. M7 straps run north-south over the engines and reach
 their M6 pins, and M8 and M9 carry only power.
 

@@ -19,7 +19,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 # M2 has no horizontal track, and one tile-bus net there kept an overflow
 # of 1 through 100 iterations. The router now takes 30, goes on past such
 # gcells, and the stage stops only if more than a few are left.
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $report_dir/6_route.congestion.rpt
 
