@@ -74,7 +74,30 @@ dict for {name net} $nets {
 puts [format "eco: %d cells new or resized, %d nets rerouted" [llength $touched] [dict size $nets]]
 
 global_route -end_incremental -congestion_report_file $report_dir/6_eco.congestion.rpt
-detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1
+# With nothing changed the router is not run. It can stop on a pin of an
+# untouched net that has lost its access point (DRT-1231); that net's wires
+# are destroyed too and the route is run again.
+if {[dict size $nets]} {
+    for {set attempt 0} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1} message]} {
+            break
+        }
+        # The error carries only its code, so the pin is read from the log.
+        set log [open $build_dir/logs/6_eco.log]
+        set text [read $log]
+        close $log
+        set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$attempt >= 4 || ![llength $found]} {
+            error $message
+        }
+        set pin_name [lindex $found end]
+        set slash [string last / $pin_name]
+        set inst  [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+        set net   [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        puts "eco: rerouting [$net getName] for $pin_name"
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Save and report

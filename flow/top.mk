@@ -98,19 +98,27 @@ $(TOP_DIR)/6_route.odb: STAGE := 6_route
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash $(TOP_DIR)/5_cts.odb
 	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/6_route.tcl)
 
-$(TOP_DIR)/7_finish.hash: $(TOP_DIR)/6_route.hash $(ENGINE_GDS) FORCE
+$(TOP_DIR)/6_eco.hash: $(TOP_DIR)/6_route.hash FORCE
+	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/6_eco.tcl flow/extract.tcl $<)
+
+$(TOP_DIR)/6_eco.odb: LEVEL := bp_top
+$(TOP_DIR)/6_eco.odb: STAGE := 6_eco
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.hash $(TOP_DIR)/6_route.odb
+	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/6_eco.tcl)
+
+$(TOP_DIR)/7_finish.hash: $(TOP_DIR)/6_eco.hash $(ENGINE_GDS) FORCE
 	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/7_finish.tcl flow/top/stream_gds.py flow/picture.tcl $(ENGINE_GDS) $<)
 
 $(TOP_DIR)/7_finish.odb: LEVEL := bp_top
 $(TOP_DIR)/7_finish.odb: STAGE := 7_finish
-$(TOP_DIR)/7_finish.odb: $(TOP_DIR)/7_finish.hash $(TOP_DIR)/6_route.odb
+$(TOP_DIR)/7_finish.odb: $(TOP_DIR)/7_finish.hash $(TOP_DIR)/6_eco.odb
 	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/7_finish.tcl)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: engine-abstract engine-abstract-placed top-synth top-floorplan top-pdn top-place top-cts top-route top-finish top-clean
+.PHONY: engine-abstract engine-abstract-placed top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top-clean
 engine-abstract: $(foreach corner,$(ENGINE_CORNERS),$(ABSTRACT_DIR)/bp_engine_$(corner).lib)
 engine-abstract-placed: $(foreach corner,$(ENGINE_CORNERS),$(PLACED_ABSTRACT_DIR)/bp_engine_$(corner).lib)
 top-synth:       $(TOP_DIR)/1_synth.v
@@ -119,6 +127,7 @@ top-pdn:         $(TOP_DIR)/3_pdn.odb
 top-place:       $(TOP_DIR)/4_place.odb
 top-cts:         $(TOP_DIR)/5_cts.odb
 top-route:       $(TOP_DIR)/6_route.odb
+top-eco:         $(TOP_DIR)/6_eco.odb
 top-finish:      $(TOP_DIR)/7_finish.odb
 
 top-clean:

@@ -308,30 +308,6 @@ foreach corner $repair_corners {
 # between the corners like cells, while the main tree also holds wire, so
 # the delay is made of two elements, buffers at the port and clock buffers
 # 150 um apart along the corridor, in the mix that meets both corners.
-proc corner_offset {config west corner} {
-    set means {}
-    foreach pins [list $config $west] {
-        set total 0.0
-        foreach pin $pins {
-            set worst ""
-            set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {[regexp {^\S+ (\S+) } [$path tag] -> path_corner] && $path_corner eq $corner} {
-                    set time [sta::time_sta_ui [$path arrival]]
-                    if {$worst eq "" || $time > $worst} {
-                        set worst $time
-                    }
-                }
-            }
-            $paths finish
-            set total [expr {$total + $worst}]
-        }
-        lappend means [expr {$total / max(1, [llength $pins])}]
-    }
-    return [expr {[lindex $means 0] - [lindex $means 1]}]
-}
-
 proc both_offsets {} {
     global config_pins west_sample repair_corners
     sta::worst_slack_cmd max

@@ -178,6 +178,32 @@ proc pin_offset {config west} {
     return [expr {[lindex $sums 0] - [lindex $sums 1]}]
 }
 
+# Mean late arrival at the clk_cfg registers less that at a sample of the
+# west block's clk registers, at one corner
+proc corner_offset {config west corner} {
+    set means {}
+    foreach pins [list $config $west] {
+        set total 0.0
+        foreach pin $pins {
+            set worst ""
+            set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\S+ (\S+) } [$path tag] -> path_corner] && $path_corner eq $corner} {
+                    set time [sta::time_sta_ui [$path arrival]]
+                    if {$worst eq "" || $time > $worst} {
+                        set worst $time
+                    }
+                }
+            }
+            $paths finish
+            set total [expr {$total + $worst}]
+        }
+        lappend means [expr {$total / max(1, [llength $pins])}]
+    }
+    return [expr {[lindex $means 0] - [lindex $means 1]}]
+}
+
 proc report_stage {stage corners} {
     global report_dir
     set block  [ord::get_db_block]

@@ -1,0 +1,271 @@
+# ============================================================================
+# 6_eco.tcl    Top clk_cfg trim and repair on extracted parasitics
+# ============================================================================
+
+source flow/top/top_common.tcl
+source flow/top/top_reports.tcl
+
+exec env EXTRACT_STAGE=6_route openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+
+set ::clock_tree_built 1
+load_stage 6_route $repair_corners
+skip_scan_ports
+
+set block [ord::get_db_block]
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/6_route.spef
+}
+report_stage 6_eco_before $repair_corners
+
+set balance [open $report_dir/6_eco.balance w]
+puts $balance "routed, extracted"
+foreach corner $repair_corners {
+    report_balance $balance $corner
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set moved_nets [dict create]
+
+# ----------------------------------------------------------------------------
+# clk_cfg trim
+# ----------------------------------------------------------------------------
+
+# The routed clock nets move the clk_cfg offset by tens of picoseconds at
+# each corner. Wire steps can only be taken out here, since a new one has
+# no parasitics until it is routed, while delay buffers stand side by side
+# and can be added or taken out. The counts that bring both corners
+# closest to zero are found from the measured effect of each.
+lassign [balance_pins [lindex $repair_corners 0]] config_pins west_pins
+set west_sample [lmap pin $west_pins index [lsearch -all $west_pins *] {expr {$index % 5 ? [continue] : $pin}}]
+
+proc both_offsets {} {
+    global config_pins west_sample repair_corners
+    sta::worst_slack_cmd max
+    return [lmap corner $repair_corners {corner_offset $config_pins $west_sample $corner}]
+}
+
+# The chain is walked from the port, since the tool appends a number to
+# each given buffer name: wire steps first, then delay buffers, then the
+# tree.
+proc chain {} {
+    set wires {}
+    set cells {}
+    set net [[[ord::get_db_block] findBTerm clk_cfg] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [lindex $loads 0]
+        if {[string match clk_cfg_wire_* [$inst getName]]} {
+            lappend wires $inst
+        } elseif {[string match clk_cfg_delay_* [$inst getName]]} {
+            lappend cells $inst
+        } else {
+            break
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+    return [list $wires $cells]
+}
+
+# A buffer of the chain leaves it: its loads move to its input net.
+proc remove_element {inst} {
+    global moved_nets
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    dict set moved_nets [$input getName] 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+lassign [chain] wire_steps delay_cells
+if {![llength $delay_cells]} {
+    error "no clk_cfg delay buffers in the routed database"
+}
+lassign [inst_center [lindex $delay_cells end]] cell_x cell_y
+set added 0
+
+# The tree side of the last delay buffer takes new ones.
+proc add_cell {} {
+    global delay_buffer cell_x cell_y added
+    set last [lindex [lindex [chain] 1] end]
+    insert_buffer -buffer_cell $delay_buffer -net [[[$last findITerm Y] getNet] getName] \
+        -location [list $cell_x $cell_y] -buffer_name clk_cfg_delay_eco_$added -net_name clk_cfg_delay_eco_net_$added
+    incr added
+}
+
+proc remove_cell {} {
+    remove_element [lindex [lindex [chain] 1] end]
+}
+
+proc remove_wire {} {
+    remove_element [lindex [lindex [chain] 0] 0]
+}
+
+lassign [both_offsets] start_slow start_fast
+add_cell
+add_cell
+lassign [both_offsets] cell_slow cell_fast
+set cell_slow [expr {($cell_slow - $start_slow) / 2.0}]
+set cell_fast [expr {($cell_fast - $start_fast) / 2.0}]
+set wire_slow 0.0
+set wire_fast 0.0
+if {[llength $wire_steps] > 1} {
+    lassign [both_offsets] before_slow before_fast
+    remove_wire
+    lassign [both_offsets] after_slow after_fast
+    set wire_slow [expr {$before_slow - $after_slow}]
+    set wire_fast [expr {$before_fast - $after_fast}]
+}
+puts [format "clk_cfg: a delay buffer adds %.1f / %.1f ps, a wire step %.1f / %.1f ps" \
+    $cell_slow $cell_fast $wire_slow $wire_fast]
+
+for {set round 0} {$round < 3} {incr round} {
+    lassign [both_offsets] slow fast
+    set best [list [expr {max(abs($slow), abs($fast))}] 0 0]
+    lassign [chain] wire_steps delay_cells
+    for {set cells [expr {-[llength $delay_cells] + 1}]} {$cells <= 12} {incr cells} {
+        for {set wires [expr {-[llength $wire_steps] + 1}]} {$wires <= 0} {incr wires} {
+            set error [expr {max(abs($slow + $cells * $cell_slow + $wires * $wire_slow), \
+                                 abs($fast + $cells * $cell_fast + $wires * $wire_fast))}]
+            if {$error < [lindex $best 0] - 1.0} {
+                set best [list $error $cells $wires]
+            }
+        }
+    }
+    lassign $best error cells wires
+    puts [format "clk_cfg offset %.1f / %.1f ps: %+d delay buffers, %+d wire steps, %.1f ps expected" \
+        $slow $fast $cells $wires $error]
+    if {$cells == 0 && $wires == 0} {
+        break
+    }
+    for {set step 0} {$step < -$wires} {incr step} {
+        remove_wire
+    }
+    for {set step 0} {$step < abs($cells)} {incr step} {
+        if {$cells > 0} {
+            add_cell
+        } else {
+            remove_cell
+        }
+    }
+}
+lassign [chain] wire_steps delay_cells
+puts [format "clk_cfg offset %.1f / %.1f ps with %d delay buffers and %d wire steps" \
+    {*}[both_offsets] [llength $delay_cells] [llength $wire_steps]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# The margins, in percent and picoseconds, cover the small difference
+# between this extraction and sign-off's.
+set eco_margin 10
+repair_design -slew_margin $eco_margin -cap_margin $eco_margin
+repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -repair_tns 100 -verbose
+
+# Only new and resized cells move.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend touched $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+
+# The wires of every net on a new or resized cell, and of every net that
+# took the loads of a removed one, are routed again.
+set nets [dict create]
+foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name value} $moved_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set nets $name $net
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts [format "eco: %d cells new or resized, %d nets rerouted" [llength $touched] [dict size $nets]]
+
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_eco.congestion.rpt
+# With nothing changed the router is not run. It can stop on a pin of an
+# untouched net that has lost its access point (DRT-1231); that net's wires
+# are destroyed too and the route is run again.
+if {[dict size $nets]} {
+    for {set attempt 0} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1} message]} {
+            break
+        }
+        # The error carries only its code, so the pin is read from the log.
+        set log [open $build_dir/logs/6_eco.log]
+        set text [read $log]
+        close $log
+        set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$attempt >= 4 || ![llength $found]} {
+            error $message
+        }
+        set pin_name [lindex $found end]
+        set slash [string last / $pin_name]
+        set inst  [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+        set net   [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        puts "eco: rerouting [$net getName] for $pin_name"
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Save and report
+# ----------------------------------------------------------------------------
+
+save_stage 6_eco
+
+set violations 0
+if {[file exists $report_dir/6_eco.drc.rpt]} {
+    set violations [regexp -all -line {^\s*violation type:} [read [open $report_dir/6_eco.drc.rpt]]]
+}
+set report [open $report_dir/6_eco.summary w]
+puts $report [format "cells_touched   %d" [llength $touched]]
+puts $report [format "nets_rerouted   %d" [dict size $nets]]
+puts $report [format "drc_violations  %d" $violations]
+close $report
+
+puts $balance "\nafter the trim and repair, estimated on changed nets"
+foreach corner $repair_corners {
+    report_balance $balance $corner
+}
+close $balance
