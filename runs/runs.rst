@@ -31,6 +31,8 @@ engine_route_2         bp_engine  6_eco        0 (+26.0) 0          +2.6     0  
 engine_signoff_2       bp_engine  sign-off     0 (+15.9) 0          +2.6     0         0      56.7%   1cc2901
 top_route_1 place      bp_top     4_place      -262.9    -1,978.7   n/a      n/a       n/a    n/a     b6e6218
 top_route_1 tree       bp_top     5_cts        -449.2    -866,980   -468.8   n/a       n/a    n/a     f3d7d23
+engine_route_3         bp_engine  7_finish     0 (+29.8) 0          +8.7     0         0      56.7%   a00f01b
+engine_signoff_3       bp_engine  sign-off     0 (+20.9) 0          +12.2    0         0      56.7%   a00f01b
 =====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.
@@ -45,7 +47,8 @@ The records of the runs are the following files in this folder:
 ``NUM_ENGINES``), ``engine_place_1.rst``, ``engine_route_1.rst`` (with the
 physical sign-off run), ``top_place.rst`` (the three top placements),
 ``engine_route_2.rst`` (the engine after the clock and port fixes, its ECO
-stage and its whole sign-off runs) and ``top_route_1.rst`` (the top's first
-pass to GDS, with the clock tree findings). The excerpts of reports that
+stage and its whole sign-off runs), ``top_route_1.rst`` (the top's first
+pass to GDS, with the clock tree findings) and ``engine_route_3.rst`` (the
+engine with denser M5 straps and its sign-off runs). The excerpts of reports that
 the records cite are in ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.
