@@ -84,16 +84,22 @@ foreach iterm $west_sinks {
     $iterm connect $west_net
 }
 
-# Trunk: one clock buffer at the corner of the west block, then one under
-# each engine, about 150 um apart, near the optimum spacing of this buffer
-# on M5 at the slow corner.
+# Trunk: one clock buffer at the corner of the west block, then two for
+# each engine, under the engine and half a pitch before it. At one buffer
+# an engine the routed segments had 250 ps of slew, once the tree stage's
+# repair had taken out the repeaters that the tree builder put on them.
 set trunk_y    [expr {$corridor_top / 4.0}]
-set trunk_net  [place_clock_buffer $clock_master engine_clock_trunk_west \
-    [expr {$west_width - 6.0}] $trunk_y $clock_root]
+set trunk_x    [expr {$west_width - 6.0}]
+set trunk_net  [place_clock_buffer $clock_master engine_clock_trunk_west $trunk_x $trunk_y $clock_root]
 set column_nets  {}
 set branch_nets  {}
 foreach pin $engine_clock_pins engine_x $engine_xs {
     set index     [engine_index [$pin getInst]]
+    if {$engine_x - $trunk_x > 100.0} {
+        set trunk_net [place_clock_buffer $clock_master engine_clock_trunk_half_$index \
+            [expr {($trunk_x + $engine_x) / 2.0}] $trunk_y $trunk_net]
+    }
+    set trunk_x   $engine_x
     set trunk_net [place_clock_buffer $clock_master engine_clock_trunk_$index $engine_x $trunk_y $trunk_net]
 
     set branch [place_clock_buffer $clock_master engine_clock_branch_$index $engine_x \
@@ -395,6 +401,16 @@ foreach corner $repair_corners {
     report_balance $balance $corner
 }
 close $balance
+
+# The region buffers and their nets are kept from repair, which took the
+# trunk's repeaters out in run top_route_2. The clk_cfg chain stays free
+# for the trim of the ECO stage.
+foreach inst [$block getInsts] {
+    if {[regexp {^(engine_clock_|column_clock_root_|clock_west_root|clock_pad_)} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

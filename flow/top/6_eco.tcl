@@ -84,6 +84,7 @@ proc remove_element {inst} {
         }
     }
     dict set moved_nets [$input getName] 1
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
 }
@@ -174,7 +175,10 @@ global_route -start_incremental
 # between this extraction and sign-off's.
 set eco_margin 10
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin
-repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -repair_tns 100 -verbose
+# A quick layout pass (SKIP_REPAIR set) leaves timing as the tree gives it.
+if {![info exists ::env(SKIP_REPAIR)]} {
+    repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -repair_tns 100 -verbose
+}
 
 # Only new and resized cells move.
 set touched {}

@@ -51,13 +51,13 @@ proc engine_liberty {corner} {
 }
 
 proc load_stage {stage {corners slow}} {
-    global build_dir rc_tcl dont_use_cells min_route_layer max_route_layer
+    global build_dir rc_tcl dont_use_cells min_route_layer min_clock_layer max_route_layer
     read_libraries $corners
     read_db $build_dir/$stage.odb
     read_constraints
     source $rc_tcl
     set_dont_use $dont_use_cells
-    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 }
 
 # The flow leaves the scan enable free, so that its tree is buffered for
