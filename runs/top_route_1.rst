@@ -125,9 +125,9 @@ After repair_design      -823.2 ps   -312.0 ps    -815.3 ps   -706.0 ps
 =======================  ==========  ===========  ==========  ===========
 
 Detailed routing started at 01:55 with eight threads and had 12,420
-violations at 60% of its first pass after 18 minutes. At the time of this
-record it is still running, and the finish stage and the top's sign-off
-run follow it.
+violations at 60% of its first pass after 18 minutes. It ended with the
+session in its second pass (22,532 violations after the first), so this
+run has no GDS and no sign-off run. Run top_route_2 follows it.
 
 5. Clock tree experiment
 ========================

@@ -51,7 +51,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/7_finish.v
 write_verilog -include_pwr_gnd $build_dir/7_finish_power.v
 
-set lef_files [concat [list $tech_lef] [cell_lefs $flow_vts] [list $::env(ENGINE_LEF)]]
+set lef_files [concat [list $tech_lef] [cell_lefs $flow_vts] [list [file normalize $::env(ENGINE_LEF)]]]
 set gds_files {}
 foreach vt $flow_vts {
     lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
@@ -66,7 +66,7 @@ exec klayout -zz \
     -rd lef_files=[join $lef_files] \
     -rd gds_files=[join $gds_files] \
     -rd engine_name=$engine_master \
-    -rd engine_gds=$::env(ENGINE_GDS) \
+    -rd engine_gds=[file normalize $::env(ENGINE_GDS)] \
     -rd allow_empty=fakeram_256x64 \
     -rd out_file=$build_dir/7_finish.gds \
     -r flow/top/stream_gds.py >@ stdout 2>@ stderr
