@@ -33,6 +33,10 @@ top_route_1 place      bp_top     4_place      -262.9    -1,978.7   n/a      n/a
 top_route_1 tree       bp_top     5_cts        -449.2    -866,980   -468.8   n/a       n/a    n/a     f3d7d23
 engine_route_3         bp_engine  7_finish     0 (+29.8) 0          +8.7     0         0      56.7%   a00f01b
 engine_signoff_3       bp_engine  sign-off     0 (+20.9) 0          +12.2    0         0      56.7%   a00f01b
+top_route_2 tree A     bp_top     5_cts        0 (+10.8) 0          -124.0   n/a       n/a    n/a     67e3e6b
+top_route_2 tree A GR  bp_top     6_route      -349.8    -5,995     -248.1   1         n/a    n/a     a00f01b
+top_route_2 tree B     bp_top     5_cts        0 (+10.9) 0          -76.5    n/a       n/a    n/a     de3470d
+top_route_2 tree B GR  bp_top     6_route      -285.6    -32,015    -118.2   1         n/a    n/a     de3470d
 =====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.
@@ -48,7 +52,8 @@ The records of the runs are the following files in this folder:
 physical sign-off run), ``top_place.rst`` (the three top placements),
 ``engine_route_2.rst`` (the engine after the clock and port fixes, its ECO
 stage and its whole sign-off runs), ``top_route_1.rst`` (the top's first
-pass to GDS, with the clock tree findings) and ``engine_route_3.rst`` (the
-engine with denser M5 straps and its sign-off runs). The excerpts of reports that
+pass to GDS, with the clock tree findings), ``engine_route_3.rst`` (the
+engine with denser M5 straps and its sign-off runs) and ``top_route_2.rst``
+(the top's clock regions and its layout pass). The excerpts of reports that
 the records cite are in ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

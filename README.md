@@ -14,14 +14,14 @@ the AXI4-Lite register file and the tap registers of the tile bus, and places
 `NUM_ENGINES` = 6 hardened engines `bp_engine` (nine 256x64 SRAMs each, 54 in
 all) in a row along a strip of 997.8 by 211.4 um.
 
-![Routed bp_engine, run engine_route_2](runs/bp_engine_final.png)
+![Routed bp_engine, run engine_route_3](runs/bp_engine_final.png)
 
-The design is **not signed off**. The engine's whole sign-off run is OPEN on
-one item, its static drop of 0.7519% against its 0.75% share. The top is placed,
-has its clock tree and is globally routed; its clock tree leaves plain and
-gated registers far apart, which shows as setup and hold misses of about
-800 ps at global route, and its detailed routing, GDS and sign-off run are
-not complete (run top_route_1).
+The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
+engine_signoff_3). The top is **not signed off**. Its clock tree is now
+built in regions, which brought the engines' registers within 24 ps of
+their taps at the slow corner, and a layout pass of it without timing
+repair is in detailed routing (run top_route_2). The top has no GDS and
+no sign-off run yet, so flat timing has not run either.
 
 ## Status
 
@@ -33,24 +33,26 @@ results are given in the following table. Each figure names its run
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Engine sign-off, every check | PASS | OPEN: 26 passed, drop open | engine_signoff_2, 1cc2901 | open |
-| Engine setup, slow corner, extracted | >= 0 | +15.9 ps | engine_signoff_2, 1cc2901 | met |
-| Engine hold, fast corner, extracted | >= 0 | +2.6 ps | engine_signoff_2, 1cc2901 | met |
-| Engine DRC, LVS, routing, electrical, clocks | clean | pass | engine_signoff_2, 1cc2901 | met |
-| Engine static IR drop | 0.75% | 0.7519% (estimate) | engine_signoff_2, 1cc2901 | open |
-| Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_2, d38b1d9 | met |
-| SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_2 and top_route_1 | met |
-| Top sign-off, every check | PASS | not yet run | top_route_1 | open |
-| Top setup, slow corner, global route | >= 0 | -823.2 ps (skew of the register tree) | top_route_1, f3d7d23 | open |
-| Top hold, fast corner, global route | >= 0 | -706.0 ps | top_route_1, f3d7d23 | open |
-| Top static IR drop | 2.25% | not yet run | top_route_1 | open |
+| Engine sign-off, every check | PASS | SIGNOFF PASS, 27 passed | engine_signoff_3, a00f01b | met |
+| Engine setup, slow corner, extracted | >= 0 | +20.9 ps | engine_signoff_3, a00f01b | met |
+| Engine hold, fast corner, extracted | >= 0 | +12.2 ps | engine_signoff_3, a00f01b | met |
+| Engine DRC, LVS, routing, electrical, clocks | clean | pass | engine_signoff_3, a00f01b | met |
+| Engine static IR drop | 0.75% | 0.446% VDD, 0.538% VSS (estimate) | engine_signoff_3, a00f01b | met |
+| Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_3, a00f01b | met |
+| SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_3 and top_route_1 | met |
+| Top sign-off, every check | PASS | not yet run | top_route_2 | open |
+| Top clock, engine registers against taps, slow corner | balanced | within 24 ps | top_route_2 tree A, 67e3e6b | met at the tree |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | +9.9 ps and +42.9 ps | top_route_2 tree A, 67e3e6b | open |
+| Top setup, slow corner, global route | >= 0 | -285.6 ps (tile bus to engine 5) | top_route_2 tree B, de3470d | open |
+| Top hold, fast corner, global route | >= 0 | -118.2 ps | top_route_2 tree B, de3470d | open |
+| Top static IR drop | 2.25% | not yet run | top_route_2 | open |
 | Top cells (synthesis) | <= 42,000 | 40,579 | top_route_1, b6e6218 | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, b6e6218 | met |
 | Flat timing, both levels | >= 0 | not yet run | `check-flat-timing` | open |
 | Engine port budget at every placement | 300 ps in and out | not yet run | `check-flat-timing` | open |
 | Scan chains flushed | every chain | engine 4 of 4, top 32 of 32 | `check-scan-shift`, `check-scan-shift-top` | met |
-| Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 1cc2901 | met |
-| Bench on RTL | every run passes | 10 of 10 runs (14 of 14 items) | `signoff --only bench`, 1cc2901 | met |
+| Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, a00f01b | met |
+| Bench on RTL | every run passes | 10 of 10 runs (14 of 14 items) | engine_signoff_3, a00f01b | met |
 | Coverage, lines and branches | 90% | 100% and 100%, both levels | `signoff --only coverage`, f5af542 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90%; engine 100%, 85% | `signoff --only mutants`, f5af542 | met |
 | Tile and result latency | <= 5 cycles | 4 and 4, asserted in the RTL | bench | met |
@@ -64,9 +66,9 @@ Closed: the specification, interface and design review tables (`doc/`), the
 reference model (`model/`), the frozen RTL of both levels (`rtl/`), the
 self-checking top-level testbench (`tb/`), the constraints of both levels in
 `func` and `shift` (`constraints/`), the engine flow from synthesis to GDS
-with its ECO stage, the top flow from synthesis through global routing
-(its detailed routing and finish stage, with the GDS merge of the engines,
-are written but have not yet run to the end), and the engine's
+with its ECO stage, the top flow from synthesis through routing with an
+ECO stage and a finish stage that merges the engines' GDS (written, and
+not yet run to the end), and the engine's
 hand-off views (LEF and a Liberty view per corner, each written in a session
 of its own from the finished engine). The project's own checks are the
 four-state reset simulation, the floorplan and scan check of both levels,
@@ -74,15 +76,14 @@ the scan shift flush of both levels, the SLVT share, and flat timing with
 the engine port budget at every placement (`checks/`), each shown to fail
 on a bad input under `tests/cases/`.
 
-Open, each listed with its figure and cause in `signoff/pending`:
-the engine's static drop; the top's clock tree, whose register and gated
-trees stand up to 580 ps apart, so that timing repair does not converge,
-and whose `clk_cfg` balance misses 30 ps at the fast corner
-(`runs/top_route_1.rst`); the scan ports in functional mode, whose paths run
-the whole strip with no register; the top's routing, GDS and sign-off run;
-and flat timing with the engine port budget, which read both levels'
-sign-off runs. The top's own floorplan and scan checks pass, and its 32
-chains flush.
+Open, each listed with its figure and cause in `signoff/pending`: the
+top's timing, where the tile bus to the far engines takes 950 ps of data
+path on the router's layers and the columns stand up to 54 ps before the
+west block at the fast corner; the `clk_cfg` balance at the fast corner,
+which the top's ECO stage trims on extracted parasitics; the top's
+detailed routing, GDS and sign-off run; and flat timing with the engine
+port budget, which reads both levels' sign-off runs. The top's own
+floorplan and scan checks pass, and its 32 chains flush.
 
 ## Tools
 
