@@ -81,6 +81,16 @@ These need rebuffering for their routed layers, and the specification's
 plan of repeated M6 for this bus is not yet met by the router's layer
 choice.
 
+One global route of tree B was repeated in a scratch session with the
+router's critical-net layer assignment (``-critical_nets_percentage 10
+-resistance_aware``) and repair_design after it. Setup at the slow corner
+was -233.3 ps (TNS -12.0 ns) and hold -43.0 ps slow and -46.8 ps fast,
+against -285.6 ps and -118.2 ps. The tile bus is still the worst path:
+the repeaters placed at placement stand about 150 um apart, with 275 ps
+of slew at each BUFx10 input and about 90 ps of wire a segment. Closing it
+needs those nets rebuffered at about half that spacing on M6, which is
+the next step for this bus, and was not run.
+
 4. Routing and finish
 =====================
 
