@@ -37,6 +37,7 @@ top_route_2 tree A     bp_top     5_cts        0 (+10.8) 0          -124.0   n/a
 top_route_2 tree A GR  bp_top     6_route      -349.8    -5,995     -248.1   1         n/a    n/a     a00f01b
 top_route_2 tree B     bp_top     5_cts        0 (+10.9) 0          -76.5    n/a       n/a    n/a     de3470d
 top_route_2 tree B GR  bp_top     6_route      -285.6    -32,015    -118.2   1         n/a    n/a     de3470d
+top_route_2 A route    bp_top     6_route      n/a       n/a        n/a      1         28     n/a     a00f01b
 =====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.

@@ -98,5 +98,30 @@ The per-layer derating of global routing moved demand off M2 (409,642 to
 293,104) onto M4 to M6, and left the same single gcell over capacity at
 the engine 0 edge. Detailed routing of tree A without timing repair
 (``SKIP_REPAIR``) was run as a layout pass to reach GDS and the sign-off
-run. Its first pass had 16,000 violations and took 45 minutes on eight
-threads.
+run, on eight threads. The violations after each pass are given in the
+following table.
+
+==========================  ==========  ===========
+Pass                        Violations  Time
+==========================  ==========  ===========
+0                           20,866      37 min
+1                           3,282       51 min
+2                           2,765       39 min
+3                           237         24 min
+4                           51          8 min
+5 to 7 (guide tiles)        28          5 min
+8 (stubborn tiles)          28          over 36 min
+==========================  ==========  ===========
+
+The first pass had 22,532 violations in run top_route_1, so the derating
+took off about 7%, and M2 still held most of them (4,470 end-of-line
+keep-out and 3,324 recheck markers). The router stalled at 28 violations,
+and in its stubborn-tile pass its memory grew from 24 GB to 49 GB, at
+which the kernel ended it (out of memory, 09:55). No routed database was
+written, so this run has no GDS, no finish stage and no sign-off run.
+
+The route stage now saves the globally routed database
+(``6_route_grt.odb``), so that detailed routing can be restarted alone. The
+next pass needs the tile bus rebuffered (section 3), tree B, and a
+detailed route with a bounded number of passes and room in memory, on a
+machine with nothing else running beside it.

@@ -73,6 +73,10 @@ report_stage 6_route_repaired $repair_corners
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Detailed routing of the top takes hours, so the globally routed database
+# is kept for a restart of this step alone.
+save_stage 6_route_grt
+
 detailed_route -output_drc $report_dir/6_route.drc.rpt -verbose 1
 
 # The kit's technology LEF has no antenna rules, so this only confirms that

@@ -19,9 +19,11 @@ all) in a row along a strip of 997.8 by 211.4 um.
 The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
 engine_signoff_3). The top is **not signed off**. Its clock tree is now
 built in regions, which brought the engines' registers within 24 ps of
-their taps at the slow corner, and a layout pass of it without timing
-repair is in detailed routing (run top_route_2). The top has no GDS and
-no sign-off run yet, so flat timing has not run either.
+their taps at the slow corner (run top_route_2). Its layout pass without
+timing repair reached 28 detailed-routing violations, and the router was
+then ended by the kernel for lack of memory in its stubborn-tile pass, so
+the top has no GDS and no sign-off run yet, and flat timing has not run
+either.
 
 ## Status
 
@@ -40,7 +42,7 @@ results are given in the following table. Each figure names its run
 | Engine static IR drop | 0.75% | 0.446% VDD, 0.538% VSS (estimate) | engine_signoff_3, a00f01b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_3, a00f01b | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_3 and top_route_1 | met |
-| Top sign-off, every check | PASS | not yet run | top_route_2 | open |
+| Top sign-off, every check | PASS | not yet run (detailed route out of memory at 28 violations) | top_route_2 | open |
 | Top clock, engine registers against taps, slow corner | balanced | within 24 ps | top_route_2 tree A, 67e3e6b | met at the tree |
 | Top `clk_cfg` against the west block | 30 ps, slow and fast | +9.9 ps and +42.9 ps | top_route_2 tree A, 67e3e6b | open |
 | Top setup, slow corner, global route | >= 0 | -285.6 ps (tile bus to engine 5) | top_route_2 tree B, de3470d | open |
@@ -81,7 +83,8 @@ top's timing, where the tile bus to the far engines takes 950 ps of data
 path on the router's layers and the columns stand up to 54 ps before the
 west block at the fast corner; the `clk_cfg` balance at the fast corner,
 which the top's ECO stage trims on extracted parasitics; the top's
-detailed routing, GDS and sign-off run; and flat timing with the engine
+detailed routing, which stalled at 28 violations and ran out of memory,
+its GDS and its sign-off run; and flat timing with the engine
 port budget, which reads both levels' sign-off runs. The top's own
 floorplan and scan checks pass, and its 32 chains flush.
 
