@@ -22,7 +22,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# Critical-net layer assignment with resistance awareness puts the long
+# tile-bus and result nets on the upper layers: in a trial on tree B it
+# took setup at global route from -285.6 to -233.3 ps and fast-corner hold
+# from -118.2 to -46.8 ps (runs/top_route_2).
+set grt_flags {-critical_nets_percentage 10 -resistance_aware}
+global_route -congestion_iterations 30 -allow_congestion -verbose {*}$grt_flags \
     -congestion_report_file $report_dir/6_route.congestion.rpt
 
 set overflow_cells 0
@@ -45,7 +50,7 @@ repair_design
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$grt_flags \
     -congestion_report_file $report_dir/6_route.congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -59,7 +64,7 @@ if {![info exists ::env(SKIP_REPAIR)]} {
 
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_iterations 30 -allow_congestion \
+    global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$grt_flags \
         -congestion_report_file $report_dir/6_route.congestion_timing.rpt
 }
 
@@ -77,7 +82,17 @@ report_stage 6_route_repaired $repair_corners
 # is kept for a restart of this step alone.
 save_stage 6_route_grt
 
-detailed_route -output_drc $report_dir/6_route.drc.rpt -verbose 1
+# The layout pass of tree A fell from 20,866 to 28 violations in its first
+# six passes (0 to 5) and then grew from 24 to 49 GB in the stubborn-tile
+# pass and was ended out of memory. Passes stop after DROUTE_END_ITER (6
+# by default); what is left stands in the route's DRC report and in the
+# sign-off run's drc check.
+set droute_end_iter 6
+if {[info exists ::env(DROUTE_END_ITER)]} {
+    set droute_end_iter $::env(DROUTE_END_ITER)
+}
+detailed_route -output_drc $report_dir/6_route.drc.rpt -verbose 1 \
+    -droute_end_iter $droute_end_iter
 
 # The kit's technology LEF has no antenna rules, so this only confirms that
 # none apply.
