@@ -38,6 +38,8 @@ top_route_2 tree A GR  bp_top     6_route      -349.8    -5,995     -248.1   1  
 top_route_2 tree B     bp_top     5_cts        0 (+10.9) 0          -76.5    n/a       n/a    n/a     de3470d
 top_route_2 tree B GR  bp_top     6_route      -285.6    -32,015    -118.2   1         n/a    n/a     de3470d
 top_route_2 A route    bp_top     6_route      n/a       n/a        n/a      1         28     n/a     a00f01b
+top_route_3 GR         bp_top     6_route      -233.3    -11,956    -46.8    1         n/a    n/a     bda019d
+top_route_3 finish     bp_top     7_finish     -276.8    -7,330     -47.5    1         19     n/a     bda019d
 =====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.
@@ -55,6 +57,7 @@ physical sign-off run), ``top_place.rst`` (the three top placements),
 stage and its whole sign-off runs), ``top_route_1.rst`` (the top's first
 pass to GDS, with the clock tree findings), ``engine_route_3.rst`` (the
 engine with denser M5 straps and its sign-off runs) and ``top_route_2.rst``
-(the top's clock regions and its layout pass). The excerpts of reports that
+(the top's clock regions and its layout pass), and ``top_route_3.rst``
+(the top's layout pass to GDS and its sign-off run). The excerpts of reports that
 the records cite are in ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

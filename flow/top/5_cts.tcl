@@ -442,7 +442,7 @@ if {![info exists ::env(SKIP_REPAIR)]} {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-global_connect
+connect_supplies
 
 # ----------------------------------------------------------------------------
 # Save and report

@@ -199,7 +199,7 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
-global_connect
+connect_supplies
 
 # The wires of every net on a new or resized cell, and of every net that
 # took the loads of a removed one, are routed again.

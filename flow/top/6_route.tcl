@@ -69,7 +69,7 @@ if {![info exists ::env(SKIP_REPAIR)]} {
 }
 
 check_placement -verbose
-global_connect
+connect_supplies
 
 estimate_parasitics -global_routing
 report_stage 6_route_repaired $repair_corners

@@ -24,7 +24,7 @@ foreach vt $flow_vts {
 }
 filler_placement $fill_masters
 check_placement -verbose
-global_connect
+connect_supplies
 
 # ----------------------------------------------------------------------------
 # Views

@@ -70,6 +70,25 @@ proc read_constraints {} {
     set_false_path -from [get_ports scan_en]
 }
 
+# global_connect leaves the supply pins of dont-touch cells alone, and the
+# clock tree's region buffers are dont-touch from the tree stage on (in run
+# top_route_3, 214 of them reached sign-off with their VDD and VSS on no
+# net). Their flag is lifted for the connection and set again after it.
+proc connect_supplies {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    global_connect
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+    return [llength $held]
+}
+
 proc save_stage {stage} {
     global build_dir
     write_db $build_dir/$stage.odb

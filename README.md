@@ -16,14 +16,13 @@ all) in a row along a strip of 997.8 by 211.4 um.
 
 ![Routed bp_engine, run engine_route_3](runs/bp_engine_final.png)
 
+![Finished bp_top with its six engines as abstracts, run top_route_3](runs/bp_top_final.png)
+
 The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
-engine_signoff_3). The top is **not signed off**. Its clock tree is now
-built in regions, which brought the engines' registers within 24 ps of
-their taps at the slow corner (run top_route_2). Its layout pass without
-timing repair reached 28 detailed-routing violations, and the router was
-then ended by the kernel for lack of memory in its stubborn-tile pass, so
-the top has no GDS and no sign-off run yet, and flat timing has not run
-either.
+engine_signoff_3). The top is **not signed off**. Its layout pass without
+timing repair reached GDS (run top_route_3): detailed routing was bounded
+to seven passes and left 19 violations, and setup on the extracted top is
+-276.8 ps at the slow corner and hold -47.5 ps at the fast one.
 
 ## Status
 
@@ -42,12 +41,15 @@ results are given in the following table. Each figure names its run
 | Engine static IR drop | 0.75% | 0.446% VDD, 0.538% VSS (estimate) | engine_signoff_3, a00f01b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_3, a00f01b | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_3 and top_route_1 | met |
-| Top sign-off, every check | PASS | not yet run (detailed route out of memory at 28 violations) | top_route_2 | open |
-| Top clock, engine registers against taps, slow corner | balanced | within 24 ps | top_route_2 tree A, 67e3e6b | met at the tree |
-| Top `clk_cfg` against the west block | 30 ps, slow and fast | +9.9 ps and +42.9 ps | top_route_2 tree A, 67e3e6b | open |
-| Top setup, slow corner, global route | >= 0 | -285.6 ps (tile bus to engine 5) | top_route_2 tree B, de3470d | open |
-| Top hold, fast corner, global route | >= 0 | -118.2 ps | top_route_2 tree B, de3470d | open |
-| Top static IR drop | 2.25% | not yet run | top_route_2 | open |
+| Top sign-off, every check | PASS | running on the GDS of top_route_3 | top_route_3, bda019d | open |
+| Top detailed routing | 0 violations | 19 (M2 and M3) after 7 passes | top_route_3, bda019d | open |
+| Top setup, slow corner, extracted (flow) | >= 0 | -276.8 ps (`scan_out[21]` in `func`), -132.3 ps register to register (tile bus to engine 5) | top_route_3, bda019d | open |
+| Top hold, extracted (flow) | >= 0 | -76.0 ps slow (`scan_in[28]`), -47.5 ps fast | top_route_3, bda019d | open |
+| Top clock, engine taps against the west block, extracted | balanced | -13.4 to +2.4 ps slow, +7.9 to +19.2 ps fast | top_route_3, bda019d | met |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | -15.3 ps and +23.0 ps, routed and extracted | top_route_3, bda019d | met |
+| Top setup, slow corner, global route | >= 0 | -233.3 ps (tile bus to engine 5) | top_route_3, bda019d | open |
+| Top hold, fast corner, global route | >= 0 | -46.8 ps | top_route_3, bda019d | open |
+| Top static IR drop | 2.25% | sign-off run in progress | top_route_3 | open |
 | Top cells (synthesis) | <= 42,000 | 40,579 | top_route_1, b6e6218 | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, b6e6218 | met |
 | Flat timing, both levels | >= 0 | not yet run | `check-flat-timing` | open |
@@ -68,9 +70,8 @@ Closed: the specification, interface and design review tables (`doc/`), the
 reference model (`model/`), the frozen RTL of both levels (`rtl/`), the
 self-checking top-level testbench (`tb/`), the constraints of both levels in
 `func` and `shift` (`constraints/`), the engine flow from synthesis to GDS
-with its ECO stage, the top flow from synthesis through routing with an
-ECO stage and a finish stage that merges the engines' GDS (written, and
-not yet run to the end), and the engine's
+with its ECO stage, the top flow from synthesis to GDS (run top_route_3,
+a layout pass: its ECO stage is written and has not run), and the engine's
 hand-off views (LEF and a Liberty view per corner, each written in a session
 of its own from the finished engine). The project's own checks are the
 four-state reset simulation, the floorplan and scan check of both levels,
@@ -79,13 +80,12 @@ the engine port budget at every placement (`checks/`), each shown to fail
 on a bad input under `tests/cases/`.
 
 Open, each listed with its figure and cause in `signoff/pending`: the
-top's timing, where the tile bus to the far engines takes 950 ps of data
-path on the router's layers and the columns stand up to 54 ps before the
-west block at the fast corner; the `clk_cfg` balance at the fast corner,
-which the top's ECO stage trims on extracted parasitics; the top's
-detailed routing, which stalled at 28 violations and ran out of memory,
-its GDS and its sign-off run; and flat timing with the engine
-port budget, which reads both levels' sign-off runs. The top's own
+top's timing, where the tile bus to the far engines misses setup by
+132 ps on extracted parasitics, the scan ports of the far engines miss
+their functional-mode budget, and hold misses by up to 76 ps, since the
+layout pass ran without timing repair; the 19 detailed-routing violations
+left after the bounded route; the top's sign-off run; and flat timing with
+the engine port budget, which reads both levels' sign-off runs. The top's own
 floorplan and scan checks pass, and its 32 chains flush.
 
 ## Tools
