@@ -40,6 +40,7 @@ top_route_2 tree B GR  bp_top     6_route      -285.6    -32,015    -118.2   1  
 top_route_2 A route    bp_top     6_route      n/a       n/a        n/a      1         28     n/a     a00f01b
 top_route_3 GR         bp_top     6_route      -233.3    -11,956    -46.8    1         n/a    n/a     bda019d
 top_route_3 finish     bp_top     7_finish     -276.8    -7,330     -47.5    1         19     n/a     bda019d
+top_signoff_1          bp_top     sign-off     -289.3    n/a        -47.9    n/a       18     n/a     343e33b
 =====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.

@@ -130,4 +130,66 @@ three checks had failed on the project's side:
   says so. The shift-mode reset entry, which matched nothing since shift
   mode is not searched, was removed. The check passed alone.
 
-The whole run was then started again on the same layout.
+The whole run was then started again on the same layout (run
+top_signoff_1, configuration of commit 343e33b, 14 cores, about 50 minutes, of
+which drc took 2,882 s). Its verdict is SIGNOFF FAIL: 23 checks passed and
+6 failed, each now listed in ``signoff/pending`` with its figure and cause.
+The printed output is in ``excerpts/bp_top_signoff.txt`` and the figures
+in ``signoff.csv``.
+
+==========  ======  ======================================================
+Check       Result  Figure
+==========  ======  ======================================================
+slack       fail    setup -289.3 ps (output ``scan_out[21]`` from engine
+                    5), -209.1 ps (``scan_in[22]`` into engine 5) and
+                    -132.3 ps register to register (tile bus, column 0 taps
+                    to engine 5); hold -82.7 ps slow, -47.9 ps fast, at
+                    scan inputs of top registers
+electrical  fail    66 pins over the 320 ps slew limit at the slow corner
+                    (worst 459 ps), one pin at 25.3 fF against 23.0 fF
+clocks      fail    port skew 49.9 ps against 46.9 ps at one engine 1 tile
+                    register; clock slew 91.6 ps against 60 ps on 2 tap
+                    pins at the typical corner
+ir          fail    VSS 3.56% against 2.25% at (150.1, 28.1) um; VDD passed
+lvs         fail    2 shorts between a supply and a signal net, from the
+                    route's M3 shorts
+routing     fail    18 router markers on M3; 12 shorts of the VSS M2 rail
+                    at y 28.084 um with the M2 obstruction of each engine
+drc         pass    440 of the die's 2,200 windows, drawn by the command
+others      pass    lock, size, placement, design, structure, bench, grid,
+                    crossings, equiv, coverage, macros, parasitics, corners,
+                    gatesim, power (480.05 mW), mutants, exceptions,
+                    constrained, sdc, rtl, levels, goals
+==========  ======  ======================================================
+
+The twelve rail shorts and the worst VSS drop are on one rail: the top's
+VSS followpin at y 28.084 um runs into the M2 obstruction along each
+engine's south edge. The grid of the top needs that rail cut at the
+engines, or the engines moved by a row; this has not been tried.
+
+6. Flat timing
+==============
+
+``make check-flat-timing`` read both sign-off runs (engine_signoff_3 and
+top_signoff_1) and timed the six engine copies flat with their own SPEF
+(``excerpts/bp_top_flat_timing.txt``). In ``func`` setup is -309.4 ps at
+the slow corner and -116.5 ps at the fast one, at scan inputs inside
+engine 5 that the top's ``scan_in`` ports feed across the strip; hold is
+-82.7 ps and -47.9 ps, and in ``shift`` -81.8 ps and -48.4 ps. The engine
+port budget of 300 ps is met by engine 0's inputs only: in ``func`` at the
+slow corner inputs reach engine 5 up to 901.2 ps after its clock and its
+outputs need 946.8 ps outside. In ``shift`` the scan ports first take the
+top's own 2.5 ns port budget, so no engine input meets the engine's
+2.5 ns.
+
+7. Next
+=======
+
+- The scan ports: register them at each engine column (or give the
+  func-mode scan ports a budget the strip can meet), since they set the
+  worst setup of the top, of flat timing and of the port budget.
+- The top ECO stage on this database: setup and hold repair on extracted
+  parasitics, the tile bus rebuffered at about 75 um on M6, the slew
+  misses, then an incremental route that also clears the 19 router
+  markers.
+- The VSS rail at the engines' south edge (routing shorts and the drop).

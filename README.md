@@ -22,7 +22,10 @@ The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
 engine_signoff_3). The top is **not signed off**. Its layout pass without
 timing repair reached GDS (run top_route_3): detailed routing was bounded
 to seven passes and left 19 violations, and setup on the extracted top is
--276.8 ps at the slow corner and hold -47.5 ps at the fast one.
+-276.8 ps at the slow corner and hold -47.5 ps at the fast one. Its whole
+sign-off run (top_signoff_1) is SIGNOFF FAIL with 23 checks passed and
+six failed (slack, electrical, clocks, IR drop, LVS shorts and routing),
+each listed in `signoff/pending`, and flat timing of both levels has run.
 
 ## Status
 
@@ -41,7 +44,10 @@ results are given in the following table. Each figure names its run
 | Engine static IR drop | 0.75% | 0.446% VDD, 0.538% VSS (estimate) | engine_signoff_3, a00f01b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_3, a00f01b | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_3 and top_route_1 | met |
-| Top sign-off, every check | PASS | running on the GDS of top_route_3 | top_route_3, bda019d | open |
+| Top sign-off, every check | PASS | SIGNOFF FAIL, 23 passed, 6 failed | top_signoff_1, 343e33b | open |
+| Top setup and hold, sign-off | >= 0 | setup -289.3 ps (`scan_out[21]`), hold -82.7 ps slow, -47.9 ps fast | top_signoff_1, 343e33b | open |
+| Top DRC (deck, 440 sampled windows) | clean | pass | top_signoff_1, 343e33b | met |
+| Top LVS and routing | clean | 2 supply shorts; 18 router markers and 12 VSS rail shorts at the engines' south edge | top_signoff_1, 343e33b | open |
 | Top detailed routing | 0 violations | 19 (M2 and M3) after 7 passes | top_route_3, bda019d | open |
 | Top setup, slow corner, extracted (flow) | >= 0 | -276.8 ps (`scan_out[21]` in `func`), -132.3 ps register to register (tile bus to engine 5) | top_route_3, bda019d | open |
 | Top hold, extracted (flow) | >= 0 | -76.0 ps slow (`scan_in[28]`), -47.5 ps fast | top_route_3, bda019d | open |
@@ -49,11 +55,11 @@ results are given in the following table. Each figure names its run
 | Top `clk_cfg` against the west block | 30 ps, slow and fast | -15.3 ps and +23.0 ps, routed and extracted | top_route_3, bda019d | met |
 | Top setup, slow corner, global route | >= 0 | -233.3 ps (tile bus to engine 5) | top_route_3, bda019d | open |
 | Top hold, fast corner, global route | >= 0 | -46.8 ps | top_route_3, bda019d | open |
-| Top static IR drop | 2.25% | sign-off run in progress | top_route_3 | open |
+| Top static IR drop | 2.25% | VSS 3.56%, VDD passed | top_signoff_1, 343e33b | open |
 | Top cells (synthesis) | <= 42,000 | 40,579 | top_route_1, b6e6218 | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, b6e6218 | met |
-| Flat timing, both levels | >= 0 | not yet run | `check-flat-timing` | open |
-| Engine port budget at every placement | 300 ps in and out | not yet run | `check-flat-timing` | open |
+| Flat timing, both levels | >= 0 | func setup -309.4 ps slow, hold -82.7 ps slow and -47.9 ps fast | `check-flat-timing`, engine_signoff_3 and top_signoff_1 | open |
+| Engine port budget at every placement | 300 ps in and out | engine 0 inputs only; up to 901.2 ps in and 946.8 ps out (engine 5) | `check-flat-timing`, engine_signoff_3 and top_signoff_1 | open |
 | Scan chains flushed | every chain | engine 4 of 4, top 32 of 32 | `check-scan-shift`, `check-scan-shift-top` | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, a00f01b | met |
 | Bench on RTL | every run passes | 10 of 10 runs (14 of 14 items) | engine_signoff_3, a00f01b | met |
@@ -84,8 +90,10 @@ top's timing, where the tile bus to the far engines misses setup by
 132 ps on extracted parasitics, the scan ports of the far engines miss
 their functional-mode budget, and hold misses by up to 76 ps, since the
 layout pass ran without timing repair; the 19 detailed-routing violations
-left after the bounded route; the top's sign-off run; and flat timing with
-the engine port budget, which reads both levels' sign-off runs. The top's own
+left after the bounded route and the VSS rail that shorts to each
+engine's M2 obstruction at its south edge, where the VSS drop is worst;
+and the engine port budget, which the unregistered scan ports across the
+strip break. The top's own
 floorplan and scan checks pass, and its 32 chains flush.
 
 ## Tools
@@ -104,7 +112,7 @@ library runs the reference model, and `tclsh` the flat timing summary.
 | `make signoff` | Both levels from the sources to GDS, the sign-off command on each, and every own check with its bad input (hours) |
 | `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/`, ECO stage included |
 | `make engine-abstract` | Engine LEF and a timing model per corner from the finished engine |
-| `make top-finish` | Top from RTL to GDS in `build/bp_top/` (not yet run to the end) |
+| `make top-finish` | Top from RTL to GDS in `build/bp_top/` (not yet run by make from the sources to the end: run top_route_3 ran its route and finish stages alone) |
 | `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
 | `make check-flat-timing` | Flat timing of both levels from their sign-off runs |
 
