@@ -17,31 +17,31 @@ typical-only SRAM view are estimates. The commit is the one whose RTL,
 constraints and scripts the run used; "tree" marks a working tree that
 was committed later with changes named in the record.
 
-=====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
-Run                    Level      Stage        WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Util.   Commit
-=====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
-engine_place_1         bp_engine  4_place      0 (+73.5) 0          n/a      0         n/a    53.5%   ca33af9
-top_place_8            bp_top     4_place      -545.7    -118,344   n/a      n/a       n/a    n/a     tree before ae52a2f
-top_place_6a           bp_top     4_place      -423.4    -20,630    n/a      n/a       n/a    n/a     tree before ae52a2f
-engine_route_1         bp_engine  7_finish     0 (+43.2) 0          +7.9     0         0      56.7%   51720d3
-engine_signoff_1       bp_engine  sign-off     0 (+42.5) 0          +7.9     0         0      56.7%   51720d3
-top_place_6b           bp_top     4_place      -97.2     -3,894     n/a      n/a       n/a    n/a     51720d3
-top_place_6c           bp_top     4_place      -37.6     -95.4      n/a      n/a       n/a    n/a     dc532d8
-engine_route_2         bp_engine  6_eco        0 (+26.0) 0          +2.6     0         0      56.7%   d38b1d9
-engine_signoff_2       bp_engine  sign-off     0 (+15.9) 0          +2.6     0         0      56.7%   1cc2901
-top_route_1 place      bp_top     4_place      -262.9    -1,978.7   n/a      n/a       n/a    n/a     b6e6218
-top_route_1 tree       bp_top     5_cts        -449.2    -866,980   -468.8   n/a       n/a    n/a     f3d7d23
-engine_route_3         bp_engine  7_finish     0 (+29.8) 0          +8.7     0         0      56.7%   a00f01b
-engine_signoff_3       bp_engine  sign-off     0 (+20.9) 0          +12.2    0         0      56.7%   a00f01b
-top_route_2 tree A     bp_top     5_cts        0 (+10.8) 0          -124.0   n/a       n/a    n/a     67e3e6b
-top_route_2 tree A GR  bp_top     6_route      -349.8    -5,995     -248.1   1         n/a    n/a     a00f01b
-top_route_2 tree B     bp_top     5_cts        0 (+10.9) 0          -76.5    n/a       n/a    n/a     de3470d
-top_route_2 tree B GR  bp_top     6_route      -285.6    -32,015    -118.2   1         n/a    n/a     de3470d
-top_route_2 A route    bp_top     6_route      n/a       n/a        n/a      1         28     n/a     a00f01b
-top_route_3 GR         bp_top     6_route      -233.3    -11,956    -46.8    1         n/a    n/a     bda019d
-top_route_3 finish     bp_top     7_finish     -276.8    -7,330     -47.5    1         19     n/a     bda019d
-top_signoff_1          bp_top     sign-off     -289.3    n/a        -47.9    n/a       18     n/a     343e33b
-=====================  =========  ===========  ========  =========  =======  ========  =====  ======  ======================
+=====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
+Run                    Level      Stage        WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Util.   Commit
+=====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
+engine_place_1         bp_engine  4_place      0 (+73.5)   0          n/a      0         n/a    53.5%   ca33af9
+top_place_8            bp_top     4_place      -545.7      -118,344   n/a      n/a       n/a    n/a     tree before ae52a2f
+top_place_6a           bp_top     4_place      -423.4      -20,630    n/a      n/a       n/a    n/a     tree before ae52a2f
+engine_route_1         bp_engine  7_finish     0 (+43.2)   0          +7.9     0         0      56.7%   51720d3
+engine_signoff_1       bp_engine  sign-off     0 (+42.5)   0          +7.9     0         0      56.7%   51720d3
+top_place_6b           bp_top     4_place      -97.2       -3,894     n/a      n/a       n/a    n/a     51720d3
+top_place_6c           bp_top     4_place      -37.6       -95.4      n/a      n/a       n/a    n/a     dc532d8
+engine_route_2         bp_engine  6_eco        0 (+26.0)   0          +2.6     0         0      56.7%   d38b1d9
+engine_signoff_2       bp_engine  sign-off     0 (+15.9)   0          +2.6     0         0      56.7%   1cc2901
+top_route_1 place      bp_top     4_place      -262.9      -1,978.7   n/a      n/a       n/a    n/a     b6e6218
+top_route_1 tree       bp_top     5_cts        -449.2      -866,980   -468.8   n/a       n/a    n/a     f3d7d23
+engine_route_3         bp_engine  7_finish     0 (+29.8)   0          +8.7     0         0      56.7%   a00f01b
+engine_signoff_3       bp_engine  sign-off     0 (+20.9)   0          +12.2    0         0      56.7%   a00f01b
+top_route_2 tree A     bp_top     5_cts        0 (+10.8)   0          -124.0   n/a       n/a    n/a     67e3e6b
+top_route_2 tree A GR  bp_top     6_route      -349.8      -5,995     -248.1   1         n/a    n/a     a00f01b
+top_route_2 tree B     bp_top     5_cts        0 (+10.9)   0          -76.5    n/a       n/a    n/a     de3470d
+top_route_2 tree B GR  bp_top     6_route      -285.6      -32,015    -118.2   1         n/a    n/a     de3470d
+top_route_2 A route    bp_top     6_route      n/a         n/a        n/a      1         28     n/a     a00f01b
+top_route_3 GR         bp_top     6_route      -233.3      -11,956    -46.8    1         n/a    n/a     bda019d
+top_route_3 finish     bp_top     7_finish     -276.8      -7,330     -47.5    1         19     n/a     bda019d
+top_signoff_1          bp_top     sign-off     -289.3      n/a        -47.9    n/a       18     n/a     343e33b
+=====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.
 For the top it is not a single figure: the west block and the corridor are

@@ -141,16 +141,16 @@ main net, ``clk_cfg``, the six tap nets and every gated net. The engine
 pins were not padded. The balance at the slow corner is given in the
 following table.
 
-==========================  ==============  ===================
-Registers                   This tree       Tree of section 3
-==========================  ==============  ===================
-clk, all                    747 to 1,608 ps 772 to 1,330 ps
-clk, west block mean        848.6 ps        924.2 ps
-Taps of engine 0, mean      1,047.4 ps      915.5 ps
-Taps of engine 5, mean      1,601.1 ps      908.9 ps
-Setup WNS, slow             -728.3 ps       -449.2 ps
-Hold WNS, slow              -673.1 ps       -468.8 ps
-==========================  ==============  ===================
+==========================  ================  ===================
+Registers                   This tree         Tree of section 3
+==========================  ================  ===================
+clk, all                    747 to 1,608 ps   772 to 1,330 ps
+clk, west block mean        848.6 ps          924.2 ps
+Taps of engine 0, mean      1,047.4 ps        915.5 ps
+Taps of engine 5, mean      1,601.1 ps        908.9 ps
+Setup WNS, slow             -728.3 ps         -449.2 ps
+Hold WNS, slow              -673.1 ps         -468.8 ps
+==========================  ================  ===================
 
 The west block stayed at about 850 ps, because about 1,000 plain
 registers of the tile and result pipelines between the engines remain on
