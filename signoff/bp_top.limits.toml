@@ -1,7 +1,7 @@
 # Baroque-BP top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 42000
 
 [limits]
 ir_drop_pct = 2.25
@@ -54,3 +54,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_voxels_per_engine_kcycle"
 min = 995
+
+[[goal]]
+figure = "die_area_um2"
+max = 211000
