@@ -13,6 +13,8 @@
     "rtl/bp_regfile.sv",
     "rtl/bp_reset_control.sv",
     "rtl/bp_row_control.sv",
+    "rtl/bp_scan_stage.sv",
+    "rtl/bp_station.sv",
     "rtl/bp_sync.sv",
     "rtl/bp_tap.sv",
     "rtl/bp_top.sv",

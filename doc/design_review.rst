@@ -192,3 +192,84 @@ following table in the same form.
      - The job also needs ``CMD_COUNT`` commands executed and nothing
        pending.
      - ``+test=tiles +seed=5`` (``DONE`` checked while rows are due)
+
+2. Review of the scan stages and the station
+=============================================
+
+The scan stages of the engine chains and the mid-strip station
+(specification, sections 3.2, 7 and 8.4) changed the architecture after
+RTL freeze, so the change was reviewed in the same way, from the
+requirements, the specification and the changed RTL. The cases were
+worked through with a directed testbench of its own and a scan
+simulation of the top RTL with a stand-in engine. The findings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D
+     - The scan trace of the top stops at the D pin of the first plain
+       stage flop, so the flush check and the floorplan check's
+       ``full_scan`` and ``chains`` items fail on all 24 engine chains,
+       and the expected chain lengths miss ``2(e + 1)`` bits.
+     - Serious
+     - The trace passes a stage flop as one chain bit and one inversion,
+       the expected length of each engine chain includes its stages, and
+       the stages are counted apart from the flops that need a scan twin.
+     - ``make check-scan-shift-top`` and ``check-floorplan-top`` on run
+       top_route_4, with a bad input that removes one stage
+   * - E
+     - A far engine's header credit loop is 10 cycles, and headers leave
+       the command queue in list order, so with headers of engines 0 and
+       5 alternating, engine 0 also runs on a 10-cycle row period. Rows of
+       8 and 9 voxels lose rate, and the text of sections 3.3 and 4.3 was
+       wrong for every engine in a mixed list.
+     - Moderate
+     - Sections 3.3 and 4.3 give the far engine's credit timing and the
+       bound of 10 voxels for every engine in a mixed list. The
+       sustained workload, with long rows, is unaffected (1,000 voxels
+       per engine per 1,000 cycles).
+     - ``+test=workload``. A bench run of the rate at rows of 8 and 9 is
+       not yet in the bench.
+   * - F
+     - ``vox_hold`` still reaches every tap in one hop, and its path to
+       engine 5's tap missed setup by 28.6 ps in run top_signoff_1,
+       before timing repair. A freeze that reaches engine 5 a cycle late
+       makes the round trip 10 voxels, and the FIFO of 16 with threshold
+       7 would overflow by one.
+     - Moderate
+     - The hop is kept and repaired in the flow. If it still misses after
+       repair, ``vox_hold`` goes through the station for the far engines
+       and the threshold becomes 6.
+     - Timing of the repaired top, run top_route_4
+   * - G
+     - The station's own assertions compare each register with a copy
+       of itself, so no fault of the station can trip them.
+     - Minor
+     - End-to-end checks in the testbench from the loader's selects to
+       each engine's ``tile_valid`` and from each engine's outputs to the
+       collector inputs, one cycle for a near engine and two for a far
+       one.
+     - ``tb/bp_latency_monitor.sv`` in every bench run
+   * - H
+     - The specification, the interface and this review still described
+       the design before the change.
+     - Moderate
+     - Sections 3.2, 3.3, 4.2, 4.3, 5.1, 6.3, 7, 8.3, 8.4 and 8.6 of the
+       specification, section 3 of the interface and this table.
+     - Reading of the documents against the RTL
+
+The cases that showed no fault were the order and depth of every chain's
+stages, a capture cycle, shift at 100 MHz, a header that meets a full
+waiting slot, the tile interlock and the order of one engine's beats, the
+row counts, the hold round trip (a FIFO peak of 16 at engines 3 and 5 and
+15 at engines 0 and 2 with threshold 7, and an overflow with threshold 8),
+job end with a voxel in the station, main and ``clk_cfg`` resets with a
+beat or a voxel in the station at every phase tried, the tail of
+``MAIN_BUSY``, and the latencies of 4 and 5 cycles.

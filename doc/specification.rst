@@ -196,6 +196,13 @@ of its first word and sends them on ``tile_index``, so the engine needs no
 division in its write cycle. A tile write takes the SRAM port for its
 cycle.
 
+The engines from ``STATION_FIRST`` = ``NUM_ENGINES`` / 2 on (the far
+engines, 3 to 5) take the bus through the station (``bp_station``), a
+register stage in the corridor at mid-strip, and return their results and
+status through it. Every beat and header of one engine takes the same
+path, so the order of an engine's beats is kept, and a far engine sees
+each beat one cycle later than a near one.
+
 3.3 Header credits and row counts
 ---------------------------------
 
@@ -203,7 +210,12 @@ The loader holds one header credit for each engine. Sending a header
 takes the credit, and the engine's ``stat_hdr_taken`` pulse returns it 3
 cycles after the header becomes the current row. The next header reaches
 the engine's waiting slot 4 cycles later, so rows of 8 voxels or more
-never wait for their header.
+never wait for their header. At a far engine the station adds one cycle
+in each direction, so the credit returns after 4 cycles and the next
+header arrives 5 cycles after that, and rows of 10 voxels or more never
+wait. Headers leave the command queue in list order, so in a list that
+mixes engines a near engine's next header can wait behind a far one's,
+and the bound of 10 voxels then holds for every engine.
 
 For each engine the loader counts the rows whose header has been sent
 and whose last voxel has not yet been packed in the collector. It sends a
@@ -267,11 +279,14 @@ Edge    Event
 8       FIFO write of the last voxel
 ======  ===================================================================
 
-Voxels are written at edges 1 to 8, so a FIFO of depth ``D`` takes the
-threshold ``D - 8``. Since the occupancy rises by at most one a cycle, it
-is exactly at the threshold when the hold is set. The FIFO has 16 entries
-and the threshold is 8, so the voxels of the round trip fill it exactly
-and none is lost. A release follows only a
+At a far engine the station register lies between the tap and the
+collector input register, so the last voxel is written at edge 9. The
+hold itself still reaches every tap in one hop. Voxels are written at
+edges 1 to 9, so a FIFO of depth ``D`` takes the threshold ``D - 9``.
+Since the occupancy rises by at most one a cycle, it is exactly at the
+threshold when the hold is set. The FIFO has 16 entries and the threshold
+is 7, so the voxels of a far engine's round trip fill it exactly and none
+is lost. A near engine's round trip leaves one entry free. A release follows only a
 blocked write path, so it does not lower the sustained rate.
 
 The FIFO replaces a hold taken from the packing register alone. A row of
@@ -286,10 +301,10 @@ them whatever the row length.
 
 Each engine issues one voxel a cycle while its tiles are resident, its
 rows are 16 voxels or longer and the W channel takes a beat every cycle.
-Rows of fewer than 8 voxels wait for the header credit, and rows of fewer
-than about 10 voxels for the row address queue. Eight engines with rows
-of 17 voxels fill 16 beats in 17 cycles, which the W channel takes at one
-beat a cycle.
+Rows of fewer than 10 voxels can wait for the header credit (section
+3.3), and rows of fewer than about 10 voxels for the row address queue.
+Eight engines with rows of 17 voxels fill 16 beats in 17 cycles, which the
+W channel takes at one beat a cycle.
 
 5. Jobs, errors and limits
 ==========================
@@ -308,8 +323,9 @@ The conditions are the following:
   queue is empty.
 - The W data register is empty and every write response has returned.
 
-The conditions must hold for 4 consecutive cycles, which covers the delay
-of ``stat_busy`` through the engine's output register and the tap. The
+The conditions must hold for 5 consecutive cycles, which covers the delay
+of ``stat_busy`` through the engine's output register, the tap and the
+station. The
 first two conditions keep a job from ending while the loader is between
 tiles, when the row counts are zero and the collector is empty. ``DONE``
 is then set and ``RUNNING`` cleared. A job with ``CMD_COUNT`` = 0 sends
@@ -456,7 +472,8 @@ Edge  Event
       The engine output register loads the last voxel that its tap passes.
 2     Tap takes the reset and the last voxel
 3     Tap drops the engine's later voxels. The collector input register,
-      which would take the last voxel, must still be in reset.
+      or at a far engine the station, which would take the last voxel,
+      must still be in reset.
 4     Engine logic and its opened clock gates take the reset
 ====  ========================================================================
 
@@ -527,7 +544,18 @@ engine has ``ENGINE_CHAINS`` = 4 chains and the top's own logic has
 ``TOP_CHAINS`` = 8, so the top has ``SCAN_CHAINS`` = 40 chain ports,
 mapped as given in the Baroque-BP Interface, section 3.1. Chains are
 inserted after synthesis and stitched by placement location, and no
-chain ends on the first stage of a synchronizer. In ``shift`` mode
+chain ends on the first stage of a synchronizer.
+
+Each engine chain runs from its port to its engine and back through one
+plain register (``bp_scan_stage``) in every engine column it passes. Engine
+``e`` has ``e + 1`` stages on the way in and ``e + 1`` on the way out, so
+its chains are ``2(e + 1)`` flops longer than inside the engine. The last
+inbound stage and the first outbound stage lie in the engine's tap fence,
+so every engine scan pin meets a register right below it, and no scan wire
+is longer than an engine pitch. The stages are not scan flops and are not
+on the top's own chains. They have no reset and shift in every cycle, so in
+a capture cycle they pass the chain data on as in shift. Chain lengths and
+depths are given in the Baroque-BP Interface, section 3. In ``shift`` mode
 ``scan_en`` is 1 and both clocks run at 100 MHz with aligned edges. Every
 clock gate (``ICGx1``) takes ``scan_en`` on its test enable. Clock gates,
 SRAMs and synchronizers are instantiated through the wrappers
@@ -614,7 +642,16 @@ whole engine row and carries every west-east signal of the top. Under
 each engine it holds that engine's 296 tap registers, in a band 10.8 um
 tall right below the engine's pin field: 274 for the tile bus, 20 for the
 results and status, one for ``vox_hold`` and one for the engine reset.
-Every copy therefore sees the same short path and the same port budget.
+The band also holds the scan stages of its column, 8 for each engine from
+this one to the last. Every copy therefore sees the same short path and
+the same port budget. The top row of the corridor is cut back to the west
+block, because its upper rail would lie on the engines' south edge and
+short to their M2 obstruction.
+
+The station's 336 registers and 4 clock gates are fenced into a region
+80 um wide at the south of the corridor, centred on the channel in front
+of engine ``STATION_FIRST``. Its hops to the west block and to the last
+engine's taps are each about half the strip.
 
 The wires at the west end of the corridor, where all result returns run
 together, are counted in the following table.
@@ -657,19 +694,27 @@ The limit is 5 cycles on each, counted for a beat that finds the write
 path free. A beat that waits behind other beats or behind a low
 ``m_axi_wready`` takes one more cycle for each.
 
-============  =================================================  ======  =====
-Path          Registers                                          Cycles  Limit
-============  =================================================  ======  =====
-Tile write    R data, loader output, tap, engine input, then     4       5
-              the SRAM write
-Result        Engine output, tap, collector input, packing,      4       5
-              then the W data register
-============  =================================================  ======  =====
+=====================  =============================================  ======  =====
+Path                   Registers                                      Cycles  Limit
+=====================  =============================================  ======  =====
+Tile write, engines    R data, loader output, tap, engine input,      4       5
+0 to 2                 then the SRAM write
+Tile write, engines    R data, loader output, station, tap, engine    5       5
+3 to 5                 input, then the SRAM write
+Result, engines 0      Engine output, tap, collector input,           4       5
+to 2                   packing, then the W data register
+Result, engines 3      Engine output, tap, station, collector         5       5
+to 5                   input, packing, then the W data register
+=====================  =============================================  ======  =====
 
-The loader's output register drives the taps of every engine in one
-cycle, about 1 mm of repeated M6, and each tap returns its results to the
-collector in one cycle on M4. The spare cycle on each path is held for a
-mid-strip station, added only if the single hop misses timing.
+The loader's output register drives the taps of the near engines and the
+station in one cycle, and the station drives the taps of the far engines.
+The single hop of about 900 um to engine 5 missed setup by 132.3 ps on
+extracted parasitics (run top_route_3), and the result returns of the far
+engines were the next group of misses at global route (run top_route_2),
+so the spare cycle of each path was taken by the station. The tap and station registers
+assert that each select and each voxel arrives exactly one cycle after
+it was registered before them.
 
 8.5 Engine port budget
 ----------------------
@@ -701,11 +746,16 @@ outside delay.
 8.6 RTL freeze
 --------------
 
-The RTL of both levels is frozen at the sources of commit 5599ea2, the last
-change to ``rtl/``. The runs of the first full pass (engine_route_2 and the
-top runs after it) call for no further RTL change, and the bench, coverage
-and mutant runs found no fault against this specification. Later RTL
-changes need a reason from a report, a review finding or a failing test.
+The RTL of both levels was frozen at the sources of commit 5599ea2. Later
+RTL changes need a reason from a report, a review finding or a failing
+test. The engine's RTL has not changed since. The top's RTL changed once,
+for the sign-off run top_signoff_1 and the flat timing report of both
+levels: the engine scan ports ran unregistered along the whole strip
+(setup -289.3 ps at ``scan_out[21]``, and the engine port budget of
+section 8.5 broken in both modes), and the single hop of the tile bus to
+the far engines missed setup. The scan stages of section 7 and the station
+of section 3.2 were then added, after a review of the change (Baroque-BP
+Design Review, second table).
 
 At freeze the engine synthesizes to 49,384 cells, and at 53% utilization
 the outline follows as derived in section 8.1. The outlines at freeze are

@@ -6,7 +6,8 @@ module bp_top #(
   parameter int NUM_ENGINES   = 6,
   parameter int ENGINE_CHAINS = 4,
   parameter int TOP_CHAINS    = 8,
-  parameter int SCAN_CHAINS   = NUM_ENGINES * ENGINE_CHAINS + TOP_CHAINS
+  parameter int SCAN_CHAINS   = NUM_ENGINES * ENGINE_CHAINS + TOP_CHAINS,
+  parameter int STATION_FIRST = NUM_ENGINES / 2
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -66,12 +67,15 @@ module bp_top #(
   output logic                   irq
 );
 
-  // The hold threshold leaves FIFO room for the 8 voxels that still arrive
-  // after vox_hold is set: tap, engine input, two more post-SRAM advances,
-  // the output register's last load, tap and collector input registers.
+  // The hold threshold leaves FIFO room for the 9 voxels that still arrive
+  // after vox_hold is set at a far engine: tap, engine input, two more
+  // post-SRAM advances, the output register's last load, tap, station and
+  // collector input registers.
   localparam int ADDRESS_QUEUE_DEPTH = 4;
   localparam int FIFO_DEPTH          = 16;
-  localparam int HOLD_THRESHOLD      = 8;
+  localparam int HOLD_THRESHOLD      = 7;
+  localparam int FAR_ENGINES         = NUM_ENGINES - STATION_FIRST;
+  localparam int END_SETTLE_CYCLES   = 5;
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -163,7 +167,8 @@ module bp_top #(
   logic [NUM_ENGINES-1:0] engine_busy;
 
   bp_job_control #(
-    .NUM_ENGINES (NUM_ENGINES)
+    .NUM_ENGINES       (NUM_ENGINES),
+    .END_SETTLE_CYCLES (END_SETTLE_CYCLES)
   ) job_control (
     .clk               (clk),
     .main_reset_n      (main_reset_n),
@@ -287,10 +292,79 @@ module bp_top #(
   );
 
   // ---------------------------------------------------------------------------
+  // Mid-strip station
+  // ---------------------------------------------------------------------------
+
+  // One hop from the west block to the far engines' taps does not close, so
+  // the tile bus and the result returns of the engines from STATION_FIRST on
+  // pass a station in the corridor. Both paths then take 5 cycles there.
+  logic [FAR_ENGINES-1:0]    station_select;
+  logic [1:0]                station_kind;
+  logic [2:0]                station_engine;
+  logic [11:0]               station_index;
+  logic [255:0]              station_data;
+  logic [NUM_ENGINES-1:0]    tap_vox_valid;
+  logic [16*NUM_ENGINES-1:0] tap_vox_data;
+  logic [NUM_ENGINES-1:0]    tap_vox_last;
+  logic [NUM_ENGINES-1:0]    tap_stat_busy;
+  logic [NUM_ENGINES-1:0]    tap_stat_hdr_taken;
+
+  bp_station #(
+    .ENGINES (FAR_ENGINES)
+  ) station (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .main_reset_n       (main_reset_n),
+    .tile_select        (tile_select[NUM_ENGINES-1:STATION_FIRST]),
+    .tile_kind          (tile_kind),
+    .tile_engine        (tile_engine),
+    .tile_index         (tile_index),
+    .tile_data          (tile_data),
+    .station_select     (station_select),
+    .station_kind       (station_kind),
+    .station_engine     (station_engine),
+    .station_index      (station_index),
+    .station_data       (station_data),
+    .tap_vox_valid      (tap_vox_valid[NUM_ENGINES-1:STATION_FIRST]),
+    .tap_vox_data       (tap_vox_data[16*NUM_ENGINES-1:16*STATION_FIRST]),
+    .tap_vox_last       (tap_vox_last[NUM_ENGINES-1:STATION_FIRST]),
+    .tap_stat_busy      (tap_stat_busy[NUM_ENGINES-1:STATION_FIRST]),
+    .tap_stat_hdr_taken (tap_stat_hdr_taken[NUM_ENGINES-1:STATION_FIRST]),
+    .vox_valid          (result_valid[NUM_ENGINES-1:STATION_FIRST]),
+    .vox_data           (result_data[16*NUM_ENGINES-1:16*STATION_FIRST]),
+    .vox_last           (result_last[NUM_ENGINES-1:STATION_FIRST]),
+    .stat_busy          (engine_busy[NUM_ENGINES-1:STATION_FIRST]),
+    .stat_hdr_taken     (header_taken[NUM_ENGINES-1:STATION_FIRST])
+  );
+
+  assign result_valid[STATION_FIRST-1:0]      = tap_vox_valid[STATION_FIRST-1:0];
+  assign result_data[16*STATION_FIRST-1:0]    = tap_vox_data[16*STATION_FIRST-1:0];
+  assign result_last[STATION_FIRST-1:0]       = tap_vox_last[STATION_FIRST-1:0];
+  assign engine_busy[STATION_FIRST-1:0]       = tap_stat_busy[STATION_FIRST-1:0];
+  assign header_taken[STATION_FIRST-1:0]      = tap_stat_hdr_taken[STATION_FIRST-1:0];
+
+  // ---------------------------------------------------------------------------
+  // Engine scan chains
+  // ---------------------------------------------------------------------------
+
+  // Each engine chain passes one register in every column from the west
+  // block to its engine and one in every column on its way back, so no scan
+  // wire is longer than an engine pitch and every engine scan pin has a
+  // register right below it. Element [column][engine] is the stage of that
+  // engine's chains in that column.
+  logic [ENGINE_CHAINS-1:0] scan_inbound  [NUM_ENGINES][NUM_ENGINES];
+  logic [ENGINE_CHAINS-1:0] scan_outbound [NUM_ENGINES][NUM_ENGINES];
+
+  // ---------------------------------------------------------------------------
   // Engines and their taps
   // ---------------------------------------------------------------------------
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : engine_column
+    logic         column_select;
+    logic [1:0]   column_kind;
+    logic [2:0]   column_engine;
+    logic [11:0]  column_index;
+    logic [255:0] column_data;
     logic         engine_rst_n;
     logic         engine_tile_valid;
     logic [1:0]   engine_tile_kind;
@@ -303,16 +377,32 @@ module bp_top #(
     logic         engine_vox_last;
     logic         engine_stat_busy;
     logic         engine_stat_hdr_taken;
+    logic [ENGINE_CHAINS-1:0] engine_scan_in;
+    logic [ENGINE_CHAINS-1:0] engine_scan_out;
+
+    if (engine < STATION_FIRST) begin : near
+      assign column_select = tile_select[engine];
+      assign column_kind   = tile_kind;
+      assign column_engine = tile_engine;
+      assign column_index  = tile_index;
+      assign column_data   = tile_data;
+    end else begin : far
+      assign column_select = station_select[engine-STATION_FIRST];
+      assign column_kind   = station_kind;
+      assign column_engine = station_engine;
+      assign column_index  = station_index;
+      assign column_data   = station_data;
+    end
 
     bp_tap tap (
       .clk                   (clk),
       .scan_en               (scan_en),
       .reset_in_n            (engine_reset_n),
-      .tile_select           (tile_select[engine]),
-      .tile_kind             (tile_kind),
-      .tile_engine           (tile_engine),
-      .tile_index            (tile_index),
-      .tile_data             (tile_data),
+      .tile_select           (column_select),
+      .tile_kind             (column_kind),
+      .tile_engine           (column_engine),
+      .tile_index            (column_index),
+      .tile_data             (column_data),
       .hold_in               (vox_hold),
       .engine_rst_n          (engine_rst_n),
       .engine_tile_valid     (engine_tile_valid),
@@ -326,11 +416,11 @@ module bp_top #(
       .engine_vox_last       (engine_vox_last),
       .engine_stat_busy      (engine_stat_busy),
       .engine_stat_hdr_taken (engine_stat_hdr_taken),
-      .vox_valid             (result_valid[engine]),
-      .vox_data              (result_data[16*engine +: 16]),
-      .vox_last              (result_last[engine]),
-      .stat_busy             (engine_busy[engine]),
-      .stat_hdr_taken        (header_taken[engine])
+      .vox_valid             (tap_vox_valid[engine]),
+      .vox_data              (tap_vox_data[16*engine +: 16]),
+      .vox_last              (tap_vox_last[engine]),
+      .stat_busy             (tap_stat_busy[engine]),
+      .stat_hdr_taken        (tap_stat_hdr_taken[engine])
     );
 
     bp_engine engine_core (
@@ -349,9 +439,46 @@ module bp_top #(
       .stat_busy      (engine_stat_busy),
       .stat_hdr_taken (engine_stat_hdr_taken),
       .scan_en        (scan_en),
-      .scan_in        (scan_in[ENGINE_CHAINS*engine +: ENGINE_CHAINS]),
-      .scan_out       (scan_out[ENGINE_CHAINS*engine +: ENGINE_CHAINS])
+      .scan_in        (engine_scan_in),
+      .scan_out       (engine_scan_out)
     );
+
+    // Scan stages of this engine and of every engine east of it
+    for (genvar chain_engine = engine; chain_engine < NUM_ENGINES; chain_engine++) begin : scan_column
+      logic [ENGINE_CHAINS-1:0] inbound_in;
+      logic [ENGINE_CHAINS-1:0] outbound_in;
+
+      if (engine == 0) begin : west
+        assign inbound_in = scan_in[ENGINE_CHAINS*chain_engine +: ENGINE_CHAINS];
+      end else begin : from_west
+        assign inbound_in = scan_inbound[engine-1][chain_engine];
+      end
+
+      if (chain_engine == engine) begin : own
+        assign outbound_in = engine_scan_out;
+      end else begin : from_east
+        assign outbound_in = scan_outbound[engine+1][chain_engine];
+      end
+
+      bp_scan_stage #(
+        .WIDTH (ENGINE_CHAINS)
+      ) inbound_stage (
+        .clk (clk),
+        .d   (inbound_in),
+        .q   (scan_inbound[engine][chain_engine])
+      );
+
+      bp_scan_stage #(
+        .WIDTH (ENGINE_CHAINS)
+      ) outbound_stage (
+        .clk (clk),
+        .d   (outbound_in),
+        .q   (scan_outbound[engine][chain_engine])
+      );
+    end
+
+    assign engine_scan_in = scan_inbound[engine][engine];
+    assign scan_out[ENGINE_CHAINS*engine +: ENGINE_CHAINS] = scan_outbound[0][engine];
   end
 
   // The top's own chains are stitched by the flow.

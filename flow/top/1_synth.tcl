@@ -45,9 +45,18 @@ setattr -set keep 1 {t:$*dff*} {n:*.tap.*} %i
 synth -top $design_name -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
-# Flops take the names of the registers they hold, bit by bit.
+# Flops take the names of the registers they hold, bit by bit. The
+# station's flops are named after the far columns' nets, so they take a
+# prefix by which the floorplan fences them.
 splitnets
 yosys rename -wire {t:$*DFF*}
+
+yosys cd $design_name
+foreach path [split [string trim [tee -q -s result.string select -list {t:$*DFF*} {a:src=*bp_station.sv*} %i]] "\n"] {
+    set name [string range $path [string length $design_name/] end]
+    yosys rename $name station.[string trimleft $name \\]
+}
+yosys cd ..
 
 # ----------------------------------------------------------------------------
 # Flops

@@ -65,11 +65,13 @@ foreach west [lrange $engines 0 end-1] east [lrange $engines 1 end] {
 # ----------------------------------------------------------------------------
 
 # Rows above the corridor are cut back to the west block, so that no cell
-# lands in a channel or north of the engines.
+# lands in a channel or north of the engines. So is the corridor's top row:
+# its upper rail lay on the engines' south edge and shorted to their M2
+# obstruction (run top_signoff_1).
 set corridor_top_dbu [ord::microns_to_dbu $corridor_top]
 set west_end_dbu     [ord::microns_to_dbu [expr {[lindex $engine_x 0] - $row_halo}]]
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] < $corridor_top_dbu} {
+    if {[[$row getBBox] yMax] < $corridor_top_dbu} {
         continue
     }
     set site   [$row getSite]
@@ -121,6 +123,18 @@ foreach engine $engines {
     odb::dbBox_create $region $west $fence_south $east $corridor_top_dbu
     odb::dbGroup_create $region tap_group_$index
 }
+
+# The far half of the engines takes the tile bus and returns its results
+# through a station in the corridor, centred on the channel in front of the
+# first far engine, so that both of its hops are about half the strip.
+set station_first [expr {$engine_count / 2}]
+set station_x     [expr {([[[lindex $engines $station_first-1] getBBox] xMax] + [[[lindex $engines $station_first] getBBox] xMin]) / 2}]
+set station_half  [ord::microns_to_dbu [expr {$station_width / 2}]]
+set region [odb::dbRegion_create $block station_region]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$station_x - $station_half}] [ord::microns_to_dbu $core_margin] \
+    [expr {$station_x + $station_half}] $fence_south
+odb::dbGroup_create $region station_group
 
 set tap_count [fence_taps $engines]
 

@@ -19,7 +19,29 @@ set engines [find_engines]
 # ----------------------------------------------------------------------------
 
 set scan_flops [insert_scan_flops scan_en]
-puts "scan flops: $scan_flops"
+
+# The engine chains' stage flops are the chains' own pipeline, so they go
+# back to plain flops under their names and stay off the top's chains.
+set db     [ord::get_db]
+set stages 0
+foreach inst [dict keys [find_scan_stages $engines]] {
+    if {![regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+        error "chain stage [$inst getName] is not a scan twin"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster DFFHQNx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+        [$flop findITerm $pin] connect $net
+    }
+    incr stages
+}
+set scan_flops [expr {$scan_flops - $stages}]
+puts "scan flops: $scan_flops, chain stages: $stages"
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -136,7 +158,7 @@ repair_timing -setup -repair_tns 100
 # Detailed placement
 # ----------------------------------------------------------------------------
 
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 check_placement -verbose
 
@@ -177,6 +199,7 @@ puts $report [format "tns_ps                %.1f" [total_negative_slack -max]]
 puts $report [format "worst_ps              %.1f" $slack]
 puts $report [format "instances             %d" [llength [$block getInsts]]]
 puts $report [format "scan_flops            %d" $scan_flops]
+puts $report [format "chain_stages          %d" $stages]
 puts $report [format "tap_cells             %d" $tap_count]
 puts $report [format "chains                %s" $chain_lengths]
 foreach part {west corridor} {

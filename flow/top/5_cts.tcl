@@ -393,7 +393,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts [format "clk_cfg offset %.1f / %.1f ps with %d delay buffers and %d wire steps" {*}[both_offsets] $cells $wires]
 
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 
 puts $balance "\nafter $cells delay buffers and $wires wire steps on clk_cfg"
@@ -417,7 +417,6 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 read_constraints
-skip_scan_ports
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1 > $report_dir/5_cts_tree.skew.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
@@ -439,7 +438,7 @@ if {![info exists ::env(SKIP_REPAIR)]} {
         -verbose
 }
 
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 check_placement -verbose
 connect_supplies

@@ -9,7 +9,6 @@ exec env EXTRACT_STAGE=6_route openroad -no_init -no_splash -exit flow/extract.t
 
 set ::clock_tree_built 1
 load_stage 6_route $repair_corners
-skip_scan_ports
 
 set block [ord::get_db_block]
 foreach corner $repair_corners {
@@ -192,7 +191,7 @@ foreach inst [$block getInsts] {
         lappend touched $inst
     }
 }
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED

@@ -7,7 +7,6 @@ source flow/top/top_reports.tcl
 
 set ::clock_tree_built 1
 load_stage 5_cts $repair_corners
-skip_scan_ports
 
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -49,7 +48,7 @@ report_stage 6_route_grt $repair_corners
 repair_design
 
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$grt_flags \
     -congestion_report_file $report_dir/6_route.congestion_design.rpt
 
@@ -63,7 +62,7 @@ if {![info exists ::env(SKIP_REPAIR)]} {
         -verbose
 
     global_route -start_incremental
-    detailed_placement
+    detailed_placement -max_displacement $legal_reach
     global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$grt_flags \
         -congestion_report_file $report_dir/6_route.congestion_timing.rpt
 }

@@ -197,7 +197,54 @@ proc net_loads {net} {
     return $loads
 }
 
-# Taps go into the group of their engine's fence, made at the floorplan.
+# The stage flops of the engine chains, found by tracing every chain from
+# its scan_in port and from its engine's scan_out pin through buffers and
+# inverters, since synthesis names each flop after one of the nets it
+# drives. The result maps each stage to its column.
+proc find_scan_stages {engines} {
+    global engine_chains
+    set block  [ord::get_db_block]
+    set stages [dict create]
+    foreach engine $engines {
+        set index [engine_index $engine]
+        for {set chain 0} {$chain < $engine_chains} {incr chain} {
+            set port     [expr {$index * $engine_chains + $chain}]
+            set inbound  [[$block findBTerm "scan_in\[$port\]"] getNet]
+            set outbound [[$engine findITerm "scan_out\[$chain\]"] getNet]
+            foreach net [list $inbound $outbound] column [list 0 $index] step {1 -1} {
+                set found 0
+                while {$net ne "NULL" && $found <= [llength $engines]} {
+                    set next "NULL"
+                    foreach iterm [$net getITerms] {
+                        if {![$iterm isInputSignal]} {
+                            continue
+                        }
+                        set inst [$iterm getInst]
+                        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                            set next [[$inst findITerm Y] getNet]
+                            break
+                        }
+                        if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                            dict set stages $inst [expr {$column + $step * $found}]
+                            incr found
+                            set next [[$inst findITerm QN] getNet]
+                            break
+                        }
+                    }
+                    set net $next
+                }
+                if {$found != $index + 1} {
+                    error "chain $chain of engine $index has $found stages on one side, not [expr {$index + 1}]"
+                }
+            }
+        }
+    }
+    return $stages
+}
+
+# Taps go into the group of their engine's fence, made at the floorplan,
+# and so do the scan stages of each column, which pass the chains of the
+# engines east of it. The station's cells go into the station's fence.
 proc fence_taps {engines} {
     set block [ord::get_db_block]
     set count 0
@@ -205,12 +252,27 @@ proc fence_taps {engines} {
         set index [engine_index $engine]
         set group [$block findGroup tap_group_$index]
         foreach inst [find_taps $engine] {
-            if {[$inst getGroup] ne "NULL"} {
-                [$inst getGroup] removeInst $inst
-            }
-            $group addInst $inst
+            join_group $inst $group
+            incr count
+        }
+    }
+    dict for {inst column} [find_scan_stages $engines] {
+        join_group $inst [$block findGroup tap_group_$column]
+        incr count
+    }
+    set station [$block findGroup station_group]
+    foreach inst [$block getInsts] {
+        if {[string match station.* [$inst getName]]} {
+            join_group $inst $station
             incr count
         }
     }
     return $count
+}
+
+proc join_group {inst group} {
+    if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+    }
+    $group addInst $inst
 }

@@ -224,12 +224,3 @@ proc report_stage {stage corners} {
     }
     report_cell_usage -verbose -file $report_dir/$stage.cells.rpt
 }
-
-# In functional mode the scan ports carry nothing, since scan_en is 0, and
-# their paths run the whole strip without a register. The clock tree and
-# route stages do not repair them, which would only fill the corridor with
-# buffers; sign-off times them as the SDC gives.
-proc skip_scan_ports {} {
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
-}
