@@ -157,38 +157,47 @@ $(bp_engine_DIR)/check_setup.pass: $(bp_engine_DIR)/check_setup.hash $(ENGINE_CH
 	@cp $(@D)/reports/check_setup.rpt $@
 
 # Each bad input must fail its own item: a bad SDC is passed as the check's
-# SDC, and a planted fault goes into a copy of the placed database.
+# SDC, and a planted fault goes into a copy of the placed database. Every
+# bad input is a target of its own, so that make -j runs them side by side.
 ENGINE_BAD_DIR   := $(bp_engine_DIR)/check_bad
 ENGINE_BAD_SDC   := unmatched:sdc_objects unconstrained:constrained
 ENGINE_BAD_DB    := macro_overlap:macros macro_off_grid:macros macro_outside:macros macro_unplaced:macros supply_open:supply_pins
 EXPECT_FAILURE   := checks/expect_failure.sh
 
-.PHONY: engine-check engine-check-bad ci-engine
+case_name = $(firstword $(subst :, ,$(1)))
+case_item = $(lastword $(subst :, ,$(1)))
+
+# $(1) case, $(2) item that must fail
+define engine_bad_sdc
+engine-check-bad-$(1): $(bp_engine_DIR)/4_place.odb
+	@mkdir -p $(ENGINE_BAD_DIR)/$(1)
+	@BUILD_DIR=$(ENGINE_BAD_DIR)/$(1) CHECK_DB=$(bp_engine_DIR)/4_place.odb CHECK_SDC=tests/cases/engine_check/$(1).sdc \
+	    $(EXPECT_FAILURE) $(1) $(ENGINE_BAD_DIR)/$(1)/check.log "^FAIL $(2) " $(ENGINE_CHECK_RUN)
+endef
+
+define engine_bad_db
+engine-check-bad-$(1): $(bp_engine_DIR)/4_place.odb
+	@mkdir -p $(ENGINE_BAD_DIR)/$(1)
+	@GOOD_DB=$(bp_engine_DIR)/4_place.odb BAD_DB=$(ENGINE_BAD_DIR)/$(1)/bad.odb FAULT=$(1) \
+	    $(OPENROAD) -no_init -no_splash -exit tests/cases/engine_check/break_placement.tcl > $(ENGINE_BAD_DIR)/$(1)/break.log 2>&1 \
+	    || { tail -5 $(ENGINE_BAD_DIR)/$(1)/break.log; exit 1; }
+	@BUILD_DIR=$(ENGINE_BAD_DIR)/$(1) CHECK_DB=$(ENGINE_BAD_DIR)/$(1)/bad.odb CHECK_SDC="$(ENGINE_CHECK_SDC)" \
+	    $(EXPECT_FAILURE) $(1) $(ENGINE_BAD_DIR)/$(1)/check.log "^FAIL $(2) " $(ENGINE_CHECK_RUN)
+endef
+
+$(foreach entry,$(ENGINE_BAD_SDC),$(eval $(call engine_bad_sdc,$(call case_name,$(entry)),$(call case_item,$(entry)))))
+$(foreach entry,$(ENGINE_BAD_DB),$(eval $(call engine_bad_db,$(call case_name,$(entry)),$(call case_item,$(entry)))))
+
+ENGINE_BAD_CASES := $(foreach entry,$(ENGINE_BAD_SDC) $(ENGINE_BAD_DB),engine-check-bad-$(call case_name,$(entry)))
+
+.PHONY: engine-check engine-check-bad $(ENGINE_BAD_CASES)
 engine-check: $(bp_engine_DIR)/check_setup.pass
-
-engine-check-bad: $(bp_engine_DIR)/4_place.odb
-	@status=0; \
-	for entry in $(ENGINE_BAD_SDC); do \
-	    name=$${entry%%:*}; item=$${entry##*:}; dir=$(ENGINE_BAD_DIR)/$$name; mkdir -p $$dir; \
-	    BUILD_DIR=$$dir CHECK_DB=$(bp_engine_DIR)/4_place.odb CHECK_SDC=tests/cases/engine_check/$$name.sdc \
-	        $(EXPECT_FAILURE) $$name $$dir/check.log "^FAIL $$item " $(ENGINE_CHECK_RUN) || status=1; \
-	done; \
-	for entry in $(ENGINE_BAD_DB); do \
-	    name=$${entry%%:*}; item=$${entry##*:}; dir=$(ENGINE_BAD_DIR)/$$name; mkdir -p $$dir; \
-	    if ! GOOD_DB=$(bp_engine_DIR)/4_place.odb BAD_DB=$$dir/bad.odb FAULT=$$name \
-	        $(OPENROAD) -no_init -no_splash -exit tests/cases/engine_check/break_placement.tcl > $$dir/break.log 2>&1; then \
-	        tail -5 $$dir/break.log; status=1; continue; \
-	    fi; \
-	    BUILD_DIR=$$dir CHECK_DB=$$dir/bad.odb CHECK_SDC="$(ENGINE_CHECK_SDC)" \
-	        $(EXPECT_FAILURE) $$name $$dir/check.log "^FAIL $$item " $(ENGINE_CHECK_RUN) || status=1; \
-	done; \
-	exit $$status
-
-ci-engine: engine-place engine-check
+engine-check-bad: $(ENGINE_BAD_CASES)
 
 include flow/top.mk
 include checks/checks.mk
 include flow/ci.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -210,6 +219,6 @@ signoff:
 	exit $$status
 
 signoff-checks: VT_SHARE_DBS = $(FINAL_DBS)
-signoff-checks: check-fourstate check-floorplan-engine check-floorplan-top check-scan-shift check-scan-shift-top \
+signoff-checks: check-fourstate check-latency check-floorplan-engine check-floorplan-top check-scan-shift check-scan-shift-top \
                 check-vt-share check-flat-timing checks-bad check-scan-shift-top-bad check-vt-share-bad \
                 check-flat-timing-bad engine-check-bad

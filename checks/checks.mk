@@ -10,11 +10,11 @@ ENGINE_PLACED ?= $(BUILD)/bp_engine/4_place.odb
 TOP_PLACED    ?= $(BUILD)/bp_top/4_place.odb
 
 .PHONY: checks checks-bad
-.PHONY: check-fourstate check-fourstate-bad
+.PHONY: check-fourstate check-fourstate-bad check-latency
 .PHONY: check-floorplan-engine check-floorplan-top check-floorplan-bad
 .PHONY: check-scan-shift check-scan-shift-bad
 
-checks:     check-fourstate check-floorplan-engine check-scan-shift
+checks:     check-fourstate check-latency check-floorplan-engine check-scan-shift
 checks-bad: check-fourstate-bad check-floorplan-bad check-scan-shift-bad
 
 # ----------------------------------------------------------------------------
@@ -34,6 +34,16 @@ check-fourstate-bad:
 	  checks/fourstate/run_fourstate.sh $(CHECKS_DIR)/fourstate_bad/bp_loader.sv
 
 # ----------------------------------------------------------------------------
+# Latency monitor
+# ----------------------------------------------------------------------------
+
+# Every bench run with the monitor bound into the loader, then five copies
+# of the RTL with a station or tap stage removed or added, each of which
+# the monitor must catch.
+check-latency:
+	LATENCY_BUILD=$(CHECKS_DIR)/latency checks/latency/run_latency_monitor.sh
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan structure
 # ----------------------------------------------------------------------------
 
@@ -44,21 +54,31 @@ check-floorplan-top:
 	CHECK_DB=$(TOP_PLACED) $(CHECK_OPENROAD) checks/floorplan_check.tcl
 
 # Each fault is planted in a copy of the engine's placed database and must
-# fail its own item.
+# fail its own item. Every fault is a target of its own, so that make -j
+# runs them side by side.
 FLOORPLAN_FAULTS := sram_orientation:sram_orientation north_pin:pin_edge keepout:keepouts cut_chain:scan_chains
 FLOORPLAN_BAD    := $(CHECKS_DIR)/floorplan_bad
+FLOORPLAN_CASES  := $(foreach entry,$(FLOORPLAN_FAULTS),check-floorplan-bad-$(firstword $(subst :, ,$(entry)))) check-floorplan-bad-m7
 
-check-floorplan-bad:
+.PHONY: $(FLOORPLAN_CASES)
+check-floorplan-bad: $(FLOORPLAN_CASES)
+
+# $(1) fault, $(2) item that must fail
+define floorplan_fault
+check-floorplan-bad-$(1):
 	@mkdir -p $(FLOORPLAN_BAD)
-	@set -e; for entry in $(FLOORPLAN_FAULTS); do \
-	  fault=$${entry%%:*}; item=$${entry##*:}; \
-	  GOOD_DB=$(ENGINE_PLACED) FAULT=$$fault BAD_DB=$(FLOORPLAN_BAD)/$$fault.odb \
-	    $(CHECK_OPENROAD) tests/cases/floorplan_bad/break_floorplan.tcl > $(FLOORPLAN_BAD)/$$fault.break.log 2>&1 \
-	    || { tail -5 $(FLOORPLAN_BAD)/$$fault.break.log; exit 1; }; \
-	  CHECK_DB=$(FLOORPLAN_BAD)/$$fault.odb CHECK_NETLIST=$(dir $(ENGINE_PLACED))1_synth.v \
-	    $(EXPECT_FAIL) floorplan_$$fault $(FLOORPLAN_BAD)/$$fault.log "^FAIL $$item " \
-	    $(CHECK_OPENROAD) checks/floorplan_check.tcl; \
-	done
+	@GOOD_DB=$(ENGINE_PLACED) FAULT=$(1) BAD_DB=$(FLOORPLAN_BAD)/$(1).odb \
+	  $(CHECK_OPENROAD) tests/cases/floorplan_bad/break_floorplan.tcl > $(FLOORPLAN_BAD)/$(1).break.log 2>&1 \
+	  || { tail -5 $(FLOORPLAN_BAD)/$(1).break.log; exit 1; }
+	@CHECK_DB=$(FLOORPLAN_BAD)/$(1).odb CHECK_NETLIST=$(dir $(ENGINE_PLACED))1_synth.v \
+	  $(EXPECT_FAIL) floorplan_$(1) $(FLOORPLAN_BAD)/$(1).log "^FAIL $(2) " \
+	  $(CHECK_OPENROAD) checks/floorplan_check.tcl
+endef
+
+$(foreach entry,$(FLOORPLAN_FAULTS),$(eval $(call floorplan_fault,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
+
+check-floorplan-bad-m7:
+	@mkdir -p $(FLOORPLAN_BAD)
 	CHECK_DB=$(ENGINE_PLACED) CHECK_CFG=tests/cases/floorplan_bad/bp_engine_m7.cfg \
 	  $(EXPECT_FAIL) floorplan_m7 $(FLOORPLAN_BAD)/m7.log "^FAIL routing_layers " \
 	  $(CHECK_OPENROAD) checks/floorplan_check.tcl
@@ -85,8 +105,9 @@ check-scan-shift-bad:
 
 VT_SHARE_DBS ?= $(ENGINE_PLACED)
 
+# Without pipefail the grep would hide a failing database.
 check-vt-share:
-	@set -e; for db in $(VT_SHARE_DBS); do CHECK_DB=$$db $(CHECK_OPENROAD) checks/vt_share.tcl | grep -E "^(PASS|FAIL)"; done
+	@set -eo pipefail; for db in $(VT_SHARE_DBS); do CHECK_DB=$$db $(CHECK_OPENROAD) checks/vt_share.tcl | grep -E "^(PASS|FAIL)"; done
 
 # Most low-Vt cells of the placed engine are swapped to SLVT.
 check-vt-share-bad:

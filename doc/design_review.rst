@@ -193,7 +193,7 @@ following table in the same form.
        pending.
      - ``+test=tiles +seed=5`` (``DONE`` checked while rows are due)
 
-2. Review of the scan stages and the station
+3. Review of the scan stages and the station
 =============================================
 
 The scan stages of the engine chains and the mid-strip station
@@ -252,11 +252,16 @@ in the following table.
      - The station's own assertions compare each register with a copy
        of itself, so no fault of the station can trip them.
      - Minor
-     - End-to-end checks in the testbench from the loader's selects to
-       each engine's ``tile_valid`` and from each engine's outputs to the
-       collector inputs, one cycle for a near engine and two for a far
-       one.
-     - ``tb/bp_latency_monitor.sv`` in every bench run
+     - End-to-end checks from the loader's output register to each
+       engine's tile pins and SRAM writes, from each engine's outputs to
+       the collector's input register, and of the ``vox_hold`` round trip,
+       exact for near and far engines. The monitor is bound into the
+       loader, which the sign-off bench may not reach, so it runs in a
+       check of its own.
+     - ``make check-latency``: the ten bench runs with the monitor
+       (``tb/bp_latency_monitor.sv``), and five copies of the RTL with a
+       station or tap stage removed or added, each of which the monitor
+       must catch
    * - H
      - The specification, the interface and this review still described
        the design before the change.
