@@ -15,7 +15,7 @@ TOP_PLACED    ?= $(BUILD)/bp_top/4_place.odb
 .PHONY: check-scan-shift check-scan-shift-bad
 
 checks:     check-fourstate check-latency check-floorplan-engine check-scan-shift
-checks-bad: check-fourstate-bad check-floorplan-bad check-scan-shift-bad
+checks-bad: check-fourstate-bad check-floorplan-bad check-floorplan-top-bad check-scan-shift-bad
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -52,6 +52,27 @@ check-floorplan-engine:
 
 check-floorplan-top:
 	CHECK_DB=$(TOP_PLACED) $(CHECK_OPENROAD) checks/floorplan_check.tcl
+
+# A chain stage moved one engine pitch west, and a station register moved
+# out of its fence, each in a copy of the top's placed database.
+TOP_FLOORPLAN_FAULTS := stage_column:scan_stages station_cell:station_fence
+TOP_FLOORPLAN_CASES  := $(foreach entry,$(TOP_FLOORPLAN_FAULTS),check-floorplan-top-bad-$(firstword $(subst :, ,$(entry))))
+
+.PHONY: check-floorplan-top-bad $(TOP_FLOORPLAN_CASES)
+check-floorplan-top-bad: $(TOP_FLOORPLAN_CASES)
+
+define top_floorplan_fault
+check-floorplan-top-bad-$(1):
+	@mkdir -p $$(FLOORPLAN_BAD)
+	@GOOD_DB=$(TOP_PLACED) FAULT=$(1) BAD_DB=$$(FLOORPLAN_BAD)/top_$(1).odb \
+	  $(CHECK_OPENROAD) tests/cases/floorplan_bad/break_top_floorplan.tcl > $$(FLOORPLAN_BAD)/top_$(1).break.log 2>&1 \
+	  || { tail -5 $$(FLOORPLAN_BAD)/top_$(1).break.log; exit 1; }
+	@CHECK_DB=$$(FLOORPLAN_BAD)/top_$(1).odb \
+	  $(EXPECT_FAIL) floorplan_top_$(1) $$(FLOORPLAN_BAD)/top_$(1).log "^FAIL $(2) " \
+	  $(CHECK_OPENROAD) checks/floorplan_check.tcl
+endef
+
+$(foreach entry,$(TOP_FLOORPLAN_FAULTS),$(eval $(call top_floorplan_fault,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
 
 # Each fault is planted in a copy of the engine's placed database and must
 # fail its own item. Every fault is a target of its own, so that make -j

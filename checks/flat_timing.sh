@@ -19,10 +19,11 @@ for file in "$engine_dir/layout/final.v" "$top_dir/layout/final.v"; do
     fi
 done
 
-# One sta session for each mode and corner, side by side
+# One sta session for each mode and corner, at most FLAT_JOBS at once
 mkdir -p "$out"
-pids=()
+jobs_max=${FLAT_JOBS:-${THREADS:-4}}
 names=()
+status=0
 # Sign-off names its parasitics by process corner.
 declare -A process=([slow]=SS [typical]=TT [fast]=FF)
 
@@ -37,19 +38,26 @@ for mode in $modes; do
         done
         run=$out/$mode/$corner
         mkdir -p "$run"
-        MODE=$mode CORNER=$corner FLAT_OUT=$run SDC_DIR=$sdc_dir \
-        ENGINE_NETLIST=$engine_dir/layout/final.v ENGINE_SPEF=$engine_dir/parasitics/$spef \
-        TOP_NETLIST=$top_dir/layout/final.v TOP_SPEF=$top_dir/parasitics/$spef \
-            timeout 3600 sta -no_splash -exit checks/flat_timing.tcl > "$run/sta.log" 2>&1 &
-        pids+=($!)
+        while [ "$(jobs -pr | wc -l)" -ge "$jobs_max" ]; do
+            wait -n || true
+        done
+        rm -f "$run/status" "$run/summary.txt" "$run/ports.txt"
+        (
+            MODE=$mode CORNER=$corner FLAT_OUT=$run SDC_DIR=$sdc_dir \
+            ENGINE_NETLIST=$engine_dir/layout/final.v ENGINE_SPEF=$engine_dir/parasitics/$spef \
+            TOP_NETLIST=$top_dir/layout/final.v TOP_SPEF=$top_dir/parasitics/$spef \
+                timeout 3600 sta -no_splash -exit checks/flat_timing.tcl > "$run/sta.log" 2>&1
+            echo $? > "$run/status"
+        ) &
         names+=("$mode/$corner")
     done
 done
+wait
 
-status=0
-for index in "${!pids[@]}"; do
-    if ! wait "${pids[$index]}"; then
-        echo "FAIL flat_timing: the ${names[$index]} session stopped, see $out/${names[$index]}/sta.log"
+# A session that stopped or left no status fails the run.
+for name in "${names[@]}"; do
+    if [ "$(cat "$out/$name/status" 2>/dev/null)" != 0 ]; then
+        echo "FAIL flat_timing: the $name session stopped, see $out/$name/sta.log"
         status=1
     fi
 done

@@ -66,6 +66,25 @@ if {!$narrowed} {
 }
 read_sdc $out_dir/bp_top_$mode.sdc
 
+# With a case constant of 1 on the SE pin of an ICGx1, sta 3.1.0 carries no
+# clock through the gate, so every gated register of both levels would
+# launch and capture nothing in shift mode. The constant is moved from the
+# scan_en port to the SE pins of the scan flops, where it selects SI, and
+# scan_en is still taken as held at 1 and left untimed.
+set held_ports {}
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    dict set held_ports scan_en 1
+    set enables {}
+    foreach cell [get_cells -hierarchical *] {
+        if {[string match SDF* [get_property $cell ref_name]]} {
+            lappend enables [get_pins -of_objects $cell -filter "name == SE"]
+        }
+    }
+    set_case_analysis 1 $enables
+}
+
 # ----------------------------------------------------------------------------
 # Whole design
 # ----------------------------------------------------------------------------
@@ -149,38 +168,84 @@ if {![regexp {set_clock_uncertainty -setup (\S+)} $sdc_text -> uncertainty_setup
 }
 set period [get_property [get_clocks clk] period]
 
-puts $report [format "%-28s %8s %8s %8s %8s %8s %8s %8s %8s" engine latency in_max in_min out_max out_min \
-    setup_in setup_out hold]
-foreach engine $engines {
-    set latency [engine_latency $engine]
-    set in_max  {}
-    set in_min  {}
-    set out_max {}
-    set out_min {}
-    set setup_in  {}
-    set setup_out {}
-    set hold      {}
-    foreach port [get_pins $engine/*] {
-        if {[get_property $port name] eq "clk"} {
+# Every engine pin except the clock is reported on a line of ports.txt, as
+# functional or scan, with the two figures that the engine's budget bounds.
+# An input gives its latest and earliest arrival after the engine's mean
+# clock. An output gives the latest and earliest delay that the top leaves
+# outside the pin, the same quantities as the engine's output delays. The
+# worst setup and hold slack there follow. A pin that no path reaches gives
+# its constant value, if it has one, and a dash otherwise.
+proc port_class {name} {
+    return [expr {[string match scan_* $name] ? "scan" : "func"}]
+}
+
+proc constant_value {net} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin is_hierarchical]} {
             continue
         }
-        set net [get_nets -quiet $engine/[get_property $port name]]
+        set value [sta::pin_sim_logic_value $pin]
+        if {$value in {0 1}} {
+            return $value
+        }
+    }
+    return ""
+}
+
+# Leaf pins of the net inside the engine that face the boundary
+proc inner_pins {engine net direction} {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+        if {[string first "$engine/" [get_full_name $pin]] == 0 && ![get_property $pin is_hierarchical]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set port_format   "%-28s %-16s %-5s %-6s %8s %8s %8s %8s"
+set engine_format "%-28s %-5s %5s %8s %8s %8s %8s %8s %8s %8s %8s"
+set ports_file [open $out_dir/ports.txt w]
+puts $ports_file [format $port_format engine port class dir max min setup hold]
+puts $report [format $engine_format engine class ports latency in_max in_min out_max out_min setup_in setup_out hold]
+
+foreach engine $engines {
+    set latency [engine_latency $engine]
+    foreach class {func scan} {
+        foreach list {in_max in_min out_max out_min setup_in setup_out hold} {
+            set figures($class,$list) {}
+        }
+        set count($class) 0
+    }
+
+    foreach port [get_pins $engine/*] {
+        set name [get_property $port name]
+        if {$name eq "clk"} {
+            continue
+        }
+        set class     [port_class $name]
+        set direction [get_property $port direction]
+        incr count($class)
+        set net [get_nets -quiet $engine/$name]
         if {$net eq ""} {
             error "no net inside $engine for [get_full_name $port]"
         }
-        if {[get_property $port direction] eq "input"} {
-            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                if {[string first "$engine/" [get_full_name $load]] != 0} {
-                    continue
-                }
+
+        set maxima {}
+        set minima {}
+        set setups {}
+        set holds  {}
+        if {$direction eq "input"} {
+            set side in
+            foreach load [inner_pins $engine $net input] {
                 set arrival_max [pin_extreme $load max {arrival_max_rise arrival_max_fall}]
                 set arrival_min [pin_extreme $load min {arrival_min_rise arrival_min_fall}]
                 if {$arrival_max eq "" || $arrival_min eq ""} {
                     continue
                 }
-                lappend in_max   [expr {$arrival_max - $latency}]
-                lappend in_min   [expr {$arrival_min - $latency}]
-                foreach {list property} {setup_in slack_max hold slack_min} {
+                lappend maxima [expr {$arrival_max - $latency}]
+                lappend minima [expr {$arrival_min - $latency}]
+                foreach {list property} {setups slack_max holds slack_min} {
                     set value [pin_value $load $property]
                     if {$value ne ""} {
                         lappend $list $value
@@ -188,10 +253,10 @@ foreach engine $engines {
                 }
             }
         } else {
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                if {[string first "$engine/" [get_full_name $driver]] != 0} {
-                    continue
-                }
+            # The required times at the driver, arrival plus slack, are
+            # turned into the output delays that would give them.
+            set side out
+            foreach driver [inner_pins $engine $net output] {
                 set arrival_max [pin_extreme $driver max {arrival_max_rise arrival_max_fall}]
                 set arrival_min [pin_extreme $driver min {arrival_min_rise arrival_min_fall}]
                 set slack_max   [pin_value $driver slack_max]
@@ -199,15 +264,34 @@ foreach engine $engines {
                 if {$arrival_max eq "" || $arrival_min eq "" || $slack_max eq "" || $slack_min eq ""} {
                     continue
                 }
-                lappend setup_out $slack_max
-                lappend hold      $slack_min
-                lappend out_max   [expr {$period - $uncertainty_setup + $latency - ($arrival_max + $slack_max)}]
-                lappend out_min   [expr {($arrival_min - $slack_min) - $latency - $uncertainty_hold}]
+                lappend setups $slack_max
+                lappend holds  $slack_min
+                lappend maxima [expr {$period - $uncertainty_setup + $latency - ($arrival_max + $slack_max)}]
+                lappend minima [expr {$latency + $uncertainty_hold - ($arrival_min - $slack_min)}]
             }
         }
+
+        if {[dict exists $held_ports $name]} {
+            set line [list constant_[dict get $held_ports $name] - - -]
+        } elseif {[llength $maxima]} {
+            lappend figures($class,${side}_max)   {*}$maxima
+            lappend figures($class,${side}_min)   {*}$minima
+            lappend figures($class,setup_$side)   {*}$setups
+            lappend figures($class,hold)          {*}$holds
+            set line [list [worst $maxima max] [worst $minima min] [worst $setups min] [worst $holds min]]
+        } else {
+            set value [constant_value $net]
+            set line  [list [expr {$value eq "" ? "-" : "constant_$value"}] - - -]
+        }
+        puts $ports_file [format $port_format $engine $name $class $direction {*}$line]
     }
-    puts $report [format "%-28s %8.1f %8s %8s %8s %8s %8s %8s %8s" $engine $latency \
-        [worst $in_max max] [worst $in_min min] [worst $out_max max] [worst $out_min max] \
-        [worst $setup_in min] [worst $setup_out min] [worst $hold min]]
+
+    foreach class {func scan} {
+        puts $report [format $engine_format $engine $class $count($class) [format %.1f $latency] \
+            [worst $figures($class,in_max) max] [worst $figures($class,in_min) min] \
+            [worst $figures($class,out_max) max] [worst $figures($class,out_min) min] \
+            [worst $figures($class,setup_in) min] [worst $figures($class,setup_out) min] [worst $figures($class,hold) min]]
+    }
 }
+close $ports_file
 close $report

@@ -13,6 +13,8 @@ set target_sram_orientations   {MY R0 R0}
 set target_engine_chains       4
 set target_top_chains          8
 set target_channel_max         12.0
+set target_tap_band            10.8
+set target_station_width       80.0
 
 # The core width is rounded up to a site, which moves the utilization by
 # less than this.
@@ -465,7 +467,7 @@ proc check_scan {chain_count engines} {
             "top_chains $top_chains, engine_chains $engine_chains, targets $target_top_chains and $target_engine_chains"
     }
 
-    # Full scan
+    # Storage cells
     set plain {}
     set scan_flops {}
     foreach inst [$block getInsts] {
@@ -473,11 +475,9 @@ proc check_scan {chain_count engines} {
         if {[is_scan_flop $inst]} {
             lappend scan_flops $inst
         } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
-            lappend plain [$inst getName]
+            lappend plain $inst
         }
     }
-    report_item full_scan [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
-        [expr {[llength $plain] == 0 ? "[llength $scan_flops] scan flops, no other storage cell" : "[llength $plain] without scan: [first_names $plain]"}]
 
     # Scan enable
     set enable_net [[$block findBTerm scan_en] getNet]
@@ -507,10 +507,14 @@ proc check_scan {chain_count engines} {
     report_item scan_enable [expr {[llength $loose] == 0}] \
         [expr {[llength $loose] == 0 ? "every SE from scan_en" : "[llength $loose] flops: [first_names $loose]"}]
 
-    # Chains
+    # Chains. Engine chain k of engine e passes e + 1 plain stage flops of
+    # the top on each side of the engine and no scan flop of the top, and
+    # the top's own chains hold scan flops only.
     set broken  {}
     set lengths {}
     set members [dict create]
+    set stages_on_chains [dict create]
+    set stage_columns    [dict create]
     set repeats {}
     set endings {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -518,18 +522,46 @@ proc check_scan {chain_count engines} {
         if {$error eq "" && $end ne "scan_out\[$chain\]"} {
             set error "ends at $end"
         }
+        set chain_plain {}
+        set chain_scan  {}
+        foreach inst $flops {
+            if {[is_scan_flop $inst]} {
+                lappend chain_scan $inst
+            } else {
+                lappend chain_plain $inst
+            }
+        }
         if {$error eq "" && $level eq "bp_top"} {
             set expected {}
+            set depth    0
             if {$chain < [llength $engines] * $target_engine_chains} {
                 set expected [list [list [lindex $engines [expr {$chain / $target_engine_chains}]] [expr {$chain % $target_engine_chains}]]]
+                set depth    [expr {$chain / $target_engine_chains + 1}]
             }
-            if {$blocks ne $expected} {
+            if {[lmap entry $blocks {lrange $entry 0 1}] ne $expected} {
                 set passed {}
                 foreach entry $blocks {
                     lappend passed "[[lindex $entry 0] getName] chain [lindex $entry 1]"
                 }
                 set error "passes [expr {[llength $passed] ? [join $passed {, }] : {no engine}}]"
+            } elseif {$depth > 0} {
+                set inbound  [lindex $blocks 0 2]
+                set outbound [expr {[llength $flops] - $inbound}]
+                if {[llength $chain_scan] > 0} {
+                    set error "holds [llength $chain_scan] scan flops of the top: [first_names [lmap inst $chain_scan {$inst getName}]]"
+                } elseif {$inbound != $depth || $outbound != $depth} {
+                    set error "$inbound inbound and $outbound outbound stages, $depth each expected"
+                } else {
+                    # Inbound stage j lies in column j, and outbound stage j
+                    # in column depth - 1 - j.
+                    foreach inst $flops column [concat [range $depth] [lreverse [range $depth]]] {
+                        dict set stage_columns $inst $column
+                    }
+                }
             }
+        }
+        if {$error eq "" && ($level eq "bp_engine" || [llength $blocks] == 0) && [llength $chain_plain] > 0} {
+            set error "holds [llength $chain_plain] plain flops: [first_names [lmap inst $chain_plain {$inst getName}]]"
         }
         if {$error ne ""} {
             lappend broken "chain $chain: $error"
@@ -537,15 +569,34 @@ proc check_scan {chain_count engines} {
         }
         lappend lengths [llength $flops]
         foreach inst $flops {
-            if {[dict exists $members $inst]} {
+            if {[dict exists $members $inst] || [dict exists $stages_on_chains $inst]} {
                 lappend repeats [$inst getName]
             }
-            dict set members $inst $chain
+            if {[is_scan_flop $inst]} {
+                dict set members $inst $chain
+            } else {
+                dict set stages_on_chains $inst $chain
+            }
         }
         if {[llength $flops] > 0 && [is_first_stage [lindex $flops end]]} {
             lappend endings "chain $chain on [[lindex $flops end] getName]"
         }
     }
+
+    # Full scan, where the engine chains' stages count as scanned
+    set unscanned {}
+    foreach inst $plain {
+        if {![dict exists $stages_on_chains $inst]} {
+            lappend unscanned [$inst getName]
+        }
+    }
+    set scanned "[llength $scan_flops] scan flops"
+    if {$level eq "bp_top"} {
+        append scanned " and [dict size $stages_on_chains] engine chain stages"
+    }
+    report_item full_scan [expr {[llength $unscanned] == 0 && [llength $scan_flops] > 0}] \
+        [expr {[llength $unscanned] == 0 ? "$scanned, no other storage cell" : "[llength $unscanned] without scan: [first_names $unscanned]"}]
+
     report_item scan_chains [expr {[llength $broken] == 0}] \
         [expr {[llength $broken] == 0 ? "$chain_count chains from scan_in\[k\] to scan_out\[k\], lengths [join [lsort -unique -integer $lengths] {, }]" : [first_names $broken]}]
 
@@ -559,6 +610,10 @@ proc check_scan {chain_count engines} {
         [format "%d of %d scan flops on a chain, %d on two%s" [dict size $members] [llength $scan_flops] [llength $repeats] \
             [expr {[llength $missing] ? ", off chain: [first_names $missing]" : ""}]]
 
+    if {$level eq "bp_top"} {
+        check_scan_stages $engines $stage_columns [llength $broken]
+    }
+
     set stages 0
     foreach inst $scan_flops {
         incr stages [is_first_stage $inst]
@@ -569,6 +624,119 @@ proc check_scan {chain_count engines} {
         report_item scan_chain_ends [expr {[llength $endings] == 0}] \
             [expr {[llength $endings] == 0 ? "no chain ends on one of $stages synchronizer first stages" : [first_names $endings]}]
     }
+}
+
+proc range {count} {
+    set values {}
+    for {set value 0} {$value < $count} {incr value} {
+        lappend values $value
+    }
+    return $values
+}
+
+# Column c holds one inbound and one outbound stage of every chain of the
+# engines from c to the last, in the tap band right under engine c.
+proc check_scan_stages {engines stage_columns broken} {
+    global target_engine_chains target_tap_band
+    if {$broken > 0} {
+        report_item scan_stages 0 "not judged, since a chain is broken"
+        return
+    }
+    set band    [ord::microns_to_dbu $target_tap_band]
+    set counts  {}
+    set wrong   {}
+    set outside {}
+    for {set column 0} {$column < [llength $engines]} {incr column} {
+        set expected [expr {2 * $target_engine_chains * ([llength $engines] - $column)}]
+        set engine   [[lindex $engines $column] getBBox]
+        set zone     [list [$engine xMin] [expr {[$engine yMin] - $band}] [$engine xMax] [$engine yMin]]
+        set count    0
+        dict for {inst stage_column} $stage_columns {
+            if {$stage_column != $column} {
+                continue
+            }
+            incr count
+            lassign [inst_box $inst] x0 y0 x1 y1
+            lassign $zone zx0 zy0 zx1 zy1
+            if {$x0 < $zx0 || $x1 > $zx1 || $y0 < $zy0 || $y1 > $zy1} {
+                lappend outside [format "%s of column %d at (%.2f, %.2f)" [$inst getName] $column \
+                    [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]]
+            }
+        }
+        lappend counts $count
+        if {$count != $expected} {
+            lappend wrong "column $column has $count, $expected expected"
+        }
+    }
+    set problems [concat $wrong $outside]
+    report_item scan_stages [expr {[llength $problems] == 0}] \
+        [expr {[llength $problems] == 0 ? "[join $counts {, }] stages in columns 0 to [expr {[llength $engines] - 1}], each in the [format %.1f $target_tap_band] um band under its engine" \
+                                        : [first_names $problems]}]
+}
+
+# ----------------------------------------------------------------------------
+# Station
+# ----------------------------------------------------------------------------
+
+# The station's registers and clock gates, whose names begin with station,
+# lie in a fence at the south of the corridor, centred on the channel in
+# front of engine STATION_FIRST, which is half the engine count.
+proc check_station {engines} {
+    global target_station_width target_tap_band
+    set block  [ord::get_db_block]
+    set region [$block findRegion station_region]
+    if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+        report_item station_fence 0 "no station_region with one box"
+        return
+    }
+    set box   [lindex [$region getBoundaries] 0]
+    set fence [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set first [expr {[llength $engines] / 2}]
+    set channel_x [expr {([microns [[[lindex $engines $first-1] getBBox] xMax]] + [microns [[[lindex $engines $first] getBBox] xMin]]) / 2.0}]
+    set problems {}
+    set width  [microns [expr {[$box xMax] - [$box xMin]}]]
+    set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0 - $channel_x}]
+    if {abs($width - $target_station_width) > 0.01} {
+        lappend problems [format "fence %.2f um wide, %.1f planned" $width $target_station_width]
+    }
+    if {abs($centre) > 0.5} {
+        lappend problems [format "fence centre %.2f um from the channel before %s" $centre [[lindex $engines $first] getName]]
+    }
+    if {[$box yMax] > [[[lindex $engines 0] getBBox] yMin] - [ord::microns_to_dbu $target_tap_band]} {
+        lappend problems "fence reaches into the tap band"
+    }
+
+    set registers 0
+    set gates     0
+    set outside   {}
+    foreach inst [$block getInsts] {
+        if {![string match station.* [$inst getName]] || ![is_standard_cell $inst]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master]} {
+            incr registers
+        } elseif {[string match ICG* $master]} {
+            incr gates
+        } else {
+            continue
+        }
+        lassign [inst_box $inst] x0 y0 x1 y1
+        lassign $fence fx0 fy0 fx1 fy1
+        if {$x0 < $fx0 || $x1 > $fx1 || $y0 < $fy0 || $y1 > $fy1} {
+            lappend outside [$inst getName]
+        }
+    }
+    if {$registers == 0} {
+        lappend problems "no station register"
+    }
+    if {[llength $outside]} {
+        lappend problems "[llength $outside] outside the fence: [first_names $outside]"
+    }
+    report_item station_fence [expr {[llength $problems] == 0}] \
+        [expr {[llength $problems] == 0 ? [format "%d registers and %d clock gates in %.1f um centred on the channel before %s" \
+                                                  $registers $gates $width [[lindex $engines $first] getName]] \
+                                        : [join $problems "; "]}]
 }
 
 # ----------------------------------------------------------------------------
@@ -599,6 +767,7 @@ proc check_top {} {
     check_engine_row $engines
     check_keepouts $engines $row_halo 0
     check_scan [expr {[llength $engines] * $target_engine_chains + $target_top_chains}] $engines
+    check_station $engines
 }
 
 # Engines in the order of the index in their names, which is their chain order

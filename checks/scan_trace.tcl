@@ -6,6 +6,26 @@ proc is_scan_flop {inst} {
     return [string match SDF* [[$inst getMaster] getName]]
 }
 
+# Plain flops, such as the pipeline stages of the top's engine chains, take
+# the chain on D.
+proc is_plain_flop {inst} {
+    return [string match DFF* [[$inst getMaster] getName]]
+}
+
+# The chain output of a flop and whether it inverts. The kit's flops mostly
+# have QN only, and the few with Q do not invert.
+proc flop_output {inst} {
+    set output [$inst findITerm QN]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        return [list $output 1]
+    }
+    set output [$inst findITerm Q]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        return [list $output 0]
+    }
+    return [list NULL 1]
+}
+
 # Chain sinks reachable from a net through buffers and inverters, which
 # placement and hold repair may insert into a chain. Each sink carries the
 # number of inverters passed on the way.
@@ -34,6 +54,8 @@ proc chain_sinks {net} {
             set pin    [[$iterm getMTerm] getName]
             if {[is_scan_flop $inst] && $pin eq "SI"} {
                 lappend sinks [list flop $inst $inverters]
+            } elseif {[is_plain_flop $inst] && $pin eq "D"} {
+                lappend sinks [list flop $inst $inverters]
             } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
                 lappend sinks [list block [list $inst $index] $inverters]
             } elseif {[regexp {^(BUF|HB|INV)} $master]} {
@@ -49,8 +71,11 @@ proc chain_sinks {net} {
     return $sinks
 }
 
-# Walks chain k from scan_in[k]. Gives the flops, the blocks passed, the
-# end port, an error text (empty for a whole chain) and the inverters passed.
+# Walks chain k from scan_in[k]. Gives the flops in chain order, scan and
+# plain, the blocks passed, the end port, an error text (empty for a whole
+# chain) and the inverters passed. Every flop is taken to invert, as its QN
+# does, so a flop with a true Q output counts one inverter more. Each block
+# entry holds the instance, its chain index and the flops before it.
 proc trace_chain {chain} {
     set block [ord::get_db_block]
     set start [$block findBTerm "scan_in\[$chain\]"]
@@ -80,14 +105,16 @@ proc trace_chain {chain} {
                 }
                 dict set seen $target 1
                 lappend flops $target
-                set net [[$target findITerm QN] getNet]
-                if {$net eq "NULL"} {
-                    return [list $flops $blocks "" "QN of [$target getName] is open" $inverters]
+                lassign [flop_output $target] output inverts
+                if {$output eq "NULL"} {
+                    return [list $flops $blocks "" "output of [$target getName] is open" $inverters]
                 }
+                incr inverters [expr {1 - $inverts}]
+                set net [$output getNet]
             }
             block {
                 lassign $target inst index
-                lappend blocks $target
+                lappend blocks [list $inst $index [llength $flops]]
                 set output [$inst findITerm "scan_out\[$index\]"]
                 if {$output eq "NULL" || [$output getNet] eq "NULL"} {
                     return [list $flops $blocks "" "scan_out\[$index\] of [$inst getName] is open" $inverters]

@@ -62,6 +62,66 @@ Port                                Dir    Description
 Chain ``ENGINE_CHAINS * e + k`` is chain ``k`` of engine ``e``. Chains
 ``NUM_ENGINES * ENGINE_CHAINS`` and up belong to the top's own logic.
 
+Each engine chain passes one pipeline register of the top in every column
+from the west block to its engine on the way in, and one in every column
+from its engine back on the way out, so chain ``k`` of engine ``e`` has
+``e + 1`` inbound and ``e + 1`` outbound stages. The stages are plain
+registers on ``clk`` without clock gate or reset, and they shift in both
+modes. Such a chain holds the engine's chain ``k`` and ``2 * (e + 1)``
+stages. The engine cuts its scan flops into ``ENGINE_CHAINS`` equal
+chains at its placement, rounded up so that only the last can be shorter,
+and reports them on the ``chain_lengths`` line of its placement report
+(``reports/4_place.scan``). At the engine's placement of run
+engine_route_3 there are 4,799 scan flops in chains of 1,200, 1,200, 1,200
+and 1,199.
+
+The top cuts its own scan flops, which exclude the stages, into
+``TOP_CHAINS`` equal chains in the same way at its placement, so their
+length is set there. It is reported on the ``chains`` line of the top's
+placement summary (``reports/4_place.summary``).
+
+The chain of every scan port, with its depth in stages and its length in
+flops at the engine placement above, is given in the following table. A
+bit on ``scan_in[i]`` reaches ``scan_out[i]`` after as many shift cycles
+as the chain has flops.
+
+====  =========  ======  =====  =======  ========  ================
+Port  Level      Engine  Chain  Inbound  Outbound  Flops
+====  =========  ======  =====  =======  ========  ================
+0     bp_engine  0       0      1        1         1,202
+1     bp_engine  0       1      1        1         1,202
+2     bp_engine  0       2      1        1         1,202
+3     bp_engine  0       3      1        1         1,201
+4     bp_engine  1       0      2        2         1,204
+5     bp_engine  1       1      2        2         1,204
+6     bp_engine  1       2      2        2         1,204
+7     bp_engine  1       3      2        2         1,203
+8     bp_engine  2       0      3        3         1,206
+9     bp_engine  2       1      3        3         1,206
+10    bp_engine  2       2      3        3         1,206
+11    bp_engine  2       3      3        3         1,205
+12    bp_engine  3       0      4        4         1,208
+13    bp_engine  3       1      4        4         1,208
+14    bp_engine  3       2      4        4         1,208
+15    bp_engine  3       3      4        4         1,207
+16    bp_engine  4       0      5        5         1,210
+17    bp_engine  4       1      5        5         1,210
+18    bp_engine  4       2      5        5         1,210
+19    bp_engine  4       3      5        5         1,209
+20    bp_engine  5       0      6        6         1,212
+21    bp_engine  5       1      6        6         1,212
+22    bp_engine  5       2      6        6         1,212
+23    bp_engine  5       3      6        6         1,211
+24    bp_top                    0        0         Set at placement
+25    bp_top                    0        0         Set at placement
+26    bp_top                    0        0         Set at placement
+27    bp_top                    0        0         Set at placement
+28    bp_top                    0        0         Set at placement
+29    bp_top                    0        0         Set at placement
+30    bp_top                    0        0         Set at placement
+31    bp_top                    0        0         Set at placement
+====  =========  ======  =====  =======  ========  ================
+
 3.2 AXI4 master
 ---------------
 

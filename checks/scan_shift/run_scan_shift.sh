@@ -93,13 +93,16 @@ else
         --timescale 1ns/1ps --top-module bp_top_scan_tb -GCHAINS="$chains" -Mdir "$SCAN_BUILD/verilator" -o scan_sim \
         checks/scan_shift/bp_top_scan.vlt "${sources[@]}" > "$SCAN_BUILD/compile.log" 2>&1 \
         || { grep -E "%Error" "$SCAN_BUILD/compile.log" | head -10; fail "verilation"; }
-    make -C "$SCAN_BUILD/verilator" -j 4 -f Vbp_top_scan_tb_hier.mk hier_build OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+    make -C "$SCAN_BUILD/verilator" -j "${THREADS:-4}" -f Vbp_top_scan_tb_hier.mk hier_build OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
         > "$SCAN_BUILD/build.log" 2>&1 \
         || { grep -E "error|Error" "$SCAN_BUILD/build.log" | head -10; fail "build"; }
     timeout 900 "$SCAN_BUILD/verilator/scan_sim" +chains="$SCAN_BUILD/chains.txt" > "$SCAN_BUILD/run.log" 2>&1 || status=$?
 fi
 
 grep "^SCAN" "$SCAN_BUILD/run.log" || true
+if grep -q "^SCAN FAIL" "$SCAN_BUILD/export.log"; then
+    fail "flops off every chain in $CHECK_DB"
+fi
 if [ "$status" -ne 0 ] || ! grep -q "^SCAN PASS" "$SCAN_BUILD/run.log"; then
     grep -q "^SCAN FAIL" "$SCAN_BUILD/run.log" || { tail -5 "$SCAN_BUILD/run.log"; fail "simulation ended with status $status"; }
     exit 1
