@@ -482,6 +482,11 @@ a reset as long as the main domain's, so the port needs at least 4
 cycles. The ``clk_cfg`` domain sees a main reset of 2 cycles or more at
 one of its edges.
 
+The station takes the main reset at the same edge as the loader. A tile
+beat whose R handshake is at the first ``clk`` edge after ``rst_n`` falls
+therefore never reaches a far engine, which keeps the tile data it held,
+while the tap of a near engine can still write that beat.
+
 A synchronized ``rst_cfg_n`` drops the AXI4-Lite ready outputs at once.
 At the next ``clk_cfg`` edge the register file, its opened clock gates
 and the valid outputs take the reset, and the main domain has already
@@ -541,7 +546,7 @@ together.
 
 Every flip-flop is on a scan chain at both levels (full scan). Each
 engine has ``ENGINE_CHAINS`` = 4 chains and the top's own logic has
-``TOP_CHAINS`` = 8, so the top has ``SCAN_CHAINS`` = 40 chain ports,
+``TOP_CHAINS`` = 8, so the top has ``SCAN_CHAINS`` = 32 chain ports,
 mapped as given in the Baroque-BP Interface, section 3.1. Chains are
 inserted after synthesis and stitched by placement location, and no
 chain ends on the first stage of a synchronizer.
@@ -712,9 +717,12 @@ station in one cycle, and the station drives the taps of the far engines.
 The single hop of about 900 um to engine 5 missed setup by 132.3 ps on
 extracted parasitics (run top_route_3), and the result returns of the far
 engines were the next group of misses at global route (run top_route_2),
-so the spare cycle of each path was taken by the station. The tap and station registers
-assert that each select and each voxel arrives exactly one cycle after
-it was registered before them.
+so the spare cycle of each path was taken by the station. The tap and
+station registers assert that each select and each voxel arrives exactly
+one cycle after it was registered before them. A latency monitor bound
+into the loader in simulation checks each path of the table end to end
+for every engine, exactly, together with the ``vox_hold`` round trip of
+8 cycles to a near engine and 9 to a far one (``make check-latency``).
 
 8.5 Engine port budget
 ----------------------
@@ -737,6 +745,10 @@ Outputs    300 ps at most, 0 ps at least. Wire  637.5 ps less 28 ps of
            offset between the clocks            register to the pin
 =========  ===================================  ============================
 
+In ``shift`` the scan ports of the engine take 2.5 ns at most and 0 ps
+at least on the top's side, on the 10 ns shift clock, since every scan
+hop of the top is a register of the engine's own column (section 7).
+
 Both ends are registers close to the pins, so each share holds a wide
 margin. The top's share covers the offset between the clock at the tap
 registers and at the engine's registers, which the top's tree balances
@@ -755,7 +767,7 @@ levels: the engine scan ports ran unregistered along the whole strip
 section 8.5 broken in both modes), and the single hop of the tile bus to
 the far engines missed setup. The scan stages of section 7 and the station
 of section 3.2 were then added, after a review of the change (Baroque-BP
-Design Review, second table).
+Design Review, section 3).
 
 At freeze the engine synthesizes to 49,384 cells, and at 53% utilization
 the outline follows as derived in section 8.1. The outlines at freeze are
@@ -821,3 +833,147 @@ SRAM timing                                     Typical-only view, derated by
 Top outline and timing                          Placement only (run
                                                 top_place_6c); not routed
 ==============================================  ==============================
+
+12. Verification
+================
+
+12.1 Testbench
+--------------
+
+The top testbench (``bp_top_tb``) drives ``bp_top`` through an AXI4
+memory model, an AXI4-Lite master and a scoreboard. The scoreboard
+predicts every write from the command list in memory, the tile sets that
+it has seen loaded and the configuration, and checks each write as it
+arrives. At ``DONE`` every predicted write must have arrived, every
+response must have returned and ``STATUS`` must hold exactly the expected
+sticky bits. A job that a reset abandons must leave each memory beat
+either as it was or as predicted.
+
+Every run starts with both resets held together for their minimum length
+from the simulator's start state, and the ``HWCFG`` read that follows
+must be taken at the third ``clk_cfg`` edge after the ports rise. In
+every run, monitors check the following rules.
+
+- No AR request is made without an accepted ``START``.
+- ``m_axi_rready`` and ``m_axi_bready`` are 1 whenever the main domain is
+  out of reset, and the constant AXI4 fields do not change.
+- Every AXI4 valid and ready output and every AXI4-Lite ready output is
+  low while its domain is in reset, from the third rising edge of the
+  domain's clock after its port falls to the third after it rises. The
+  AXI4-Lite valid outputs are low from the fourth edge after
+  ``rst_cfg_n`` falls (section 6.3).
+- ``m_axi_rready`` and ``m_axi_bready`` are 1 at the third ``clk`` edge
+  after ``rst_n`` rises.
+- AXI4 requests and write data are held until their handshake.
+
+The runs of the testbench and the tests that each one calls are given in
+the following table. The workload run prints ``FIGURE
+voxels_per_engine_kcycle`` (section 10).
+
+====================  =====================  ==================================================
+Run                   Tests                  Content
+====================  =====================  ==================================================
+``workload``          ``test_workload``      Rows of 128 voxels on every engine with resident
+                                             tiles, and the voxels written in a window of
+                                             1,000 cycles with the W channel never stalled
+``stress``, seed 3    ``test_stress``        Random stalls on every channel with late
+                                             responses, W held low for 1,500 cycles, short W
+                                             stalls that freeze and release the engines, and
+                                             new tiles behind rows of the same engine
+``inphase``           ``test_inphase``       Engines started 17 cycles apart on rows of 17
+                                             voxels, so that several complete a beat in one
+                                             cycle
+``errors``, seed 4    ``test_errors``        Register map, strobes and held responses,
+                                             error responses, malformed commands, refused
+                                             writes during a job and interrupt enables
+``cases``             ``test_cases``         The six directed cases of the reference model,
+                                             whose expected writes must agree with the
+                                             scoreboard's
+``tiles``, seed 5     ``test_tiles``,        Two tile sets in one job, headers that pass a
+                      ``test_queue``         tile stream, a parked header and a second tile
+                                             command at the head of the command queue, and
+                                             zeros shifted through every engine chain
+``reset_main``,       ``test_reset_main``    ``rst_n`` alone in mid-traffic and while tiles
+seed 6                                       stream, and at the edge of a tile beat to a far
+                                             engine
+``reset_cfg``,        ``test_reset_cfg``     ``rst_cfg_n`` alone with transfers outstanding,
+seed 7                                       accesses during the abort, and a second register
+                                             reset in each cycle around its end
+``reset_both``,       ``test_reset_start``,  Both resets at their minimum length with their
+seed 8                ``test_reset_both``    releases up to 7 cycles apart, each alone at its
+                                             minimum length from a random cycle of random
+                                             traffic, ``START`` in each register cycle after
+                                             ``rst_n``, and resets of each kind under random
+                                             back-pressure
+``reset_sweep``,      ``test_reset_sweep``   Each kind of reset in every cycle of the start
+seed 9                                       transfer, of the end of a job and of the
+                                             crossing of ``CMD_ERR`` and ``DONE``
+====================  =====================  ==================================================
+
+12.2 Reset coverage
+-------------------
+
+The reset cases that the requirements list are mapped to the tests that
+run them in the following table. A reset of minimum length holds
+``rst_n`` low for 16 ``clk`` cycles and ``rst_cfg_n`` for 8 ``clk_cfg``
+cycles (section 6.3). After every reset the test waits until the main
+domain is idle, checks what the abandoned job wrote, and runs a new job
+that must complete exactly as predicted.
+
+==========================================  ============================  ==================================================
+Case                                        Test                          Check
+==========================================  ============================  ==================================================
+``rst_n`` alone in mid-traffic              ``test_reset_main``,          Rows under back-pressure, a tile stream, and
+                                            ``test_reset_both``,          random cycles of random traffic. Tiles that
+                                            ``test_reset_start``          were not touched stay resident.
+``rst_cfg_n`` alone in mid-traffic          ``test_reset_cfg``,           Slow reads and writes outstanding. The abort
+                                            ``test_reset_both``,          completes every transfer, and ``START`` and
+                                            ``test_reset_start``          configuration writes get SLVERR while any is
+                                                                          outstanding.
+Both together in mid-traffic                ``test_reset_both``,          Released together and up to 7 cycles apart in
+                                            ``test_reset_start``          either order. ``START`` right after is refused.
+Access in the first register cycle after    ``test_reset_main``,          ``START`` in each of the 10 register cycles after
+``rst_n``                                   ``test_reset_start``          the release. Once one is taken every later one
+                                                                          must be, and a refused ``START`` issues no read.
+Access in the first register cycle after    ``test_reset_cfg``,           A configuration write and ``START`` get SLVERR.
+``rst_cfg_n``                               ``test_reset_start``          An ``ID`` read is taken at the third ``clk_cfg``
+                                                                          edge after the release, and an ``IRQ_EN`` write
+                                                                          is kept.
+Access in the first register cycle after    Every run, at power-on;       The ``HWCFG`` read is taken at the third
+both                                        ``test_reset_start``          ``clk_cfg`` edge. ``START`` is refused and issues
+                                                                          no read.
+First ``clk`` cycle after ``rst_n``         Every run (port monitors)     ``m_axi_rready`` and ``m_axi_bready`` are 1 at the
+                                                                          third ``clk`` edge after the release.
+``rst_n`` alone at its minimum length       ``test_reset_main``,          From random cycles of random traffic and either
+                                            ``test_reset_start``,         phase of ``clk_cfg``
+                                            ``test_reset_sweep``
+``rst_cfg_n`` alone at its minimum length   ``test_reset_cfg``,           As above, and a second register reset in each
+                                            ``test_reset_start``,         cycle around the end of the abort
+                                            ``test_reset_sweep``
+Both together at their minimum length       Every run, at power-on;       From the simulator's start state, and from
+                                            ``test_reset_start``,         random cycles of random traffic
+                                            ``test_reset_sweep``
+From a random start state                   Every run, at power-on;       At power-on from the simulator's start state.
+                                            ``test_reset_start``          Other start states are cycles of random traffic.
+In each cycle of the start transfer         ``test_reset_sweep``          Each kind in each of 8 ``clk`` cycles from the W
+(``START`` toggle, echo and ``MAIN_BUSY``)                                handshake of ``START``. ``STATUS`` is then 0, and
+                                                                          no read follows.
+In each cycle of the end of a job           ``test_reset_sweep``          Each kind in each of 12 ``clk`` cycles from the
+(``DONE`` level and ``irq``)                                              last write response. ``DONE`` stays only after
+                                                                          ``rst_n`` alone, and the sweep must see it both
+                                                                          lost and kept.
+In each cycle of the crossing of            ``test_reset_sweep``          Each kind in each of 14 ``clk`` cycles from the
+``CMD_ERR`` and ``DONE``                                                  read of a malformed command. After ``rst_n`` alone
+                                                                          ``STATUS`` is 0, ``CMD_ERR`` or both, and the sweep
+                                                                          must see all three.
+``rst_n`` at the edge of a tile beat        ``test_reset_main``           A beat whose R handshake is at the first ``clk``
+                                                                          edge after ``rst_n`` falls is not written to a far
+                                                                          engine.
+==========================================  ============================  ==================================================
+
+Two cases are covered only in part. The RTL runs start from the
+simulator's zero state, so the power-on reset from a random state is run
+only when the sign-off's gate-level simulation repeats the testbench from
+random and all-ones starts. The crossings of ``RD_ERR`` and ``WR_ERR``
+pass the same samplers as ``CMD_ERR`` and ``DONE`` but are not swept cycle
+by cycle.

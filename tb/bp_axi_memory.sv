@@ -75,6 +75,9 @@ module bp_axi_memory #(
   int     protocol_errors = 0;
   int     reset_cycles    = 0;
 
+  // Off while the scan chains shift, when netlist outputs carry chain data
+  bit     checks_on       = 1'b1;
+
   typedef struct {
     logic [39:0] address;
     int          beats;
@@ -158,7 +161,7 @@ module bp_axi_memory #(
       held_awvalid <= 1'b0;
       held_wvalid <= 1'b0;
       // The port reset passes a two-flop synchronizer and one output register.
-      if (reset_cycles >= 4 && (arvalid || awvalid || wvalid || rready || bready))
+      if (checks_on && reset_cycles >= 4 && (arvalid || awvalid || wvalid || rready || bready))
         protocol_error($sformatf("valid or ready high in reset (ar %b aw %b w %b r %b b %b)",
                                  arvalid, awvalid, wvalid, rready, bready));
     end else begin

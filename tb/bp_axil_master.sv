@@ -47,6 +47,9 @@ module bp_axil_master (
   int     check_errors    = 0;
   int     reset_cycles    = 0;
 
+  // Off while the scan chains shift, when netlist outputs carry chain data
+  bit     checks_on       = 1'b1;
+
   // Register cycles that BREADY or RREADY stay low after a request is taken
   int     response_stall  = 0;
   int     stalled_seen    = 0;
@@ -79,7 +82,7 @@ module bp_axil_master (
     if (!rst_cfg_n) begin
       reset_cycles++;
       // The port reset passes a two-flop synchronizer and one output register.
-      if (reset_cycles >= 4 && (awready || wready || arready || bvalid || rvalid || irq)) begin
+      if (checks_on && reset_cycles >= 4 && (awready || wready || arready || bvalid || rvalid || irq)) begin
         protocol_errors++;
         $display("ERROR: axi-lite: ready, valid or irq high in reset at cycle %0d", cycle);
       end

@@ -125,6 +125,8 @@ module bp_top_tb;
   logic         s_axil_rready;
   logic         irq;
 
+  logic                   scan_enable = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_input  = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   logic         write_fire;
@@ -137,8 +139,8 @@ module bp_top_tb;
     .rst_n          (rst_n),
     .clk_cfg        (clk_cfg),
     .rst_cfg_n      (rst_cfg_n),
-    .scan_en        (1'b0),
-    .scan_in        ('0),
+    .scan_en        (scan_enable),
+    .scan_in        (scan_input),
     .scan_out       (scan_out),
     .m_axi_araddr   (m_axi_araddr),
     .m_axi_arlen    (m_axi_arlen),
@@ -330,6 +332,61 @@ module bp_top_tb;
         $display("%0d lite B %0d", cycle, s_axil_bresp);
       if (s_axil_rvalid && s_axil_rready)
         $display("%0d lite R 0x%h resp %0d", cycle, s_axil_rdata, s_axil_rresp);
+    end
+  end
+
+  always @(posedge irq)
+    if (verbose)
+      $display("%0d irq", cycle);
+
+  always @(negedge rst_n)
+    if (verbose)
+      $display("%0d rst_n falls", cycle);
+
+  always @(negedge rst_cfg_n)
+    if (verbose)
+      $display("%0d rst_cfg_n falls", cycle);
+
+  // Ports at the reset edges
+  // A domain is in reset from the third rising edge of its clock after its
+  // port falls until the third after it rises. The ports are sampled a
+  // quarter cycle after each falling edge of clk, clear of the bench's own
+  // changes, and each count is the number of the next rising edge of the
+  // domain's clock since its port fell or rose.
+  bit port_checks   = 1'b1;
+  int main_rise     = 0;
+  int main_fall     = 0;
+  int cfg_rise      = 0;
+  int cfg_fall      = 0;
+  int cfg_accepted  = 0;
+
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    main_rise = rst_n ? main_rise + 1 : 0;
+    main_fall = rst_n ? 0 : main_fall + 1;
+    if (port_checks) begin
+      if ((main_fall >= 3 || (main_rise >= 1 && main_rise <= 2))
+          && (m_axi_rready || m_axi_bready || m_axi_arvalid || m_axi_awvalid || m_axi_wvalid))
+        fail($sformatf("AXI4 valid or ready high at clk edge %0d of the main reset (ar %b aw %b w %b r %b b %b)",
+                       rst_n ? main_rise : main_fall, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready,
+                       m_axi_bready));
+      if (main_rise == 3 && !(m_axi_rready && m_axi_bready))
+        fail("RREADY or BREADY low at the first clk edge after the main reset");
+    end
+
+    if (!clk_cfg) begin
+      cfg_rise = rst_cfg_n ? cfg_rise + 1 : 0;
+      cfg_fall = rst_cfg_n ? 0 : cfg_fall + 1;
+      if (cfg_rise == 1)
+        cfg_accepted = 0;
+      if (cfg_accepted == 0 && ((s_axil_arvalid && s_axil_arready) || (s_axil_awvalid && s_axil_awready)))
+        cfg_accepted = cfg_rise;
+      if (port_checks) begin
+        if ((cfg_fall >= 3 || (cfg_rise >= 1 && cfg_rise <= 2)) && (s_axil_awready || s_axil_wready || s_axil_arready))
+          fail($sformatf("AXI4-Lite ready high at clk_cfg edge %0d of the register reset", rst_cfg_n ? cfg_rise : cfg_fall));
+        if ((cfg_fall >= 4 || (cfg_rise >= 1 && cfg_rise <= 2)) && (s_axil_bvalid || s_axil_rvalid))
+          fail($sformatf("AXI4-Lite valid high at clk_cfg edge %0d of the register reset", rst_cfg_n ? cfg_rise : cfg_fall));
+      end
     end
   end
 
@@ -1085,13 +1142,6 @@ module bp_top_tb;
     join
   endtask
 
-  task automatic power_on();
-    rst_n = 1'b0;
-    rst_cfg_n = 1'b0;
-    both_resets();
-    wait_cycles(8);
-  endtask
-
   task automatic run_job();
     act(RUN_JOB, 100000);
   endtask
@@ -1503,6 +1553,174 @@ module bp_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Head of the command queue
+  // --------------------------------------------------------------------------
+
+  // Payload reads of watched address ranges: the first AR request and the
+  // last R beat of each, sampled at the falling edge before the handshake
+  localparam int WATCHES = 2;
+
+  logic [39:0] watch_low           [WATCHES] = '{default: '0};
+  logic [39:0] watch_high          [WATCHES] = '{default: '0};
+  longint      watch_first_request [WATCHES] = '{default: 0};
+  longint      watch_last_beat     [WATCHES] = '{default: 0};
+  logic [39:0] burst_address[$];
+  int          burst_beats[$];
+  int          burst_beat = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      burst_address.delete();
+      burst_beats.delete();
+      burst_beat = 0;
+    end else begin
+      if (m_axi_arvalid && m_axi_arready) begin
+        burst_address.push_back(m_axi_araddr);
+        burst_beats.push_back(int'(m_axi_arlen) + 1);
+        for (int w = 0; w < WATCHES; w++)
+          if (m_axi_araddr >= watch_low[w] && m_axi_araddr < watch_high[w] && watch_first_request[w] == 0)
+            watch_first_request[w] = cycle;
+      end
+      if (m_axi_rvalid && m_axi_rready && burst_address.size() > 0) begin
+        logic [39:0] address;
+        address = burst_address[0] + 40'(32 * burst_beat);
+        for (int w = 0; w < WATCHES; w++)
+          if (address >= watch_low[w] && address < watch_high[w])
+            watch_last_beat[w] = cycle;
+        burst_beat++;
+        if (burst_beat == burst_beats[0]) begin
+          void'(burst_address.pop_front());
+          void'(burst_beats.pop_front());
+          burst_beat = 0;
+        end
+      end
+    end
+  end
+
+  // First voxel write of each engine after a mark
+  longint engine_first_write [NUM_ENGINES] = '{default: 0};
+  int     engine_voxels_mark [NUM_ENGINES] = '{default: 0};
+
+  always @(negedge clk)
+    for (int e = 0; e < NUM_ENGINES; e++)
+      if (engine_first_write[e] == 0 && scoreboard.engine_voxels[e] > engine_voxels_mark[e])
+        engine_first_write[e] = cycle;
+
+  task automatic mark_traffic();
+    for (int w = 0; w < WATCHES; w++) begin
+      watch_low[w] = '0;
+      watch_high[w] = '0;
+      watch_first_request[w] = 0;
+      watch_last_beat[w] = 0;
+    end
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      engine_voxels_mark[e] = scoreboard.engine_voxels[e];
+      engine_first_write[e] = 0;
+    end
+  endtask
+
+  // The tile command after the current payload pointer
+  task automatic watched_tile(input int watch, input int engine, input int style, input int span);
+    act(NEW_IMAGE, engine, style);
+    watch_low[watch] = payload_pointer;
+    act(TILE, engine, 0, tile_beats_for(span));
+    watch_high[watch] = payload_pointer;
+  endtask
+
+  task automatic test_queue();
+    tiles_job(45, 0);
+
+    // A header of another engine passes the tile command that waits for the
+    // rows of its engine. The next header of that engine is parked, and the
+    // one behind it waits at the head of the queue.
+    for (int pass = 0; pass < 2; pass++) begin
+      int engine;
+      int other;
+      engine = pass == 0 ? 1 : 4;
+      other = pass == 0 ? 4 : 1;
+      mark_traffic();
+      act(JOB_BEGIN, 40, 1, 45);
+      act(HEADER, engine, 45);
+      act(HEADER, engine, 45);
+      watched_tile(0, engine, 2, 45);
+      act(HEADER, other, 45);
+      act(HEADER, engine, 45);
+      act(HEADER, engine, 45);
+      act(HEADER, 5, 45);
+      act(HEADER, engine, 45);
+      run_job();
+      $display("queue: engine %0d first write at cycle %0d, tile of engine %0d read from cycle %0d to %0d",
+               other, engine_first_write[other], engine, watch_first_request[0], watch_last_beat[0]);
+      if (watch_first_request[0] == 0 || engine_first_write[other] == 0)
+        fail("queue: the tile or the passing header left no trace");
+      else if (engine_first_write[other] > watch_first_request[0])
+        fail($sformatf("queue: the header of engine %0d did not pass the waiting tile command of engine %0d", other, engine));
+    end
+
+    // A second tile command at the head waits until the slot is free, and so
+    // does the header behind it
+    mark_traffic();
+    act(JOB_BEGIN, 40, 1, 45);
+    act(HEADER, 2, 45);
+    act(HEADER, 2, 45);
+    watched_tile(0, 2, 2, 45);
+    watched_tile(1, 5, 2, 45);
+    act(HEADER, 0, 45);
+    act(HEADER, 5, 45);
+    act(HEADER, 2, 45);
+    run_job();
+    $display("queue: slot tile read until cycle %0d, second tile from cycle %0d, engine 0 first write at cycle %0d",
+             watch_last_beat[0], watch_first_request[1], engine_first_write[0]);
+    if (watch_first_request[1] <= watch_last_beat[0])
+      fail("queue: the second tile command was read before the slot was free");
+    if (engine_first_write[0] <= watch_last_beat[0])
+      fail("queue: a header behind the second tile command passed it");
+
+    // Both tile commands for one engine, with its parked header between them,
+    // which must run on the first set
+    mark_traffic();
+    act(JOB_BEGIN, 30, 2, 45);
+    act(HEADER, 3, 45);
+    watched_tile(0, 3, 0, 45);
+    act(HEADER, 3, 45);
+    watched_tile(1, 3, 2, 45);
+    act(HEADER, 3, 45);
+    act(HEADER, 0, 45);
+    run_job();
+    if (watch_first_request[1] <= watch_last_beat[0])
+      fail("queue: the second tile command of engine 3 was read before the slot was free");
+
+    // Four headers of one engine back to back: each waits for the header
+    // credit, so none replaces a waiting header
+    act(JOB_BEGIN, 40, 0, 45);
+    for (int e = 0; e < NUM_ENGINES; e++)
+      for (int r = 0; r < 4; r++)
+        act(HEADER, e, 45);
+    run_job();
+
+    // Zeros shifted through every engine chain leave its scan output at 0
+    reset_edge();
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    reads_allowed = 1'b0;
+    port_checks = 1'b0;
+    memory.checks_on = 1'b0;
+    lite.checks_on = 1'b0;
+    scan_enable = 1'b1;
+    scan_input = '0;
+    repeat (1400) @(negedge clk);
+    for (int c = 0; c < 64; c++) begin
+      @(negedge clk);
+      if (scan_out[4 * NUM_ENGINES - 1:0] !== '0) begin
+        fail($sformatf("scan outputs 0x%h after zeros were shifted through every engine chain",
+                       scan_out[4 * NUM_ENGINES - 1:0]));
+        break;
+      end
+    end
+    scan_enable = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
 
@@ -1569,6 +1787,47 @@ module bp_top_tb;
     tiles_job(30, 0);
     rows_job(20, 0, 2, 30);
     run_job();
+
+    // rst_n falls just before a changed beat of engine 5's own tile set is
+    // accepted. The loader registers that beat at the edge where the
+    // synchronized reset falls, and the station is reset at that edge, so
+    // engine 5 must keep its old tile set.
+    begin
+      int           changed;
+      logic [255:0] kept;
+      logic [255:0] marked;
+      bit           seen;
+      changed = 10;
+      act(JOB_BEGIN, 40, 0, 30);
+      for (int j = 0; j < 4; j++)
+        kept[64 * j +: 64] = source_image[5][4 * changed + j];
+      for (int j = 0; j < 8; j++)
+        marked[32 * j +: 32] = $urandom;
+      for (int j = 0; j < 4; j++)
+        source_image[5][4 * changed + j] = marked[64 * j +: 64];
+      act(TILE, 5, 0, tile_beats_for(30));
+      for (int j = 0; j < 4; j++)
+        source_image[5][4 * changed + j] = kept[64 * j +: 64];
+      act(PREDICT);
+      act(CONFIGURE, int'(OKAY));
+      reg_write(REG_IRQ_EN, DONE);
+      act(START);
+      seen = 1'b0;
+      for (int c = 0; c < 2000 && !seen; c++) begin
+        @(negedge clk);
+        seen = m_axi_rvalid && m_axi_rdata === marked;
+      end
+      if (!seen)
+        fail("the changed tile beat of engine 5 was never read");
+      rst_n = 1'b0;
+      reads_allowed = 1'b0;
+      repeat (16) @(negedge clk);
+      rst_n = 1'b1;
+      act(SETTLE_ABANDONED, 0);
+      scoreboard.load_tile_beat(5, changed, kept);
+      rows_job(40, 0, 8, 30, 1 << 5);
+      run_job();
+    end
   endtask
 
   // The abort cannot end while the memory still owes a transfer, so only a
@@ -1683,14 +1942,27 @@ module bp_top_tb;
     end
   endtask
 
+  // Kind 0 is rst_n alone, 1 rst_cfg_n alone and 2 both together, each at
+  // its minimum length from the next falling edge of clk.
+  task automatic sweep_reset(input int kind);
+    case (kind)
+      0:       main_reset(16, 1'b0);
+      1:       cfg_reset_during_job(8, 1'b0);
+      default: skewed_resets(0, 1'b0);
+    endcase
+  endtask
+
   // A reset in every cycle of the start toggle and of the end-of-job levels
   task automatic test_reset_sweep();
+    int outcomes;
     tiles_job(24, 0);
-    for (int kind = 0; kind < 2; kind++) begin
+    for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset < 8; offset++) begin
         int reads_before;
         rows_job(15, 0, 1, 24, 'h11 << (offset % 4));
-        launch_job();
+        act(PREDICT);
+        act(CONFIGURE, int'(OKAY));
+        reg_write(REG_IRQ_EN, DONE);
         reads_allowed = 1'b1;
         fork
           begin
@@ -1700,13 +1972,12 @@ module bp_top_tb;
           begin
             wait (s_axil_wvalid && s_axil_wready);
             repeat (offset) @(negedge clk);
-            if (kind == 0)
-              main_reset(16, 1'b0);
-            else
-              cfg_reset_during_job(8, 1'b0);
+            sweep_reset(kind);
           end
         join
-        act(SETTLE_ABANDONED, 0);
+        act(WAIT_IDLE, 4000);
+        reg_expect(REG_STATUS, 32'h0);
+        act(SETTLE, 0);
         reads_before = memory.ar_count;
         wait_cycles(60);
         if (memory.ar_count != reads_before)
@@ -1716,24 +1987,240 @@ module bp_top_tb;
       end
     end
 
-    for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < 8; offset++) begin
-        int responses;
+    // The offsets run from the last write response past the rise of irq, so
+    // a main reset alone must both lose and keep DONE.
+    outcomes = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        int          responses;
+        logic [31:0] status;
         rows_job(15, 0, 1, 24, 1 << (offset % NUM_ENGINES));
         launch_job();
         responses = memory.b_count;
         wait (memory.b_count >= responses + 1);
         repeat (offset) @(negedge clk);
-        if (kind == 0)
-          main_reset(16, 1'b0);
-        else
-          cfg_reset(8, 1'b0);
+        sweep_reset(kind);
         reads_allowed = 1'b0;
-        act(SETTLE_ABANDONED, 0);
+
+        // DONE stays only if it was recorded before a main reset alone
+        act(WAIT_IDLE, 4000);
+        reg_read(REG_STATUS, status);
+        if (status != 32'h0 && (kind != 0 || status != DONE))
+          fail($sformatf("STATUS 0x%h after reset kind %0d at %0d cycles after the last write response",
+                         status, kind, offset));
+        if (kind == 0)
+          outcomes |= status == DONE ? 2 : 1;
+        act(SETTLE, 0);
         rows_job(15, 0, 1, 24, (1 << (NUM_ENGINES - 1)) >> (offset % NUM_ENGINES));
         run_job();
       end
     end
+    if (outcomes != 3)
+      fail("the resets after the last write response missed the crossing of DONE");
+
+    // A job of one malformed command sets CMD_ERR a few cycles after its read
+    // returns and DONE some cycles later. The offsets run from that read past
+    // the crossing of DONE, so a main reset alone must give all three outcomes.
+    outcomes = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 14; offset++) begin
+        logic [255:0] word;
+        logic [31:0]  status;
+        act(JOB_BEGIN, 15, 0, 24);
+        word = '0;
+        word[255:254] = 2'd2;
+        act_raw(word);
+        act(PREDICT);
+        act(CONFIGURE, int'(OKAY));
+        reg_write(REG_IRQ_EN, DONE | CMD_ERR);
+        reads_allowed = 1'b1;
+        fork
+          begin
+            logic [1:0] response;
+            lite_write(REG_CTRL, 32'h1, response);
+          end
+          begin
+            wait (m_axi_rvalid && m_axi_rready);
+            repeat (offset) @(negedge clk);
+            sweep_reset(kind);
+          end
+        join
+        act(WAIT_IDLE, 4000);
+        reg_read(REG_STATUS, status);
+        if (status != 32'h0 && (kind != 0 || (status != CMD_ERR && status != (CMD_ERR | DONE))))
+          fail($sformatf("STATUS 0x%h after reset kind %0d at %0d cycles after a malformed command was read",
+                         status, kind, offset));
+        if (kind == 0)
+          outcomes |= status == 32'h0 ? 1 : status == CMD_ERR ? 2 : 4;
+        act(SETTLE, 0);
+      end
+    end
+    if (outcomes != 7)
+      fail("the resets after the malformed command missed the crossing of CMD_ERR or DONE");
+    rows_job(15, 0, 1, 24);
+    run_job();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets at their minimum length from the start and at the edges
+  // --------------------------------------------------------------------------
+
+  // Both ports are low from time 0, over 16 rising edges of clk and 8 of
+  // clk_cfg, so the start state is the one the simulator gave.
+  task automatic power_on_minimum();
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // Both asserted together, the first released at its minimum length and the
+  // other skew cycles later (main first for a negative skew)
+  task automatic skewed_resets(input int skew, input bit aligned = 1'b1);
+    reset_edge(aligned);
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    reads_allowed = 1'b0;
+    repeat (16) @(negedge clk);
+    if (skew < 0)
+      rst_n = 1'b1;
+    if (skew > 0)
+      rst_cfg_n = 1'b1;
+    repeat (skew < 0 ? -skew : skew) @(negedge clk);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // START in the first register cycle after a reset must be refused and
+  // must start nothing.
+  task automatic refused_start(input string after);
+    logic [1:0] response;
+    int         reads_before;
+    reads_before = memory.ar_count;
+    lite_write(REG_CTRL, 32'h1, response);
+    expect_equal($sformatf("START in the first register cycle after %s", after), 32'(response), 32'(SLVERR));
+    wait_cycles(40);
+    if (memory.ar_count != reads_before)
+      fail($sformatf("reads after a START refused after %s", after));
+  endtask
+
+  // A read and an IRQ_EN write in the first register cycle after rst_cfg_n
+  task automatic first_register_access();
+    logic [31:0] data;
+    logic [1:0]  response;
+    lite_read(REG_ID, data, response);
+    if (cfg_accepted != 3)
+      fail($sformatf("read after the register reset taken at clk_cfg edge %0d, not 3", cfg_accepted));
+    expect_equal("ID read in the first register cycle", data, 32'h4250_0100);
+    expect_equal("ID read response in the first register cycle", 32'(response), 32'(OKAY));
+    reg_write(REG_IRQ_EN, DONE);
+    reg_expect(REG_IRQ_EN, DONE);
+  endtask
+
+  task automatic test_reset_start();
+    int first_taken;
+    bit refused_after_taken;
+
+    // From the simulator's start state with both resets at their minimum
+    expect_settings_reset();
+    reg_expect(REG_STATUS, 32'h0);
+    tiles_job(30, 0);
+    rows_job(20, 1, 2, 30);
+    run_job();
+
+    // Both together, released from 7 cycles apart to together, in mid-traffic
+    for (int skew = -7; skew <= 7; skew++) begin
+      set_backpressure(urange(0, 20), urange(0, 20), urange(0, 30), urange(0, 20), 1, urange(1, 12), 0, urange(0, 30));
+      rows_job(urange(10, 40), urange(0, 3), 2, 30);
+      launch_job();
+      wait_cycles(urange(30, 200));
+      skewed_resets(skew);
+      refused_start($sformatf("both resets, skew %0d", skew));
+      act(SETTLE_ABANDONED, 0);
+      expect_settings_reset();
+      reg_expect(REG_STATUS, 32'h0);
+      act(QUIET);
+      rows_job(15, 1, 1, 30, 1 << ((skew + 7) % NUM_ENGINES));
+      run_job();
+    end
+
+    // Each alone at its minimum length, from a random cycle of random traffic
+    // and either phase of clk_cfg
+    for (int i = 0; i < 8; i++) begin
+      bit tiles_touched;
+      tiles_touched = 1'b0;
+      set_backpressure(urange(0, 20), urange(0, 20), urange(0, 30), urange(0, 20), 1, urange(1, 12), 0, urange(0, 30));
+      act(JOB_BEGIN, urange(8, 50), urange(0, 3), 30);
+      for (int r = 0; r < 6; r++)
+        act(HEADER, urange(0, NUM_ENGINES - 1), 30);
+      if (urange(0, 1) == 1) begin
+        int engine;
+        engine = urange(0, NUM_ENGINES - 1);
+        act(NEW_IMAGE, engine, 0);
+        act(TILE, engine, 0, tile_beats_for(30));
+        act(HEADER, engine, 30);
+        tiles_touched = 1'b1;
+      end
+      launch_job();
+      wait_cycles(urange(20, 400));
+      if (i % 2 == 0) begin
+        main_reset(16, 1'(urange(0, 1)));
+        refused_start("the main reset");
+      end else begin
+        cfg_reset_during_job(8, 1'(urange(0, 1)));
+        first_register_access();
+      end
+      act(SETTLE_ABANDONED, int'(tiles_touched));
+      act(QUIET);
+      if (tiles_touched)
+        tiles_job(30, 0);
+      rows_job(15, 0, 1, 30);
+      run_job();
+    end
+
+    // START in each register cycle after rst_n alone; once one is taken, every
+    // later one must be
+    first_taken = -1;
+    refused_after_taken = 1'b0;
+    for (int offset = 0; offset < 10; offset++) begin
+      logic [1:0] response;
+      int         reads_before;
+      rows_job(31, 0, 1, 30, 1 << (offset % NUM_ENGINES));
+      launch_job();
+      wait_cycles(urange(30, 60));
+      main_reset(16);
+      act(ABANDON);
+      act(CHECK_MEMORY, 0);
+      act(PREDICT);
+      repeat (offset) cfg_edge();
+      reads_before = memory.ar_count;
+      reads_allowed = 1'b1;
+      lite_write(REG_CTRL, 32'h1, response);
+      if (response == OKAY) begin
+        if (first_taken < 0)
+          first_taken = offset;
+        finish_job_now();
+        act(CHECK_CONFIGURATION);
+      end else begin
+        expect_equal($sformatf("START %0d register cycles after the main reset", offset), 32'(response), 32'(SLVERR));
+        if (first_taken >= 0)
+          refused_after_taken = 1'b1;
+        reads_allowed = 1'b0;
+        wait_cycles(40);
+        if (memory.ar_count != reads_before)
+          fail("a START refused after the main reset issued reads");
+        act(WAIT_IDLE, 4000);
+        act(CHECK_CONFIGURATION);
+        reg_write(REG_IRQ_EN, DONE);
+        act(START);
+        finish_job_now();
+      end
+    end
+    $display("reset_start: START first taken %0d register cycles after rst_n rose", first_taken);
+    if (first_taken < 0 || refused_after_taken)
+      fail("START after the main reset was never taken, or refused after it had been taken");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1746,14 +2233,17 @@ module bp_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     act(QUIET);
-    power_on();
+    power_on_minimum();
 
-    // The bench sizes its model by its own engine count.
+    // The bench sizes its model by its own engine count. The read goes out in
+    // the first register cycle after both resets.
     reg_read(REG_HWCFG, hardware);
     if (hardware !== 32'(NUM_ENGINES)) begin
       $display("BENCH FAIL HWCFG reads 0x%h, the bench expects %0d engines", hardware, NUM_ENGINES);
       $fatal(1, "engine count");
     end
+    if (cfg_accepted != 3)
+      fail($sformatf("first read after power-on taken at clk_cfg edge %0d, not 3", cfg_accepted));
 
     case (test_name)
       "workload":    test_workload();
@@ -1761,11 +2251,19 @@ module bp_top_tb;
       "inphase":     test_inphase();
       "errors":      test_errors();
       "cases":       test_cases();
-      "tiles":       test_tiles();
+      "tiles": begin
+        test_tiles();
+        test_queue();
+      end
       "reset_main":  test_reset_main();
       "reset_cfg":   test_reset_cfg();
-      "reset_both":  test_reset_both();
+      "reset_both": begin
+        test_reset_start();
+        test_reset_both();
+      end
       "reset_sweep": test_reset_sweep();
+      "reset_start": test_reset_start();
+      "queue":       test_queue();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
