@@ -55,8 +55,14 @@ $(TOP_DIR)/1_synth.v: STAGE := 1_synth
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash
 	$(call run_stage,$(YOSYS) -c flow/top/1_synth.tcl)
 
+# The engine's outline, pins and obstructions are fixed at its floorplan, so
+# the LEF of its placed and finished views is the same file. It is stamped
+# by content alone, and the top can be placed from the placed views while
+# the engine routes.
 $(TOP_DIR)/2_floorplan.hash: $(TOP_DIR)/1_synth.hash $(ENGINE_LEF) FORCE
-	$(call write_hash,$(TOP_SHARED) flow/top/2_floorplan.tcl $(ENGINE_LEF) $<)
+	@mkdir -p $(@D)
+	@{ sha256sum $(TOP_SHARED) flow/top/2_floorplan.tcl $<; sha256sum < $(ENGINE_LEF); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_DIR)/2_floorplan.odb: LEVEL := bp_top
 $(TOP_DIR)/2_floorplan.odb: STAGE := 2_floorplan

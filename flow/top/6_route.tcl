@@ -14,10 +14,21 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Global route
 # ----------------------------------------------------------------------------
 
+# Congestion reports of an earlier run are removed, so that only this
+# run's overflows are counted.
+file delete {*}[glob -nocomplain $report_dir/6_route.congestion*.rpt]
+proc overflow_count {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    return [regexp -all -line {^violation type:} [read [open $file]]]
+}
+
 # The gcells along the engines' south edge are half over the engine, where
 # M2 has no horizontal track, and one tile-bus net there kept an overflow
 # of 1 through 100 iterations. The router now takes 30, goes on past such
-# gcells, and the stage stops only if more than a few are left.
+# gcells, and the stage stops here if more than a few are left, and
+# before detailed routing if any is.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -29,10 +40,7 @@ set grt_flags {-critical_nets_percentage 10 -resistance_aware}
 global_route -congestion_iterations 30 -allow_congestion -verbose {*}$grt_flags \
     -congestion_report_file $report_dir/6_route.congestion.rpt
 
-set overflow_cells 0
-if {[file exists $report_dir/6_route.congestion.rpt]} {
-    set overflow_cells [regexp -all -line {^violation type:} [read [open $report_dir/6_route.congestion.rpt]]]
-}
+set overflow_cells [overflow_count $report_dir/6_route.congestion.rpt]
 puts "global route: $overflow_cells gcells over capacity"
 if {$overflow_cells > 4} {
     error "global route left $overflow_cells gcells over capacity"
@@ -72,6 +80,29 @@ connect_supplies
 
 estimate_parasitics -global_routing
 report_stage 6_route_repaired $repair_corners
+
+# ----------------------------------------------------------------------------
+# Gate before detailed routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing of the top takes about two hours, and one that started
+# from an overflow and a missed clock left 19 violations and -233 ps behind
+# it (run top_route_3). It starts only from a clean global route with
+# setup within route_setup_gate of met at the slow corner.
+set route_setup_gate 50.0
+set last_report $report_dir/6_route.congestion_[expr {[info exists ::env(SKIP_REPAIR)] ? "design" : "timing"}].rpt
+set overflow_cells [overflow_count $last_report]
+set setup_wns [worst_slack -max -corner [lindex $repair_corners 0]]
+set west_util [west_utilization]
+set report [open $report_dir/6_route_repaired.summary a]
+puts $report [format "west_utilization_percent  %.1f" $west_util]
+puts $report [format "overflow_gcells  %d" $overflow_cells]
+close $report
+puts [format "before detailed route: %d gcells over capacity, setup %.1f ps, west block %.1f%%" \
+    $overflow_cells $setup_wns $west_util]
+if {$overflow_cells > 0 || $setup_wns < -$route_setup_gate} {
+    error "detailed routing not started: $overflow_cells gcells over capacity, setup [format %.1f $setup_wns] ps"
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -224,3 +224,33 @@ proc report_stage {stage corners} {
     }
     report_cell_usage -verbose -file $report_dir/$stage.cells.rpt
 }
+
+# Standard-cell area over row area west of the engines, in percent
+proc west_utilization {} {
+    global west_width
+    set block [ord::get_db_block]
+    set edge  [ord::microns_to_dbu $west_width]
+    set rows  0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set width [expr {min([$box xMax], $edge) - [$box xMin]}]
+        if {$width > 0} {
+            set rows [expr {$rows + double($width) * [$box dy]}]
+        }
+    }
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < $edge} {
+            set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    if {$rows == 0.0} {
+        error "no rows west of $west_width um"
+    }
+    return [expr {100.0 * $cells / $rows}]
+}
