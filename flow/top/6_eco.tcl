@@ -179,6 +179,52 @@ if {![info exists ::env(SKIP_REPAIR)]} {
     repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -repair_tns 100 -verbose
 }
 
+# ----------------------------------------------------------------------------
+# Hold endpoints left by repair
+# ----------------------------------------------------------------------------
+
+# repair_timing stops on endpoints whose hold it cannot improve (RSZ-0064,
+# regfile.write_data_held at -89 ps after the tree in run top_route_4),
+# among about 15,000 that it mended. Each one left under 3 ps gets delay
+# buffers of its own in front of its pin in every round, one for each 15
+# ps that it lacks and at most eight, while its setup at either corner
+# keeps 100 ps. A BUFx2 adds 10 to 13 ps at the fast corner.
+set hold_cell     BUFx2_ASAP7_75t_L
+set hold_step     15.0
+set hold_target   3.0
+set setup_reserve 100.0
+set mended        0
+for {set round 0} {$round < 12} {incr round} {
+    set pins [dict create]
+    foreach corner $repair_corners {
+        foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 \
+                         -endpoint_path_count 1 -slack_max $hold_target] {
+            set pin [$end pin]
+            if {[$pin instance] ne "NULL" && ![$pin is_top_level_port]} {
+                dict set pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    set added 0
+    dict for {name pin} $pins {
+        if {[get_property $pin slack_max] < $setup_reserve} {
+            continue
+        }
+        set inst  [sta::sta_to_db_inst [$pin instance]]
+        set count [expr {min(8, max(1, int(ceil(($hold_target - [get_property $pin slack_min]) / $hold_step))))}]
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [inst_center $inst] \
+                -buffer_name hold_eco_$mended -net_name hold_eco_net_$mended
+            incr mended
+            incr added
+        }
+    }
+    puts "hold round $round: [dict size $pins] endpoints below $hold_target ps, $added delay buffers"
+    if {!$added} {
+        break
+    }
+}
+
 # Only new and resized cells move.
 set touched {}
 foreach inst [$block getInsts] {

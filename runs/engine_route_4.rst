@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. engine_route_4.rst    Engine rebuilt to GDS on a new machine
+.. ===========================================================================
+
+=========================================
+Run engine_route_4: Engine to GDS
+=========================================
+
+1. Run
+======
+
+The build folder of run engine_route_3 was lost with its machine, so the
+engine was rebuilt from the sources of commit 7b76b26 by ``make
+engine-finish engine-abstract`` on 8 threads (run engine_route_3 had 7).
+Its RTL and flow are those of run engine_route_3. The machine was shared
+with the top's placement and with simulations, at a load of 12 to 30 on
+15 cores, so the stage times are longer than before: 72 s for synthesis,
+16 s for the floorplan, 56 s for the grid, 512 s for placement, 324 s for
+the clock tree, 5,057 s for routing, 2,420 s for the ECO stage and 122 s
+for the finish.
+
+2. Result
+=========
+
+Up to the clock tree the run repeated run engine_route_3 exactly (setup
++28.6 ps, hold +6.4 ps, insertion 349.2 ps). Detailed routing took the
+violations from 11,035 after the first pass through 1,372, 934 and 20 to
+0. The figures of each stage are given in the following table, from
+``reports/*.corners``; the extracted row is from ``7_finish``.
+
+===================  =========  =========  ==========  =========  =======
+Stage                Setup WNS  Hold WNS   Insertion   Spread     Util.
+===================  =========  =========  ==========  =========  =======
+5_cts (slow, fast)   +28.6 ps   +6.4 ps    349.2 ps    66.9 ps    56.6%
+6_route, global      +16.1 ps   +3.1 ps    358.0 ps    70.7 ps    n/a
+6_route, detailed    +11.3 ps   +20.0 ps   360.9 ps    72.4 ps    56.7%
+7_finish, extracted  +20.8 ps   +4.7 ps    323.7 ps    67.3 ps    56.7%
+===================  =========  =========  ==========  =========  =======
+
+Unlike run engine_route_3, the ECO stage found two nets within its 10%
+slew margin (none over the limit itself, ``6_eco_before.electrical.rpt``
+is empty), added a buffer on each and rerouted three nets. The router
+then worked the whole block again, from 175 violations after its first
+pass through 158, 157 and 1 to 0, in about 37 minutes of the stage's
+2,420 s.
+The routed engine has 57,805 standard cells, 6.8% of them SLVT. The LEF
+view is the same file as that of the placed engine. The slow view's
+insertion delay is 311.6 ps.
+
+The hold of +4.7 ps at the fast corner is less than the 4 to 6 ps by which
+hold inside a block can read worse in flat timing than alone, so flat
+timing is the check that decides it (``make check-flat-timing``).
