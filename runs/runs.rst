@@ -41,6 +41,11 @@ top_route_2 A route    bp_top     6_route      n/a         n/a        n/a      1
 top_route_3 GR         bp_top     6_route      -233.3      -11,956    -46.8    1         n/a    n/a     bda019d
 top_route_3 finish     bp_top     7_finish     -276.8      -7,330     -47.5    1         19     n/a     bda019d
 top_signoff_1          bp_top     sign-off     -289.3      n/a        -47.9    n/a       18     n/a     343e33b
+engine_route_4         bp_engine  7_finish     0 (+20.8)   0          +4.7     0         0      56.7%   7b76b26
+engine_signoff_4       bp_engine  sign-off     0 (+13.6)   0          +4.7     0         0      56.7%   0c78e49
+top_route_4 place      bp_top     4_place      0 (+0.1)    0          n/a      n/a       n/a    n/a     0c78e49
+top_route_4 tree       bp_top     5_cts        0 (+13.6)   0          -88.2    n/a       n/a    n/a     0c78e49
+top_route_4 GR         bp_top     6_route      -8.3        -51.1      -47.2    0         n/a    n/a     0c78e49
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.
@@ -57,8 +62,11 @@ physical sign-off run), ``top_place.rst`` (the three top placements),
 ``engine_route_2.rst`` (the engine after the clock and port fixes, its ECO
 stage and its whole sign-off runs), ``top_route_1.rst`` (the top's first
 pass to GDS, with the clock tree findings), ``engine_route_3.rst`` (the
-engine with denser M5 straps and its sign-off runs) and ``top_route_2.rst``
-(the top's clock regions and its layout pass), and ``top_route_3.rst``
-(the top's layout pass to GDS and its sign-off run). The excerpts of reports that
-the records cite are in ``excerpts/``, and ``signoff.csv`` holds the
+engine with denser M5 straps and its sign-off runs), ``top_route_2.rst``
+(the top's clock regions and its layout pass), ``top_route_3.rst`` (the
+top's layout pass to GDS and its sign-off run), ``engine_route_4.rst``
+(the engine rebuilt on a new machine, with its sign-off runs) and
+``top_route_4.rst`` (the top with the column scan stages and the
+station). The excerpts of reports that the records cite are in
+``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

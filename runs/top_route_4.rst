@@ -1,0 +1,94 @@
+.. ===========================================================================
+.. top_route_4.rst    Top with column scan stages and the station
+.. ===========================================================================
+
+=================================================
+Run top_route_4: Top with scan stages and station
+=================================================
+
+1. Run
+======
+
+The top RTL of commit 0f3336d registers every engine scan chain in each
+column that it passes and sends the tile bus and the results of engines 3
+to 5 through the mid-strip station (specification, sections 3.2, 7 and
+8.4). It was taken through the top flow of commit 0c78e49 by ``make
+top-finish``, on 8 threads to placement and on 14 from the clock tree on.
+The top was placed from the views of the placed engine while the engine
+routed (run engine_route_4), since the engine's LEF view is the same file
+at both stages and the top's floorplan is stamped by its content. Its
+clock tree and later stages read the finished engine's views. A clean
+``make signoff`` places the top from the finished views instead, so its
+placement can differ slightly from this run's.
+
+2. Placement
+============
+
+Synthesis gave 41,881 cells with 13,382 flops, against the top's planned
+size of 42,000. The placement (``reports/4_place.summary``) has 13,214
+scan flops on eight top chains of 1,650 and 1,652, and the 168 chain
+stages of the engine chains (48 under engine 0, down to 8 under engine
+5) as plain flops. The 340 station cells lie in their 80 um fence before
+engine 3. The west block is at 37.8% and the corridor at 7.0%. Setup met
+at placement, on the placed engine's views, with ideal clocks.
+
+3. Clock tree
+=============
+
+The clock regions of run top_route_3 were built again. Their balance at
+the slow corner (``reports/5_cts.balance``) is given in the following
+table, as arrivals at the registers and at each engine's clock pin.
+
+====================  ============  ============  ============
+Region                Before pads   After pads    Pads
+====================  ============  ============  ============
+West block            392.4 ps      1,052.2 ps    22
+Column 0 registers    492.4 ps      1,058.2 ps    24
+Engine 0 pin          229.6 ps      727.0 ps      19
+Column 5 registers    917.6 ps      1,052.9 ps    4
+Engine 5 pin          736.1 ps      736.1 ps      0
+====================  ============  ============  ============
+
+The trunk reaches each engine about 100 ps after the one before it, so
+engine 5's pin at 736.1 ps plus the engine's insertion of 311.6 ps sets a
+target of 1,047.7 ps for every region, and the west block takes 22 delay
+buffers to reach it. The insertion is therefore still more than a period
+(class 4 of the closure work was not attempted). A shorter trunk, for
+example on M7 with fewer and larger buffers, would lower the target and
+the padding with it.
+
+Setup was met after the tree's repair (+13.6 ps slow, from -132.6 ps
+before it). Hold repair added about 15,600 delay buffers (BUFx2) on the
+scan hops and took the fast corner's hold from -147.6 ns of TNS to
+-10.0 ns, and then stopped at ``regfile.write_data_held`` (-89.0 ps,
+RSZ-0064), a scan hop from a ``clk`` register into a ``clk_cfg`` one.
+``clk_cfg`` stands 15.4 ps after the west block at the slow corner and
+46.9 ps at the fast one, over the specification's 30 ps, until the ECO
+stage trims it on extracted parasitics.
+
+4. Global route
+===============
+
+The global route left no gcell over capacity (one at engine 0's edge in
+runs top_route_2 and top_route_3). The figures are given in the
+following table, from ``reports/6_route_grt.summary`` and
+``reports/6_route_repaired.summary``.
+
+========================  ===========  ==========  ==========  ===========
+Step                      Setup slow   Hold slow   Hold fast   Instances
+========================  ===========  ==========  ==========  ===========
+Global route              -8.3 ps      -42.8 ps    -47.2 ps    67,595
+After setup repair        +10.4 ps     n/a         n/a         n/a
+========================  ===========  ==========  ==========  ===========
+
+Setup at global route is -8.3 ps, against -233.3 ps in run top_route_3:
+the scan ports and the single hop to the far engines no longer set it.
+The worst path is now the hop from column 0's tile registers to the
+station's (``station.engine_column[3].column_data[186]``), whose capture
+clock arrives 154 ps before the launch clock.
+
+Hold repair on the global routes was started and stopped. It had taken
+hold from -47.2 to -9.7 ps in 17 minutes and mended about 7 endpoints a
+minute, since every buffer waits for an incremental route. The route
+stage now repairs setup only, and hold is left to the ECO stage on the
+extracted parasitics. The stage was started again from the clock tree.
