@@ -14,58 +14,62 @@ the AXI4-Lite register file and the tap registers of the tile bus, and places
 `NUM_ENGINES` = 6 hardened engines `bp_engine` (nine 256x64 SRAMs each, 54 in
 all) in a row along a strip of 997.8 by 211.4 um.
 
-![Routed bp_engine, run engine_route_3](runs/bp_engine_final.png)
+![Routed bp_engine, run engine_route_4](runs/bp_engine_final.png)
 
-![Finished bp_top with its six engines as abstracts, run top_route_3](runs/bp_top_final.png)
+![Placed bp_top with its six engines as abstracts, run top_route_4](runs/bp_top_place.png)
 
 The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
-engine_signoff_3). The top is **not signed off**. Its layout pass without
-timing repair reached GDS (run top_route_3): detailed routing was bounded
-to seven passes and left 19 violations, and setup on the extracted top is
--276.8 ps at the slow corner and hold -47.5 ps at the fast one. Its whole
-sign-off run (top_signoff_1) is SIGNOFF FAIL with 23 checks passed and
-six failed (slack, electrical, clocks, IR drop, LVS shorts and routing),
-each listed in `signoff/pending`, and flat timing of both levels has run.
+engine_signoff_4, on the engine rebuilt by make in run engine_route_4).
+The top is **not signed off**. Its last sign-off run (top_signoff_1, on
+the earlier RTL) is SIGNOFF FAIL with six checks failed, each listed in
+`signoff/pending`. The RTL has since registered every engine scan chain in
+each column it passes and sent the far engines' tile bus and results
+through a mid-strip station. Run top_route_4 of that RTL is placed, has its
+clock tree and is globally routed with no overflow: setup at global route
+is -8.3 ps before repair and +10.4 ps after it, against -233.3 ps in run
+top_route_3. Its detailed route, ECO stage and finish have not yet run to
+the end, so it has no sign-off run. Release 1.0 has not been made.
 
 ## Status
 
-The RTL is frozen at commit 5599ea2 (`doc/specification.rst`, section 8.6):
-the engine outline is 142.45 by 179.28 um at 53% utilization, and the strip
-997.8 by 211.41 um. The targets of the specification against the measured
-results are given in the following table. Each figure names its run
-(records in `runs/`) and the commit whose sources made it.
+The RTL of the engine is frozen at commit 5599ea2, and the top's RTL
+changed once since, at commit 0f3336d (`doc/specification.rst`, section
+8.6): the engine outline is 142.45 by 179.28 um at 53% utilization, and
+the strip 997.8 by 211.41 um. The targets of the specification against the
+measured results are given in the following table. Each figure names its
+run (records in `runs/`) and the commit whose sources made it.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Engine sign-off, every check | PASS | SIGNOFF PASS, 27 passed | engine_signoff_3, a00f01b | met |
-| Engine setup, slow corner, extracted | >= 0 | +20.9 ps | engine_signoff_3, a00f01b | met |
-| Engine hold, fast corner, extracted | >= 0 | +12.2 ps | engine_signoff_3, a00f01b | met |
-| Engine DRC, LVS, routing, electrical, clocks | clean | pass | engine_signoff_3, a00f01b | met |
-| Engine static IR drop | 0.75% | 0.446% VDD, 0.538% VSS (estimate) | engine_signoff_3, a00f01b | met |
-| Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_3, a00f01b | met |
-| SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_3 and top_route_1 | met |
-| Top sign-off, every check | PASS | SIGNOFF FAIL, 23 passed, 6 failed | top_signoff_1, 343e33b | open |
-| Top setup and hold, sign-off | >= 0 | setup -289.3 ps (`scan_out[21]`), hold -82.7 ps slow, -47.9 ps fast | top_signoff_1, 343e33b | open |
-| Top DRC (deck, 440 sampled windows) | clean | pass | top_signoff_1, 343e33b | met |
-| Top LVS and routing | clean | 2 supply shorts; 18 router markers and 12 VSS rail shorts at the engines' south edge | top_signoff_1, 343e33b | open |
-| Top detailed routing | 0 violations | 19 (M2 and M3) after 7 passes | top_route_3, bda019d | open |
-| Top setup, slow corner, extracted (flow) | >= 0 | -276.8 ps (`scan_out[21]` in `func`), -132.3 ps register to register (tile bus to engine 5) | top_route_3, bda019d | open |
-| Top hold, extracted (flow) | >= 0 | -76.0 ps slow (`scan_in[28]`), -47.5 ps fast | top_route_3, bda019d | open |
-| Top clock, engine taps against the west block, extracted | balanced | -13.4 to +2.4 ps slow, +7.9 to +19.2 ps fast | top_route_3, bda019d | met |
-| Top `clk_cfg` against the west block | 30 ps, slow and fast | -15.3 ps and +23.0 ps, routed and extracted | top_route_3, bda019d | met |
-| Top setup, slow corner, global route | >= 0 | -233.3 ps (tile bus to engine 5) | top_route_3, bda019d | open |
-| Top hold, fast corner, global route | >= 0 | -46.8 ps | top_route_3, bda019d | open |
-| Top static IR drop | 2.25% | VSS 3.56%, VDD passed | top_signoff_1, 343e33b | open |
-| Top cells (synthesis) | <= 42,000 | 40,579 | top_route_1, b6e6218 | met |
-| Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, b6e6218 | met |
-| Flat timing, both levels | >= 0 | func setup -309.4 ps slow, hold -82.7 ps slow and -47.9 ps fast | `check-flat-timing`, engine_signoff_3 and top_signoff_1 | open |
-| Engine port budget at every placement | 300 ps in and out | engine 0 inputs only; up to 901.2 ps in and 946.8 ps out (engine 5) | `check-flat-timing`, engine_signoff_3 and top_signoff_1 | open |
-| Scan chains flushed | every chain | engine 4 of 4, top 32 of 32 | `check-scan-shift`, `check-scan-shift-top` | met |
-| Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, a00f01b | met |
-| Bench on RTL | every run passes | 10 of 10 runs (14 of 14 items) | engine_signoff_3, a00f01b | met |
-| Coverage, lines and branches | 90% | 100% and 100%, both levels | `signoff --only coverage`, f5af542 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90%; engine 100%, 85% | `signoff --only mutants`, f5af542 | met |
-| Tile and result latency | <= 5 cycles | 4 and 4, asserted in the RTL | bench | met |
+| Engine sign-off, every check | PASS | SIGNOFF PASS, 28 passed | engine_signoff_4, 0c78e49 | met |
+| Engine setup, slow corner, extracted | >= 0 | +13.6 ps | engine_signoff_4, 0c78e49 | met |
+| Engine hold, fast corner, extracted | >= 0 | +4.7 ps | engine_signoff_4, 0c78e49 | met |
+| Engine DRC, LVS, routing, electrical, clocks | clean | pass | engine_signoff_4, 0c78e49 | met |
+| Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_4, 0c78e49 | met |
+| Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
+| SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
+| Top sign-off, every check | PASS | SIGNOFF FAIL, 23 passed, 6 failed (earlier RTL) | top_signoff_1, 343e33b | open |
+| Top setup and hold, sign-off | >= 0 | setup -289.3 ps (`scan_out[21]`), hold -82.7 ps slow, -47.9 ps fast (earlier RTL) | top_signoff_1, 343e33b | open |
+| Top setup, slow corner, global route | >= 0 | -8.3 ps before repair, +10.4 ps after (was -233.3 ps) | top_route_4, 0c78e49 | met at global route |
+| Top hold, fast corner, global route | >= 0 | -47.2 ps, left to the ECO stage | top_route_4, 0c78e49 | open |
+| Top global route overflow | 0 | 0 gcells (1 before) | top_route_4, 0c78e49 | met |
+| Top DRC (deck, 440 sampled windows) | clean | pass (earlier RTL) | top_signoff_1, 343e33b | met |
+| Top LVS and routing | clean | 2 supply shorts; 18 router markers and 12 VSS rail shorts (earlier RTL and floorplan) | top_signoff_1, 343e33b | open |
+| Top static IR drop | 2.25% | VSS 3.56% on the rail that shorted (earlier floorplan) | top_signoff_1, 343e33b | open |
+| Top clock insertion, slow corner | under a period | about 1,050 ps in every region | top_route_4, 0c78e49 | open |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | 15.4 ps and 46.9 ps after the tree, before the ECO stage's trim | top_route_4, 0c78e49 | open |
+| Top cells (synthesis) | <= 42,000 | 41,881 | top_route_4, 0c78e49 | met |
+| Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
+| Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
+| Flat timing, both levels | >= 0 | func setup -309.4 ps slow, hold -82.7 ps slow and -47.9 ps fast (earlier RTL) | `check-flat-timing`, engine_signoff_3 and top_signoff_1 | open |
+| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift) | engine 0 inputs only (earlier RTL, scan ports unregistered) | `check-flat-timing`, engine_signoff_3 and top_signoff_1 | open |
+| Scan chains flushed | every chain | engine 4 of 4; top 32 of 32 through the column stages | `check-scan-shift`, `check-scan-shift-top` on the top_route_4 placement | met |
+| Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
+| Bench on RTL | every run passes | 10 of 10 runs (14 of 14 items) | `signoff --only bench`, 0c78e49 | met |
+| Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90%; engine passed | `signoff --only mutants`, 6c6bb4b; engine_signoff_4 | met |
+| Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
+| CI time | about 20 minutes | 1,109 s and 1,458 s on a machine shared with other runs | `.ci/run`, tree of 0f5b14c | met |
 
 Power and IR drop rest on the SRAM's typical-only view and its 3 mW from the
 specification, so they are estimates.
@@ -73,28 +77,32 @@ specification, so they are estimates.
 ## What is closed and what is open
 
 Closed: the specification, interface and design review tables (`doc/`), the
-reference model (`model/`), the frozen RTL of both levels (`rtl/`), the
-self-checking top-level testbench (`tb/`), the constraints of both levels in
-`func` and `shift` (`constraints/`), the engine flow from synthesis to GDS
-with its ECO stage, the top flow from synthesis to GDS (run top_route_3,
-a layout pass: its ECO stage is written and has not run), and the engine's
-hand-off views (LEF and a Liberty view per corner, each written in a session
-of its own from the finished engine). The project's own checks are the
-four-state reset simulation, the floorplan and scan check of both levels,
-the scan shift flush of both levels, the SLVT share, and flat timing with
-the engine port budget at every placement (`checks/`), each shown to fail
+reference model (`model/`), the RTL of both levels (`rtl/`), the
+self-checking top-level testbench (`tb/`) with its reset coverage table
+(specification, section 12.2), the constraints of both levels in `func`
+and `shift` (`constraints/`), the engine flow from synthesis to GDS with
+its ECO stage, which rebuilt the signed-off engine from the sources, and
+the engine's hand-off views (LEF and a Liberty view per corner, each
+written in a session of its own from the finished engine). The project's
+own checks are the four-state reset simulation, the latency monitor with
+its bad RTL copies, the floorplan and scan check of both levels (scan
+stages and station fence included), the scan shift flush of both levels,
+the SLVT share, and flat timing with the engine port budget at every
+placement, functional and scan pins apart (`checks/`), each shown to fail
 on a bad input under `tests/cases/`.
 
-Open, each listed with its figure and cause in `signoff/pending`: the
-top's timing, where the tile bus to the far engines misses setup by
-132 ps on extracted parasitics, the scan ports of the far engines miss
-their functional-mode budget, and hold misses by up to 76 ps, since the
-layout pass ran without timing repair; the 19 detailed-routing violations
-left after the bounded route and the VSS rail that shorts to each
-engine's M2 obstruction at its south edge, where the VSS drop is worst;
-and the engine port budget, which the unregistered scan ports across the
-strip break. The top's own
-floorplan and scan checks pass, and its 32 chains flush.
+Open, each listed with its figure and cause in `signoff/pending`: the top
+of the changed RTL has not yet been routed in detail, repaired on
+extracted parasitics or signed off, so the top's sign-off rows and flat
+timing still hold the figures of the earlier RTL. Hold at the top is left
+to the ECO stage (-47.2 ps at the fast corner at global route). The clock
+insertion is about 1,050 ps at the slow corner in every region, set by the
+corridor trunk's delay to engine 5, and shortening the trunk has not been
+tried. Four top mutants and three engine mutants survive; for each the
+record names why no input at the top reaches a difference (the top's in
+`runs/excerpts/bp_top_mutants.txt`), and the engine's would need a bench
+at the engine's own ports, which does not exist. Release 1.0 and the hand-off
+views of the top wait for a signed-off top.
 
 ## Tools
 
@@ -108,11 +116,13 @@ library runs the reference model, and `tclsh` the flat timing summary.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants on the RTL, engine flow through placement with its checks, early sign-off of both levels, own checks and their bad inputs |
+| `make ci` | The test command: bench, coverage and mutants on the RTL, engine flow through placement with its checks, early sign-off of both levels, own checks and their bad inputs (about 20 minutes) |
 | `make signoff` | Both levels from the sources to GDS, the sign-off command on each, and every own check with its bad input (hours) |
 | `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/`, ECO stage included |
 | `make engine-abstract` | Engine LEF and a timing model per corner from the finished engine |
-| `make top-finish` | Top from RTL to GDS in `build/bp_top/` (not yet run by make from the sources to the end: run top_route_3 ran its route and finish stages alone) |
+| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO stage included (run top_route_4 with `THREADS=14` from the clock tree on) |
+| `make handoff` | Hand-off views of both levels from their finished databases |
+| `make check-latency` | Latency monitor on every bench run and on five bad RTL copies |
 | `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
 | `make check-flat-timing` | Flat timing of both levels from their sign-off runs |
 
