@@ -247,7 +247,11 @@ in the following table.
      - The hop is kept and repaired in the flow. If it still misses after
        repair, ``vox_hold`` goes through the station for the far engines
        and the threshold becomes 6.
-     - Timing of the repaired top, run top_route_4
+     - Timing of the repaired top. In run top_route_4, after repair on
+       global routes, ``vox_hold`` reaches engine 5's tap with +38.2 ps
+       of setup at the slow corner (+148.1 ps at engine 3), on placement
+       estimates of the wires. The hop is kept, and its figure on
+       extracted parasitics waits for the run's ECO stage.
    * - G
      - The station's own assertions compare each register with a copy
        of itself, so no fault of the station can trip them.

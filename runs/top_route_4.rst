@@ -87,6 +87,12 @@ The worst path is now the hop from column 0's tile registers to the
 station's (``station.engine_column[3].column_data[186]``), whose capture
 clock arrives 154 ps before the launch clock.
 
+``vox_hold``, which still reaches every engine's tap in one hop from the
+collector, meets setup with +38.2 ps at engine 5 and +148.1 ps at engine 3
+at the slow corner after this repair (wires estimated from placement on
+the globally routed database, ``6_route_grt.odb``), so the hop is kept
+(Baroque-BP Design Review, section 3, finding F).
+
 Hold repair on the global routes was started and stopped. It had taken
 hold from -47.2 to -9.7 ps in 17 minutes and mended about 7 endpoints a
 minute, since every buffer waits for an incremental route. The route

@@ -69,7 +69,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90%; engine passed | `signoff --only mutants`, 6c6bb4b; engine_signoff_4 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 1,109 s and 1,458 s on a machine shared with other runs | `.ci/run`, tree of 0f5b14c | met |
+| CI time | about 20 minutes | 1,109 s and 1,458 s beside other runs; 2,003 s (CI PASS) at low priority beside a 14-thread detailed route | `.ci/run` on clean clones, 0f5b14c and 73532b3 | met on a shared machine, to be timed alone |
 
 Power and IR drop rest on the SRAM's typical-only view and its 3 mW from the
 specification, so they are estimates.
