@@ -71,8 +71,13 @@ run (records in `runs/`) and the commit whose sources made it.
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
 | CI time | about 20 minutes | 1,109 s and 1,458 s beside other runs; 2,003 s (CI PASS) at low priority beside a 14-thread detailed route | `.ci/run` on clean clones, 0f5b14c and 73532b3 | met on a shared machine, to be timed alone |
 
-Power and IR drop rest on the SRAM's typical-only view and its 3 mW from the
-specification, so they are estimates.
+The sign-off power of one engine is 73.0 mW (run engine_signoff_4), and
+that of the whole strip 480.05 mW (run top_signoff_1, on the earlier top
+RTL, with each engine counted at the 76.16 mW of run engine_signoff_3).
+Both come from the activity of the testbench's runs without cell delays,
+so glitch power is left out. The SRAMs' power is only what their
+typical-only view and the specification's 3 mW state, so power and IR drop
+are estimates.
 
 ## What is closed and what is open
 
