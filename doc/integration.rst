@@ -58,8 +58,9 @@ between the two registers, which was 3.3 ps at the slow corner on the top
 of run top_route_3. Paths between registers are unchanged.
 
 The views have been built from the top of run top_route_3 and the engine
-of run engine_route_3, and read back in OpenROAD and OpenSTA. No chip-level
-tool has read them.
+of run engine_route_3, and read back in OpenROAD and OpenSTA. The engine's
+views were built again by make from run engine_route_4; the top's wait
+for the finished top of run top_route_4. No chip-level tool has read them.
 
 3. Clocks and resets
 ====================
