@@ -98,3 +98,43 @@ hold from -47.2 to -9.7 ps in 17 minutes and mended about 7 endpoints a
 minute, since every buffer waits for an incremental route. The route
 stage now repairs setup only, and hold is left to the ECO stage on the
 extracted parasitics. The stage was started again from the clock tree.
+
+5. Detailed route
+=================
+
+Detailed routing started from that gate's figures: no gcell over
+capacity, setup +10.4 ps at the slow corner, and the west block at 44.2%
+of its rows (``reports/6_route_repaired.summary``), on 14 threads. The
+first pass left 27,100 violations in 38.8 minutes with a peak of 28.7 GB
+(25,760 in 30.0 minutes in run top_route_3), while a CI run shared the
+machine at low priority. The second pass had reached PASS1 when the
+session ended, and the run ended with it, so this run has no detailed
+route, ECO stage, finish or sign-off run.
+
+6. Result
+=========
+
+The changed RTL removed the top's worst setup paths: at global route
+setup is -8.3 ps before repair and +10.4 ps after it, where run top_route_3
+was at -310.2 and -233.3 ps, and the global route has no overflow. The
+engine's scan ports are registered under every engine, so their budget no
+longer spans the strip; flat timing has not yet measured it. Hold at the
+fast corner is -47.2 ps at global route and is left to the ECO stage.
+
+7. Next
+=======
+
+- The ECO stage and the finish of this run, then the top's sign-off run
+  and flat timing on it, with the engine port budget of every copy.
+- Clock trunk: it reaches each engine about 100 ps after the one before,
+  so engine 5's pin sets a target of 1,047.7 ps for every region and the
+  west block takes 22 delay buffers. A faster trunk (fewer, larger
+  buffers on M7) would lower the insertion and the padding with it.
+- Clock gates shared across regions: the tile registers of column 0
+  (``engine_column[0].column_data``) hang on the loader's output clock
+  gate in the west block's tree, while ``column_select`` is on column 0's
+  own tree. After the tree, the scan hop between them missed hold by
+  67.7 ps at the fast corner, and the station's registers were clocked
+  154 ps before column 0's tile registers at the slow corner, which set
+  the worst setup at global route. The balance should treat each gated
+  branch by where its registers lie.

@@ -26,9 +26,10 @@ the earlier RTL) is SIGNOFF FAIL with six checks failed, each listed in
 each column it passes and sent the far engines' tile bus and results
 through a mid-strip station. Run top_route_4 of that RTL is placed, has its
 clock tree and is globally routed with no overflow: setup at global route
-is -8.3 ps before repair and +10.4 ps after it, against -233.3 ps in run
-top_route_3. Its detailed route, ECO stage and finish have not yet run to
-the end, so it has no sign-off run. Release 1.0 has not been made.
+is -8.3 ps before repair and +10.4 ps after it, against -310.2 and
+-233.3 ps in run top_route_3. Its detailed route, ECO stage and finish
+have not yet run to the end, so it has no sign-off run. Release 1.0 has
+not been made.
 
 ## Status
 
@@ -50,9 +51,10 @@ run (records in `runs/`) and the commit whose sources made it.
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
 | Top sign-off, every check | PASS | SIGNOFF FAIL, 23 passed, 6 failed (earlier RTL) | top_signoff_1, 343e33b | open |
 | Top setup and hold, sign-off | >= 0 | setup -289.3 ps (`scan_out[21]`), hold -82.7 ps slow, -47.9 ps fast (earlier RTL) | top_signoff_1, 343e33b | open |
-| Top setup, slow corner, global route | >= 0 | -8.3 ps before repair, +10.4 ps after (was -233.3 ps) | top_route_4, 0c78e49 | met at global route |
+| Top setup, slow corner, global route | >= 0 | -8.3 ps before repair, +10.4 ps after (was -310.2 and -233.3 ps) | top_route_4, 0c78e49 | met at global route |
 | Top hold, fast corner, global route | >= 0 | -47.2 ps, left to the ECO stage | top_route_4, 0c78e49 | open |
 | Top global route overflow | 0 | 0 gcells (1 before) | top_route_4, 0c78e49 | met |
+| Top detailed routing | 0 violations | 19 after 7 passes (top_route_3, bda019d); 27,100 after the first pass of top_route_4, which did not finish | top_route_3 and top_route_4 | open |
 | Top DRC (deck, 440 sampled windows) | clean | pass (earlier RTL) | top_signoff_1, 343e33b | met |
 | Top LVS and routing | clean | 2 supply shorts; 18 router markers and 12 VSS rail shorts (earlier RTL and floorplan) | top_signoff_1, 343e33b | open |
 | Top static IR drop | 2.25% | VSS 3.56% on the rail that shorted (earlier floorplan) | top_signoff_1, 343e33b | open |
