@@ -32,6 +32,15 @@ stages of the engine chains (48 under engine 0, down to 8 under engine
 engine 3. The west block is at 37.8% and the corridor at 7.0%. Setup met
 at placement, on the placed engine's views, with ideal clocks.
 
+On this placement ``make check-floorplan-top`` passed its 15 items, among
+them ``scan_stages`` (48, 40, 32, 24, 16 and 8 stages in columns 0 to 5,
+each in the band under its engine) and ``station_fence`` (336 registers
+and 4 clock gates in the fence). ``make check-scan-shift-top`` flushed
+all 32 chains, the engine chains through their stages (chain 13, for
+example, 1,208 flops). Each of the four bad inputs failed its own item: a
+stage moved one pitch west, a station register moved out of its fence, a
+tied engine scan input and a skipped stage.
+
 3. Clock tree
 =============
 
