@@ -62,10 +62,13 @@ global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$gr
 
 estimate_parasitics -global_routing
 # A quick layout pass (SKIP_REPAIR set) leaves timing as the tree gives it.
+# Hold is left to the ECO stage. On global routes every hold buffer waits
+# for an incremental route, and in run top_route_4 repair mended about 7
+# of 953 endpoints a minute (-47.2 to -9.7 ps in 17 minutes), where the
+# tree stage had mended 7,600 on placement estimates in 20.
 if {![info exists ::env(SKIP_REPAIR)]} {
-    repair_timing -setup -hold \
+    repair_timing -setup \
         -setup_margin $setup_margin \
-        -hold_margin  $hold_margin \
         -repair_tns   100 \
         -verbose
 
