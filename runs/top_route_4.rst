@@ -12,8 +12,10 @@ Run top_route_4: Top with scan stages and station
 The top RTL of commit 0f3336d registers every engine scan chain in each
 column that it passes and sends the tile bus and the results of engines 3
 to 5 through the mid-strip station (specification, sections 3.2, 7 and
-8.4). It was taken through the top flow of commit 0c78e49 by ``make
-top-finish``, on 8 threads to placement and on 14 from the clock tree on.
+8.4). It was taken through the top flow by ``make top-finish``, on 8
+threads to placement and on 14 from the clock tree on. Placement and the
+clock tree are those of commit 0c78e49, and the route stage that of commit
+ad5cd22, which repairs setup only on global routes (section 4).
 The top was placed from the views of the placed engine while the engine
 routed (run engine_route_4), since the engine's LEF view is the same file
 at both stages and the top's floorplan is stamped by its content. Its

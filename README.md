@@ -51,9 +51,9 @@ run (records in `runs/`) and the commit whose sources made it.
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
 | Top sign-off, every check | PASS | SIGNOFF FAIL, 23 passed, 6 failed (earlier RTL) | top_signoff_1, 343e33b | open |
 | Top setup and hold, sign-off | >= 0 | setup -289.3 ps (`scan_out[21]`), hold -82.7 ps slow, -47.9 ps fast (earlier RTL) | top_signoff_1, 343e33b | open |
-| Top setup, slow corner, global route | >= 0 | -8.3 ps before repair, +10.4 ps after (was -310.2 and -233.3 ps) | top_route_4, 0c78e49 | met at global route |
-| Top hold, fast corner, global route | >= 0 | -47.2 ps, left to the ECO stage | top_route_4, 0c78e49 | open |
-| Top global route overflow | 0 | 0 gcells (1 before) | top_route_4, 0c78e49 | met |
+| Top setup, slow corner, global route | >= 0 | -8.3 ps before repair, +10.4 ps after (was -310.2 and -233.3 ps) | top_route_4, ad5cd22 | met at global route |
+| Top hold, fast corner, global route | >= 0 | -47.2 ps, left to the ECO stage | top_route_4, ad5cd22 | open |
+| Top global route overflow | 0 | 0 gcells (1 before) | top_route_4, ad5cd22 | met |
 | Top detailed routing | 0 violations | 19 after 7 passes (top_route_3, bda019d); 27,100 after the first pass of top_route_4, which did not finish | top_route_3 and top_route_4 | open |
 | Top DRC (deck, 440 sampled windows) | clean | pass (earlier RTL) | top_signoff_1, 343e33b | met |
 | Top LVS and routing | clean | 2 supply shorts; 18 router markers and 12 VSS rail shorts (earlier RTL and floorplan) | top_signoff_1, 343e33b | open |
