@@ -118,9 +118,10 @@ capacity, setup +10.4 ps at the slow corner, and the west block at 44.2%
 of its rows (``reports/6_route_repaired.summary``), on 14 threads. The
 first pass left 27,100 violations in 38.8 minutes with a peak of 28.7 GB
 (25,760 in 30.0 minutes in run top_route_3), while a CI run shared the
-machine at low priority. The second pass had reached PASS1 when the
-session ended, and the run ended with it, so this run has no detailed
-route, ECO stage, finish or sign-off run.
+machine at low priority. The second pass took them to 3,257 in 60.0
+minutes, with a peak of 31.8 GB (2,800 in 38.0 minutes in run
+top_route_3). The run was ended in its third pass, so it has no finished
+detailed route, ECO stage, finish or sign-off run.
 
 6. Result
 =========

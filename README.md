@@ -54,7 +54,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Top setup, slow corner, global route | >= 0 | -8.3 ps before repair, +10.4 ps after (was -310.2 and -233.3 ps) | top_route_4, ad5cd22 | met at global route |
 | Top hold, fast corner, global route | >= 0 | -47.2 ps, left to the ECO stage | top_route_4, ad5cd22 | open |
 | Top global route overflow | 0 | 0 gcells (1 before) | top_route_4, ad5cd22 | met |
-| Top detailed routing | 0 violations | 19 after 7 passes (top_route_3, bda019d); 27,100 after the first pass of top_route_4, which did not finish | top_route_3 and top_route_4 | open |
+| Top detailed routing | 0 violations | 19 after 7 passes (top_route_3, bda019d); 27,100 and 3,257 after the first two passes of top_route_4, ended in its third | top_route_3 and top_route_4 | open |
 | Top DRC (deck, 440 sampled windows) | clean | pass (earlier RTL) | top_signoff_1, 343e33b | met |
 | Top LVS and routing | clean | 2 supply shorts; 18 router markers and 12 VSS rail shorts (earlier RTL and floorplan) | top_signoff_1, 343e33b | open |
 | Top static IR drop | 2.25% | VSS 3.56% on the rail that shorted (earlier floorplan) | top_signoff_1, 343e33b | open |
