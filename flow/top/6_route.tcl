@@ -6,114 +6,146 @@ source flow/top/top_common.tcl
 source flow/top/top_reports.tcl
 
 set ::clock_tree_built 1
-load_stage 5_cts $repair_corners
-
-set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------------
-# Global route
+# Restart point
 # ----------------------------------------------------------------------------
 
-# Congestion reports of an earlier run are removed, so that only this
-# run's overflows are counted.
-file delete {*}[glob -nocomplain $report_dir/6_route.congestion*.rpt]
-proc overflow_count {file} {
-    if {![file exists $file]} {
-        return 0
+# Detailed routing of the top takes hours and a session can end inside it.
+# The globally routed and repaired database is saved with a stamp of what
+# made it: the clock tree stage's stamp, the shared scripts, the repair
+# switch and this script's text up to the detailed route. A rerun whose
+# stamp matches starts from that database; any other rerun routes anew.
+proc grt_stamp {} {
+    global build_dir
+    set script [read [open flow/top/6_route.tcl]]
+    set script [string range $script 0 [string first "\n# Detailed route\n" $script]]
+    set files [list flow/platform.tcl flow/top/bp_top.cfg flow/top/top_common.tcl \
+                   flow/top/top_reports.tcl $build_dir/5_cts.hash]
+    set digest [exec sha256sum {*}$files]
+    append digest $script [info exists ::env(SKIP_REPAIR)]
+    return [lindex [exec sha256sum << $digest] 0]
+}
+set grt_stamp_file $build_dir/6_route_grt.stamp
+set resume [expr {[file exists $build_dir/6_route_grt.odb] && [file exists $grt_stamp_file]
+                  && [string trim [read [open $grt_stamp_file]]] eq [grt_stamp]}]
+
+if {$resume} {
+    puts "restarting from 6_route_grt.odb (stamp [grt_stamp])"
+    load_stage 6_route_grt $repair_corners
+    set_wire_rc -clock -layer $clock_wire_layer
+} else {
+    load_stage 5_cts $repair_corners
+    set_wire_rc -clock -layer $clock_wire_layer
+
+    # ------------------------------------------------------------------------
+    # Global route
+    # ------------------------------------------------------------------------
+
+    # Congestion reports of an earlier run are removed, so that only this
+    # run's overflows are counted.
+    file delete {*}[glob -nocomplain $report_dir/6_route.congestion*.rpt]
+    proc overflow_count {file} {
+        if {![file exists $file]} {
+            return 0
+        }
+        return [regexp -all -line {^violation type:} [read [open $file]]]
     }
-    return [regexp -all -line {^violation type:} [read [open $file]]]
-}
 
-# The gcells along the engines' south edge are half over the engine, where
-# M2 has no horizontal track, and one tile-bus net there kept an overflow
-# of 1 through 100 iterations. The router now takes 30, goes on past such
-# gcells, and the stage stops here if more than a few are left, and
-# before detailed routing if any is.
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-# Critical-net layer assignment with resistance awareness puts the long
-# tile-bus and result nets on the upper layers: in a trial on tree B it
-# took setup at global route from -285.6 to -233.3 ps and fast-corner hold
-# from -118.2 to -46.8 ps (runs/top_route_2).
-set grt_flags {-critical_nets_percentage 10 -resistance_aware}
-global_route -congestion_iterations 30 -allow_congestion -verbose {*}$grt_flags \
-    -congestion_report_file $report_dir/6_route.congestion.rpt
+    # The gcells along the engines' south edge are half over the engine, where
+    # M2 has no horizontal track, and one tile-bus net there kept an overflow
+    # of 1 through 100 iterations. The router now takes 30, goes on past such
+    # gcells, and the stage stops here if more than a few are left, and
+    # before detailed routing if any is.
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    # Critical-net layer assignment with resistance awareness puts the long
+    # tile-bus and result nets on the upper layers: in a trial on tree B it
+    # took setup at global route from -285.6 to -233.3 ps and fast-corner hold
+    # from -118.2 to -46.8 ps (runs/top_route_2).
+    set grt_flags {-critical_nets_percentage 10 -resistance_aware}
+    global_route -congestion_iterations 30 -allow_congestion -verbose {*}$grt_flags \
+        -congestion_report_file $report_dir/6_route.congestion.rpt
 
-set overflow_cells [overflow_count $report_dir/6_route.congestion.rpt]
-puts "global route: $overflow_cells gcells over capacity"
-if {$overflow_cells > 4} {
-    error "global route left $overflow_cells gcells over capacity"
-}
+    set overflow_cells [overflow_count $report_dir/6_route.congestion.rpt]
+    puts "global route: $overflow_cells gcells over capacity"
+    if {$overflow_cells > 4} {
+        error "global route left $overflow_cells gcells over capacity"
+    }
 
-estimate_parasitics -global_routing
-report_stage 6_route_grt $repair_corners
+    estimate_parasitics -global_routing
+    report_stage 6_route_grt $repair_corners
 
-# ----------------------------------------------------------------------------
-# Repair on global routes
-# ----------------------------------------------------------------------------
+    # ------------------------------------------------------------------------
+    # Repair on global routes
+    # ------------------------------------------------------------------------
 
-repair_design
-
-global_route -start_incremental
-detailed_placement -max_displacement $legal_reach
-global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$grt_flags \
-    -congestion_report_file $report_dir/6_route.congestion_design.rpt
-
-estimate_parasitics -global_routing
-# A quick layout pass (SKIP_REPAIR set) leaves timing as the tree gives it.
-# Hold is left to the ECO stage. On global routes every hold buffer waits
-# for an incremental route, and in run top_route_4 repair mended about 7
-# of 953 endpoints a minute (-47.2 to -9.7 ps in 17 minutes), where the
-# tree stage had mended 7,600 on placement estimates in 20.
-if {![info exists ::env(SKIP_REPAIR)]} {
-    repair_timing -setup \
-        -setup_margin $setup_margin \
-        -repair_tns   100 \
-        -verbose
+    repair_design
 
     global_route -start_incremental
     detailed_placement -max_displacement $legal_reach
     global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$grt_flags \
-        -congestion_report_file $report_dir/6_route.congestion_timing.rpt
-}
+        -congestion_report_file $report_dir/6_route.congestion_design.rpt
 
-check_placement -verbose
-connect_supplies
+    estimate_parasitics -global_routing
+    # A quick layout pass (SKIP_REPAIR set) leaves timing as the tree gives it.
+    # Hold is left to the ECO stage. On global routes every hold buffer waits
+    # for an incremental route, and in run top_route_4 repair mended about 7
+    # of 953 endpoints a minute (-47.2 to -9.7 ps in 17 minutes), where the
+    # tree stage had mended 7,600 on placement estimates in 20.
+    if {![info exists ::env(SKIP_REPAIR)]} {
+        repair_timing -setup \
+            -setup_margin $setup_margin \
+            -repair_tns   100 \
+            -verbose
 
-estimate_parasitics -global_routing
-report_stage 6_route_repaired $repair_corners
+        global_route -start_incremental
+        detailed_placement -max_displacement $legal_reach
+        global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$grt_flags \
+            -congestion_report_file $report_dir/6_route.congestion_timing.rpt
+    }
 
-# ----------------------------------------------------------------------------
-# Gate before detailed routing
-# ----------------------------------------------------------------------------
+    check_placement -verbose
+    connect_supplies
 
-# Detailed routing of the top takes about two hours, and one that started
-# from an overflow and a missed clock left 19 violations and -233 ps behind
-# it (run top_route_3). It starts only from a clean global route with
-# setup within route_setup_gate of met at the slow corner.
-set route_setup_gate 50.0
-set last_report $report_dir/6_route.congestion_[expr {[info exists ::env(SKIP_REPAIR)] ? "design" : "timing"}].rpt
-set overflow_cells [overflow_count $last_report]
-set setup_wns [worst_slack -max -corner [lindex $repair_corners 0]]
-set west_util [west_utilization]
-set report [open $report_dir/6_route_repaired.summary a]
-puts $report [format "west_utilization_percent  %.1f" $west_util]
-puts $report [format "overflow_gcells  %d" $overflow_cells]
-close $report
-puts [format "before detailed route: %d gcells over capacity, setup %.1f ps, west block %.1f%%" \
-    $overflow_cells $setup_wns $west_util]
-if {$overflow_cells > 0 || $setup_wns < -$route_setup_gate} {
-    error "detailed routing not started: $overflow_cells gcells over capacity, setup [format %.1f $setup_wns] ps"
+    estimate_parasitics -global_routing
+    report_stage 6_route_repaired $repair_corners
+
+    # ------------------------------------------------------------------------
+    # Gate before detailed routing
+    # ------------------------------------------------------------------------
+
+    # Detailed routing of the top takes about two hours, and one that started
+    # from an overflow and a missed clock left 19 violations and -233 ps behind
+    # it (run top_route_3). It starts only from a clean global route with
+    # setup within route_setup_gate of met at the slow corner.
+    set route_setup_gate 50.0
+    set last_report $report_dir/6_route.congestion_[expr {[info exists ::env(SKIP_REPAIR)] ? "design" : "timing"}].rpt
+    set overflow_cells [overflow_count $last_report]
+    set setup_wns [worst_slack -max -corner [lindex $repair_corners 0]]
+    set west_util [west_utilization]
+    set report [open $report_dir/6_route_repaired.summary a]
+    puts $report [format "west_utilization_percent  %.1f" $west_util]
+    puts $report [format "overflow_gcells  %d" $overflow_cells]
+    close $report
+    puts [format "before detailed route: %d gcells over capacity, setup %.1f ps, west block %.1f%%" \
+        $overflow_cells $setup_wns $west_util]
+    if {$overflow_cells > 0 || $setup_wns < -$route_setup_gate} {
+        error "detailed routing not started: $overflow_cells gcells over capacity, setup [format %.1f $setup_wns] ps"
+    }
+
+    # The globally routed database is kept, with its stamp, for a restart
+    # of the detailed route alone.
+    save_stage 6_route_grt
+    set stamp_out [open $grt_stamp_file w]
+    puts $stamp_out [grt_stamp]
+    close $stamp_out
 }
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-
-# Detailed routing of the top takes hours, so the globally routed database
-# is kept for a restart of this step alone.
-save_stage 6_route_grt
 
 # The layout pass of tree A fell from 20,866 to 28 violations in its first
 # six passes (0 to 5) and then grew from 24 to 49 GB in the stubborn-tile
