@@ -390,6 +390,22 @@ module bp_top_tb;
     end
   end
 
+  // Engine scan outputs in functional mode
+  // Each engine chain returns to the west edge through one stage in every
+  // column up to its engine (specification, section 8.5). The chains' flops
+  // are inserted at layout, so the engine's RTL, which the gate runs also
+  // use for the engine, drives its scan outputs low. Once scan_en has been
+  // low for longer than the deepest return path (2 * NUM_ENGINES stages),
+  // every engine chain's output at the top is low, from any start state.
+  int scan_quiet = 0;
+
+  always @(negedge clk) begin
+    scan_quiet = scan_enable ? 0 : scan_quiet + 1;
+    if (scan_quiet > 2 * NUM_ENGINES + 2 && scan_out[4 * NUM_ENGINES - 1:0] !== '0)
+      fail($sformatf("engine scan outputs 0x%h with scan_en low for %0d cycles",
+                     scan_out[4 * NUM_ENGINES - 1:0], scan_quiet));
+  end
+
   // Watchdog
   longint watchdog_cycles = 300000;
 
