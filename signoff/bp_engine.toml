@@ -61,3 +61,15 @@ output_ns = [0.0, 2.5]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Engine testbench
+# ----------------------------------------------------------------------------
+
+# The top's bench reaches the engine only through its taps, which hold the
+# tile fields between beats and never write tiles under an active row. This
+# bench drives the engine's own ports within the interface's rules.
+[[extra_bench]]
+top      = "bp_engine_tb"
+files    = ["tb/bp_engine_tb.sv"]
+plusargs = ["+test=bus", "+test=write", "+test=reset"]
