@@ -892,22 +892,25 @@ Run                   Tests                  Content
 ``tiles``, seed 5     ``test_tiles``,        Two tile sets in one job, headers that pass a
                       ``test_queue``         tile stream, a parked header and a second tile
                                              command at the head of the command queue, and
-                                             zeros shifted through every engine chain
+                                             zeros and then ones shifted through every
+                                             engine chain, which must give opposite levels
 ``reset_main``,       ``test_reset_main``    ``rst_n`` alone in mid-traffic and while tiles
 seed 6                                       stream, and at the edge of a tile beat to a far
                                              engine
 ``reset_cfg``,        ``test_reset_cfg``     ``rst_cfg_n`` alone with transfers outstanding,
 seed 7                                       accesses during the abort, and a second register
                                              reset in each cycle around its end
-``reset_both``,       ``test_reset_start``,  Both resets at their minimum length with their
-seed 8                ``test_reset_both``    releases up to 7 cycles apart, each alone at its
+``reset_both``,       ``test_reset_start``,  From a random start state, both resets at
+seed 8                ``test_reset_both``    their minimum length with their releases up
+                                             to 7 cycles apart, each alone at its
                                              minimum length from a random cycle of random
                                              traffic, ``START`` in each register cycle after
                                              ``rst_n``, and resets of each kind under random
                                              back-pressure
 ``reset_sweep``,      ``test_reset_sweep``   Each kind of reset in every cycle of the start
 seed 9                                       transfer, of the end of a job and of the
-                                             crossing of ``CMD_ERR`` and ``DONE``
+                                             crossings of ``CMD_ERR``, ``DONE``, ``RD_ERR``
+                                             and ``WR_ERR``
 ====================  =====================  ==================================================
 
 12.2 Reset coverage
@@ -953,8 +956,9 @@ First ``clk`` cycle after ``rst_n``         Every run (port monitors)     ``m_ax
 Both together at their minimum length       Every run, at power-on;       From the simulator's start state, and from
                                             ``test_reset_start``,         random cycles of random traffic
                                             ``test_reset_sweep``
-From a random start state                   Every run, at power-on;       At power-on from the simulator's start state.
-                                            ``test_reset_start``          Other start states are cycles of random traffic.
+From a random start state                   ``reset_both`` run,           Every register and memory bit starts at random
+                                            ``test_reset_start``          (Verilator's random reset, seed 8). Other start
+                                                                          states are cycles of random traffic.
 In each cycle of the start transfer         ``test_reset_sweep``          Each kind in each of 8 ``clk`` cycles from the W
 (``START`` toggle, echo and ``MAIN_BUSY``)                                handshake of ``START``. ``STATUS`` is then 0, and
                                                                           no read follows.
@@ -966,14 +970,32 @@ In each cycle of the crossing of            ``test_reset_sweep``          Each k
 ``CMD_ERR`` and ``DONE``                                                  read of a malformed command. After ``rst_n`` alone
                                                                           ``STATUS`` is 0, ``CMD_ERR`` or both, and the sweep
                                                                           must see all three.
+In each cycle of the crossing of            ``test_reset_sweep``          Each kind in each of 3 ``clk`` cycles from the R
+``RD_ERR``                                                                handshake of an error response to the command
+                                                                          read, at read latencies of 1 and 2 cycles.
+                                                                          ``STATUS`` is then 0, or ``RD_ERR`` after
+                                                                          ``rst_n`` alone (see below).
+In each cycle of the crossing of            ``test_reset_sweep``          Each kind in each of 4 ``clk`` cycles from the
+``WR_ERR``                                                                memory's acceptance of a write, whose error
+                                                                          response is driven 1 or 2 cycles later.
+                                                                          ``STATUS`` is then 0, or ``WR_ERR`` after
+                                                                          ``rst_n`` alone (see below).
 ``rst_n`` at the edge of a tile beat        ``test_reset_main``           A beat whose R handshake is at the first ``clk``
                                                                           edge after ``rst_n`` falls is not written to a far
                                                                           engine.
 ==========================================  ============================  ==================================================
 
-Two cases are covered only in part. The RTL runs start from the
-simulator's zero state, so the power-on reset from a random state is run
-only when the sign-off's gate-level simulation repeats the testbench from
-random and all-ones starts. The crossings of ``RD_ERR`` and ``WR_ERR``
-pass the same samplers as ``CMD_ERR`` and ``DONE`` but are not swept cycle
-by cycle.
+In the sweeps of ``RD_ERR`` and ``WR_ERR``, ``rst_n`` alone may lose or
+keep the bit, but the bit is kept only when the error response was taken
+at the port, and once kept at one offset of a series it must be kept at
+every later one. Each sweep must see the bit both lost and kept. A read
+error passes the loader's input register before it is recorded, so
+``RD_ERR`` can be lost after its response was taken (run ``reset_sweep``,
+seed 9, at the first offset and the shorter latency). A write error is
+recorded at the edge of its B handshake, so ``WR_ERR`` is lost only when
+the reset comes before the response is taken, which the first offsets of
+its sweep cover. After ``rst_n`` alone the following job runs on the
+configuration that the register file kept, without new writes.
+
+The other RTL runs start from the simulator's zero state. The sign-off's
+gate-level simulation repeats every run from random and all-ones starts.

@@ -390,22 +390,6 @@ module bp_top_tb;
     end
   end
 
-  // Engine scan outputs in functional mode
-  // Each engine chain returns to the west edge through one stage in every
-  // column up to its engine (specification, section 8.5). The chains' flops
-  // are inserted at layout, so the engine's RTL, which the gate runs also
-  // use for the engine, drives its scan outputs low. Once scan_en has been
-  // low for longer than the deepest return path (2 * NUM_ENGINES stages),
-  // every engine chain's output at the top is low, from any start state.
-  int scan_quiet = 0;
-
-  always @(negedge clk) begin
-    scan_quiet = scan_enable ? 0 : scan_quiet + 1;
-    if (scan_quiet > 2 * NUM_ENGINES + 2 && scan_out[4 * NUM_ENGINES - 1:0] !== '0)
-      fail($sformatf("engine scan outputs 0x%h with scan_en low for %0d cycles",
-                     scan_out[4 * NUM_ENGINES - 1:0], scan_quiet));
-  end
-
   // Watchdog
   longint watchdog_cycles = 300000;
 
@@ -522,6 +506,12 @@ module bp_top_tb;
       endcase
       job_weights[v] = 16'(urange(0, 3) == 0 ? urange(0, 65535) : urange(1, 9));
     end
+  endtask
+
+  // A new command list under the configuration of the last job
+  task automatic job_again();
+    job_commands = 0;
+    payload_pointer = PAYLOAD_BASE;
   endtask
 
   task automatic job_raw(input logic [255:0] word);
@@ -944,6 +934,7 @@ module bp_top_tb;
   localparam int ROWS_JOB            = 23;
   localparam int SETTLE_ABANDONED    = 24;
   localparam int RUN_CASE            = 25;
+  localparam int JOB_AGAIN           = 26;
 
   typedef struct packed {
     int           kind;
@@ -1069,6 +1060,7 @@ module bp_top_tb;
       LOAD_CASE:           load_case(case_name(step.a));
       COMPARE_CASE:        compare_case(case_name(step.a));
       ROWS_RESTART:        row_pointer = ROW_BASE;
+      JOB_AGAIN:           job_again();
       default:             fail($sformatf("unknown job step %0d", step.kind));
     endcase
   endtask
@@ -1644,7 +1636,7 @@ module bp_top_tb;
   endtask
 
   task automatic test_queue();
-    logic [4 * NUM_ENGINES - 1:0] shifted;
+    logic [4 * NUM_ENGINES - 1:0] levels [2];
     tiles_job(45, 0);
 
     // A header of another engine passes the tile command that waits for the
@@ -1715,9 +1707,12 @@ module bp_top_tb;
         act(HEADER, e, 45);
     run_job();
 
-    // Zeros shifted through every engine chain leave its scan output known
-    // and steady. Each SDFH stage of a netlist's chain inverts, so the level
-    // follows the chain's parity and is not predicted.
+    // Zeros and then ones are shifted through every engine chain, and each
+    // fill must leave the chain's output known and steady. Each SDFH stage
+    // of a netlist's chain inverts, so the level follows the chain's parity
+    // and is not predicted, but the two fills must give opposite levels.
+    // The engine's RTL has no chain and drives its scan outputs low, which
+    // both fills must then show.
     reset_edge();
     rst_n = 1'b0;
     rst_cfg_n = 1'b0;
@@ -1726,17 +1721,23 @@ module bp_top_tb;
     memory.checks_on = 1'b0;
     lite.checks_on = 1'b0;
     scan_enable = 1'b1;
-    scan_input = '0;
-    repeat (1400) @(negedge clk);
-    shifted = scan_out[4 * NUM_ENGINES - 1:0];
-    for (int c = 0; c < 64; c++) begin
-      @(negedge clk);
-      if ($isunknown(shifted) || scan_out[4 * NUM_ENGINES - 1:0] !== shifted) begin
-        fail($sformatf("scan outputs 0x%h, then 0x%h, while zeros were shifted through every engine chain",
-                       shifted, scan_out[4 * NUM_ENGINES - 1:0]));
-        break;
+    for (int fill = 0; fill < 2; fill++) begin
+      scan_input = fill ? '1 : '0;
+      repeat (1400) @(negedge clk);
+      levels[fill] = scan_out[4 * NUM_ENGINES - 1:0];
+      for (int c = 0; c < 64; c++) begin
+        @(negedge clk);
+        if ($isunknown(levels[fill]) || scan_out[4 * NUM_ENGINES - 1:0] !== levels[fill]) begin
+          fail($sformatf("scan outputs 0x%h, then 0x%h, while %0ss were shifted through every engine chain",
+                         levels[fill], scan_out[4 * NUM_ENGINES - 1:0], fill ? "one" : "zero"));
+          break;
+        end
       end
     end
+    for (int chain = 0; chain < 4 * NUM_ENGINES; chain++)
+      if (levels[0][chain] === levels[1][chain] && levels[0][chain] !== 1'b0)
+        fail($sformatf("engine chain %0d gives %b after both fills", chain, levels[0][chain]));
+    scan_input = '0;
     scan_enable = 1'b0;
   endtask
 
@@ -1972,7 +1973,130 @@ module bp_top_tb;
     endcase
   endtask
 
-  // A reset in every cycle of the start toggle and of the end-of-job levels
+  // Error responses taken at the ports
+  int read_errors_taken  = 0;
+  int write_errors_taken = 0;
+
+  always @(posedge clk) begin
+    if (m_axi_rvalid && m_axi_rready && m_axi_rresp != OKAY)
+      read_errors_taken++;
+    if (m_axi_bvalid && m_axi_bready && m_axi_bresp != OKAY)
+      write_errors_taken++;
+  end
+
+  // A reset in every cycle of the crossing of RD_ERR or WR_ERR. A job of one
+  // row gets an error response to its command read or to its one write. The
+  // read offsets run from the R handshake. The write offsets run from the
+  // write that the memory takes, whose response is driven 1 or 2 cycles
+  // later, so the first resets drop it. Each series runs at both response
+  // latencies, which places the response in either phase of clk_cfg.
+  task automatic sweep_error_crossing(input bit write_side);
+    logic [31:0] error_bit;
+    string       name;
+    int          offsets;
+    int          outcomes;
+    string       pattern;
+    bit          configured;
+    error_bit = write_side ? WR_ERR : RD_ERR;
+    name = write_side ? "WR_ERR" : "RD_ERR";
+    offsets = write_side ? 4 : 3;
+    outcomes = 0;
+    pattern = "";
+    configured = 1'b0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int latency = 0; latency < 2; latency++) begin
+        bit kept_earlier;
+        kept_earlier = 1'b0;
+        for (int offset = 0; offset < offsets; offset++) begin
+          int          taken_before;
+          int          taken;
+          logic [31:0] status;
+
+          // Error job, configured only after a register reset
+          if (configured)
+            act(JOB_AGAIN);
+          else
+            act(JOB_BEGIN, 15, 0, 24);
+          act(HEADER, (offset + 3 * latency) % NUM_ENGINES, 24);
+          act(PREDICT);
+          if (!configured) begin
+            act(CONFIGURE, int'(OKAY));
+            reg_write(REG_IRQ_EN, DONE | error_bit);
+          end
+          if (write_side) begin
+            memory.b_error_percent = 100;
+            memory.b_delay_min = 1 + latency;
+            memory.b_delay_max = 1 + latency;
+          end else begin
+            memory.r_error_percent = 100;
+            memory.r_latency_min = 1 + latency;
+            memory.r_latency_max = 1 + latency;
+          end
+          taken_before = write_side ? write_errors_taken : read_errors_taken;
+          reads_allowed = 1'b1;
+          fork
+            begin
+              logic [1:0] response;
+              lite_write(REG_CTRL, 32'h1, response);
+            end
+            begin
+              if (write_side)
+                wait (write_fire);
+              else
+                wait (m_axi_rvalid && m_axi_rready);
+              repeat (offset) @(negedge clk);
+              sweep_reset(kind);
+            end
+          join
+          reads_allowed = 1'b0;
+          act(QUIET);
+          taken = (write_side ? write_errors_taken : read_errors_taken) - taken_before;
+          configured = kind == 0;
+
+          // After rst_n alone the bit may be lost or kept, but only from an
+          // error response that was taken, and once kept at one offset it must
+          // be kept at every later one.
+          act(WAIT_IDLE, 4000);
+          reg_read(REG_STATUS, status);
+          if (status != 32'h0 && (kind != 0 || status != error_bit || taken == 0))
+            fail($sformatf("STATUS 0x%h after reset kind %0d at offset %0d of the %s sweep, %0d error responses taken",
+                           status, kind, offset, name, taken));
+          if (kind == 0) begin
+            if (status == error_bit)
+              kept_earlier = 1'b1;
+            else if (kept_earlier)
+              fail($sformatf("%s lost at offset %0d after it was kept at an earlier one", name, offset));
+            outcomes |= status == error_bit ? 2 : 1;
+            pattern = {pattern, status == error_bit ? "k" : taken > 0 ? "l" : "-"};
+          end
+
+          // Following job, which a main reset alone leaves configured
+          act(SETTLE, 0);
+          if (configured)
+            act(JOB_AGAIN);
+          else
+            act(JOB_BEGIN, 15, 0, 24);
+          act(HEADER, NUM_ENGINES - 1 - (offset + latency) % NUM_ENGINES, 24);
+          act(PREDICT);
+          if (!configured) begin
+            act(CONFIGURE, int'(OKAY));
+            reg_write(REG_IRQ_EN, DONE | error_bit);
+            configured = 1'b1;
+          end
+          act(START);
+          finish_job_now();
+        end
+        if (kind == 0)
+          pattern = {pattern, " "};
+      end
+    end
+    $display("reset_sweep: %s after rst_n alone by offset (k kept, l lost, - no response taken): %s", name, pattern);
+    if (outcomes != 3)
+      fail($sformatf("the resets around the error response missed the crossing of %s", name));
+  endtask
+
+  // A reset in every cycle of the start toggle, the end-of-job levels and the
+  // error levels
   task automatic test_reset_sweep();
     int outcomes;
     tiles_job(24, 0);
@@ -2077,6 +2201,9 @@ module bp_top_tb;
     end
     if (outcomes != 7)
       fail("the resets after the malformed command missed the crossing of CMD_ERR or DONE");
+
+    sweep_error_crossing(1'b0);
+    sweep_error_crossing(1'b1);
     rows_job(15, 0, 1, 24);
     run_job();
   endtask
