@@ -33,10 +33,10 @@ set moved_nets [dict create]
 # ----------------------------------------------------------------------------
 
 # The routed clock nets move the clk_cfg offset by tens of picoseconds at
-# each corner. Wire steps can only be taken out here, since a new one has
-# no parasitics until it is routed, while delay buffers stand side by side
-# and can be added or taken out. The counts that bring both corners
-# closest to zero are found from the measured effect of each.
+# each corner. The delay buffers stand side by side and can be added or
+# taken out, while the wire steps are left as routed. The count that
+# brings both corners closest to zero is found from the measured effect
+# of one buffer.
 lassign [balance_pins [lindex $repair_corners 0]] config_pins west_pins
 set west_sample [lmap pin $west_pins index [lsearch -all $west_pins *] {expr {$index % 5 ? [continue] : $pin}}]
 
@@ -48,7 +48,7 @@ proc both_offsets {} {
 
 # The chain is walked from the port, since the tool appends a number to
 # each given buffer name: wire steps first, then delay buffers, then the
-# tree.
+# tree. Only the delay buffers are trimmed here.
 proc chain {} {
     set wires {}
     set cells {}
@@ -89,27 +89,28 @@ proc remove_element {inst} {
 }
 
 lassign [chain] wire_steps delay_cells
-if {![llength $delay_cells]} {
-    error "no clk_cfg delay buffers in the routed database"
+if {[llength $delay_cells] < 3} {
+    error "fewer than three clk_cfg delay buffers in the routed database"
 }
 lassign [inst_center [lindex $delay_cells end]] cell_x cell_y
 set added 0
 
-# The tree side of the last delay buffer takes new ones.
+# New delay buffers go between the last two, and a buffer is taken out of
+# the middle of the run. Those nets are a few microns long, so their
+# extracted parasitics hardly matter, where splitting the long net into the
+# tree would drop its parasitics and make every measured step wrong (run
+# top_route_5 measured 15.0 ps and then 25 ps for one buffer at the slow
+# corner).
 proc add_cell {} {
     global delay_buffer cell_x cell_y added
     set last [lindex [lindex [chain] 1] end]
-    insert_buffer -buffer_cell $delay_buffer -net [[[$last findITerm Y] getNet] getName] \
+    insert_buffer -buffer_cell $delay_buffer -net [[[$last findITerm A] getNet] getName] \
         -location [list $cell_x $cell_y] -buffer_name clk_cfg_delay_eco_$added -net_name clk_cfg_delay_eco_net_$added
     incr added
 }
 
 proc remove_cell {} {
-    remove_element [lindex [lindex [chain] 1] end]
-}
-
-proc remove_wire {} {
-    remove_element [lindex [lindex [chain] 0] 0]
+    remove_element [lindex [lindex [chain] 1] 1]
 }
 
 lassign [both_offsets] start_slow start_fast
@@ -118,39 +119,23 @@ add_cell
 lassign [both_offsets] cell_slow cell_fast
 set cell_slow [expr {($cell_slow - $start_slow) / 2.0}]
 set cell_fast [expr {($cell_fast - $start_fast) / 2.0}]
-set wire_slow 0.0
-set wire_fast 0.0
-if {[llength $wire_steps] > 1} {
-    lassign [both_offsets] before_slow before_fast
-    remove_wire
-    lassign [both_offsets] after_slow after_fast
-    set wire_slow [expr {$before_slow - $after_slow}]
-    set wire_fast [expr {$before_fast - $after_fast}]
-}
-puts [format "clk_cfg: a delay buffer adds %.1f / %.1f ps, a wire step %.1f / %.1f ps" \
-    $cell_slow $cell_fast $wire_slow $wire_fast]
+puts [format "clk_cfg offset %.1f / %.1f ps; a delay buffer adds %.1f / %.1f ps" \
+    $start_slow $start_fast $cell_slow $cell_fast]
 
 for {set round 0} {$round < 3} {incr round} {
     lassign [both_offsets] slow fast
-    set best [list [expr {max(abs($slow), abs($fast))}] 0 0]
-    lassign [chain] wire_steps delay_cells
-    for {set cells [expr {-[llength $delay_cells] + 1}]} {$cells <= 12} {incr cells} {
-        for {set wires [expr {-[llength $wire_steps] + 1}]} {$wires <= 0} {incr wires} {
-            set error [expr {max(abs($slow + $cells * $cell_slow + $wires * $wire_slow), \
-                                 abs($fast + $cells * $cell_fast + $wires * $wire_fast))}]
-            if {$error < [lindex $best 0] - 1.0} {
-                set best [list $error $cells $wires]
-            }
+    set best [list [expr {max(abs($slow), abs($fast))}] 0]
+    set delay_cells [lindex [chain] 1]
+    for {set cells [expr {-[llength $delay_cells] + 3}]} {$cells <= 12} {incr cells} {
+        set error [expr {max(abs($slow + $cells * $cell_slow), abs($fast + $cells * $cell_fast))}]
+        if {$error < [lindex $best 0] - 1.0} {
+            set best [list $error $cells]
         }
     }
-    lassign $best error cells wires
-    puts [format "clk_cfg offset %.1f / %.1f ps: %+d delay buffers, %+d wire steps, %.1f ps expected" \
-        $slow $fast $cells $wires $error]
-    if {$cells == 0 && $wires == 0} {
+    lassign $best error cells
+    puts [format "clk_cfg offset %.1f / %.1f ps: %+d delay buffers, %.1f ps expected" $slow $fast $cells $error]
+    if {$cells == 0} {
         break
-    }
-    for {set step 0} {$step < -$wires} {incr step} {
-        remove_wire
     }
     for {set step 0} {$step < abs($cells)} {incr step} {
         if {$cells > 0} {
@@ -285,15 +270,25 @@ if {[dict size $nets]} {
         set text [read $log]
         close $log
         set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {$attempt >= 4 || ![llength $found]} {
+        if {$attempt >= 8 || ![llength $found]} {
             error $message
         }
-        set pin_name [lindex $found end]
-        set slash [string last / $pin_name]
-        set inst  [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
-        set net   [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        # The log gives the database's own name, escapes included.
+        set pin_name  [lindex $found end]
+        set slash     [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst      [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name for the pin without access"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
         puts "eco: rerouting [$net getName] for $pin_name"
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 
