@@ -46,6 +46,7 @@ engine_signoff_4       bp_engine  sign-off     0 (+13.6)   0          +4.7     0
 top_route_4 place      bp_top     4_place      0 (+0.1)    0          n/a      n/a       n/a    n/a     0c78e49
 top_route_4 tree       bp_top     5_cts        0 (+13.6)   0          -88.2    n/a       n/a    n/a     0c78e49
 top_route_4 GR         bp_top     6_route      -8.3        -51.1      -47.2    0         n/a    n/a     ad5cd22
+top_route_5 DR         bp_top     6_route      0 (+10.3)   0          -48.1    0         25     n/a     1d86387
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 The utilization column is placed cells, taps and macros over the core.
@@ -67,6 +68,7 @@ engine with denser M5 straps and its sign-off runs), ``top_route_2.rst``
 top's layout pass to GDS and its sign-off run), ``engine_route_4.rst``
 (the engine rebuilt on a new machine, with its sign-off runs) and
 ``top_route_4.rst`` (the top with the column scan stages and the
-station). The excerpts of reports that the records cite are in
+station) and ``top_route_5.rst`` (its detailed route, ECO stage and
+finish). The excerpts of reports that the records cite are in
 ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.
