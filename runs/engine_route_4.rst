@@ -75,3 +75,29 @@ The repeated run (engine_signoff_4, sources of commit 0c78e49, 4 cores,
 
 Against run engine_signoff_3, setup is 7.3 ps lower (+13.6 ps) and hold
 7.5 ps lower (+4.7 ps).
+
+4. Sign-off runs after the bench changes
+========================================
+
+The testbench then changed (commits f5cd63e to f02ad7b), and the engine's
+sign-off gained an engine-level testbench (``tb/bp_engine_tb.sv``, commit
+1e28655) as an extra bench with three runs at the engine's own ports. The
+layout of this run was signed off again, on 3 and then 4 cores beside the
+top's detailed route.
+
+Run engine_signoff_5 (sources of commit 1e28655) failed ``gatesim``,
+``power`` and ``ir``: the bench of commit f5cd63e expected the engine
+chains' scan outputs low whenever ``scan_en`` had been low for 14 cycles,
+which holds for the engine's RTL but not for its netlist, whose chain ends
+are live flops (``engine scan outputs 0xffffff with scan_en low for 15
+cycles``). Its mutant check, with the extra bench, left survivor 91 alone
+of the three of run engine_signoff_4 (90 and 105 were caught).
+
+The bench of commit f02ad7b shifts zeros and then ones through the engine
+chains instead and wants opposite levels. Run engine_signoff_6 (sources
+of commit f02ad7b, 4 cores, 81 minutes) ended SIGNOFF PASS with 28
+checks passed (``excerpts/bp_engine_signoff.txt``). Its mutant check
+caught all 30 mutants of the first draw and 19 of 20 in control logic,
+85% of the latter by the design's own bench alone, with survivor 91
+left (``reset_n_pin`` stuck at 1 in the reset of view lane 0). The
+slack, power and wire figures equal those of run engine_signoff_4.

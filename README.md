@@ -19,7 +19,8 @@ all) in a row along a strip of 997.8 by 211.4 um.
 ![Placed bp_top with its six engines as abstracts, run top_route_4](runs/bp_top_place.png)
 
 The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
-engine_signoff_4, on the engine rebuilt by make in run engine_route_4).
+engine_signoff_6 of commit f02ad7b, on the engine rebuilt by make in run
+engine_route_4).
 The top is **not signed off**. Its last sign-off run (top_signoff_1, on
 the earlier RTL) is SIGNOFF FAIL with six checks failed, each listed in
 `signoff/pending`. The RTL has since registered every engine scan chain in
@@ -27,9 +28,9 @@ each column it passes and sent the far engines' tile bus and results
 through a mid-strip station. Run top_route_4 of that RTL is placed, has its
 clock tree and is globally routed with no overflow: setup at global route
 is -8.3 ps before repair and +10.4 ps after it, against -310.2 and
--233.3 ps in run top_route_3. Its detailed route, ECO stage and finish
-have not yet run to the end, so it has no sign-off run. Release 1.0 has
-not been made.
+-233.3 ps in run top_route_3. Run top_route_5 routed it in detail (25
+violations left on M3 against VSS) and runs its ECO stage; it has no
+sign-off run yet. Release 1.0 has not been made.
 
 ## Status
 
@@ -42,11 +43,11 @@ run (records in `runs/`) and the commit whose sources made it.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Engine sign-off, every check | PASS | SIGNOFF PASS, 28 passed | engine_signoff_4, 0c78e49 | met |
-| Engine setup, slow corner, extracted | >= 0 | +13.6 ps | engine_signoff_4, 0c78e49 | met |
-| Engine hold, fast corner, extracted | >= 0 | +4.7 ps | engine_signoff_4, 0c78e49 | met |
-| Engine DRC, LVS, routing, electrical, clocks | clean | pass | engine_signoff_4, 0c78e49 | met |
-| Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_4, 0c78e49 | met |
+| Engine sign-off, every check | PASS | SIGNOFF PASS, 28 passed | engine_signoff_6, f02ad7b | met |
+| Engine setup, slow corner, extracted | >= 0 | +13.6 ps | engine_signoff_6, f02ad7b | met |
+| Engine hold, fast corner, extracted | >= 0 | +4.7 ps | engine_signoff_6, f02ad7b | met |
+| Engine DRC, LVS, routing, electrical, clocks | clean | pass | engine_signoff_6, f02ad7b | met |
+| Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_6, f02ad7b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
 | Top sign-off, every check | PASS | SIGNOFF FAIL, 23 passed, 6 failed (earlier RTL) | top_signoff_1, 343e33b | open |
@@ -54,7 +55,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Top setup, slow corner, global route | >= 0 | -8.3 ps before repair, +10.4 ps after (was -310.2 and -233.3 ps) | top_route_4, ad5cd22 | met at global route |
 | Top hold, fast corner, global route | >= 0 | -47.2 ps, left to the ECO stage | top_route_4, ad5cd22 | open |
 | Top global route overflow | 0 | 0 gcells (1 before) | top_route_4, ad5cd22 | met |
-| Top detailed routing | 0 violations | 19 after 7 passes (top_route_3, bda019d); 27,100 and 3,257 after the first two passes of top_route_4, ended in its third | top_route_3 and top_route_4 | open |
+| Top detailed routing | 0 violations | 25 after 6 passes, all on M3 against VSS under the M7 VSS straps (19 in top_route_3) | top_route_5, 1d86387 | open |
 | Top DRC (deck, 440 sampled windows) | clean | pass (earlier RTL) | top_signoff_1, 343e33b | met |
 | Top LVS and routing | clean | 2 supply shorts; 18 router markers and 12 VSS rail shorts (earlier RTL and floorplan) | top_signoff_1, 343e33b | open |
 | Top static IR drop | 2.25% | VSS 3.56% on the rail that shorted (earlier floorplan) | top_signoff_1, 343e33b | open |
@@ -67,11 +68,11 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift) | engine 0 inputs only (earlier RTL, scan ports unregistered) | `check-flat-timing`, engine_signoff_3 and top_signoff_1 | open |
 | Scan chains flushed | every chain | engine 4 of 4; top 32 of 32 through the column stages | `check-scan-shift`, `check-scan-shift-top` on the top_route_4 placement | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
-| Bench on RTL | every run passes | 10 of 10 runs (14 of 14 items) | `signoff --only bench`, 0c78e49 | met |
+| Bench on RTL | every run passes | top: 10 of 10 runs; engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, f02ad7b; engine_signoff_6 | met |
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90%; engine passed | `signoff --only mutants`, 6c6bb4b; engine_signoff_4 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (6c6bb4b); engine 100%, 95% (one survivor) | `signoff --only mutants`, 6c6bb4b; engine_signoff_6 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 1,109 s and 1,458 s beside other runs; 2,003 s (CI PASS) at low priority beside a 14-thread detailed route | `.ci/run` on clean clones, 0f5b14c and 73532b3 | met on a shared machine, to be timed alone |
+| CI time | about 20 minutes | 840 s (CI PASS) on a clean checkout, alone; 2,003 s at low priority beside a 14-thread detailed route | `.ci/run`, 8a689fc; 73532b3 | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_signoff_4), and
 that of the whole strip 480.05 mW (run top_signoff_1, on the earlier top
@@ -105,10 +106,15 @@ timing still hold the figures of the earlier RTL. Hold at the top is left
 to the ECO stage (-47.2 ps at the fast corner at global route). The clock
 insertion is about 1,050 ps at the slow corner in every region, set by the
 corridor trunk's delay to engine 5, and shortening the trunk has not been
-tried. Four top mutants and three engine mutants survive; for each the
-record names why no input at the top reaches a difference (the top's in
-`runs/excerpts/bp_top_mutants.txt`), and the engine's would need a bench
-at the engine's own ports, which does not exist. Release 1.0 and the hand-off
+tried. Four top mutants and one engine mutant survive. For the top's the
+record names why no input at the top reaches a difference
+(`runs/excerpts/bp_top_mutants.txt`). The engine's (91, its reset pin stuck
+inactive in the reset of view lane 0) changes no engine output under a
+reset of two cycles or more, and the top holds the engine's reset for at
+least 15 (`runs/engine_route_4.rst`, section 4). A fifth top survivor of the
+last CI's draw (18, a return stage of an engine chain stuck at 1) is caught
+by the bench of commit f02ad7b on an RTL copy, and has not yet been through
+a mutant run. Release 1.0 and the hand-off
 views of the top wait for a signed-off top.
 
 ## Tools
