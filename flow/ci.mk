@@ -10,7 +10,7 @@ CI_DIR := $(BUILD)/ci
 CI_BENCH_CORES ?= 12
 CI_EARLY_CORES ?= 6
 
-.PHONY: ci ci-bench ci-early ci-early-engine ci-early-top ci-checks
+.PHONY: ci ci-bench ci-bench-engine ci-early ci-early-engine ci-early-top ci-checks
 
 # $(1) command of the sign-off run. Its time goes into the logs beside the
 # flow stages' times.
@@ -33,6 +33,13 @@ CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 # sets the length of the run, keeps its cores.
 ci-bench:
 	$(call ci_signoff,nice -n 10 signoff run signoff/bp_top.toml --only $(CI_BENCH_CHECKS) -j $(CI_BENCH_CORES) --out $(CI_DIR)/bench)
+
+# The engine's own bench runs at its ports, and the top's bench again with
+# the engine as the design. Its mutants run only in the engine's sign-off.
+CI_ENGINE_BENCH_CHECKS := lock,design,bench,coverage
+
+ci-bench-engine:
+	$(call ci_signoff,nice -n 10 signoff run signoff/bp_engine.toml --only $(CI_ENGINE_BENCH_CHECKS) -j 2 --out $(CI_DIR)/bench_engine)
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -68,5 +75,5 @@ endif
 
 ci-checks: $(CI_CHECKS)
 
-ci: ci-bench ci-early ci-checks
+ci: ci-bench ci-bench-engine ci-early ci-checks
 	@echo "CI PASS"

@@ -129,7 +129,7 @@ library runs the reference model, and `tclsh` the flat timing summary.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants on the RTL, engine flow through placement with its checks, early sign-off of both levels, own checks and their bad inputs (about 20 minutes) |
+| `make ci` | The test command: bench, coverage and mutants of the top on the RTL, the engine's bench and coverage with its own testbench, engine flow through placement with its checks, early sign-off of both levels, own checks and their bad inputs (about 20 minutes) |
 | `make signoff` | Both levels from the sources to GDS, the sign-off command on each, and every own check with its bad input (hours) |
 | `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/`, ECO stage included |
 | `make engine-abstract` | Engine LEF and a timing model per corner from the finished engine |
