@@ -260,9 +260,17 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # With nothing changed the router is not run. It can stop on a pin of an
 # untouched net that has lost its access point (DRT-1231); that net's wires
 # are destroyed too and the route is run again.
+# The 2,454 hold buffers of run top_route_5 left 10,024 violations after
+# the first pass, so the passes are bounded as in the route stage, whose
+# stubborn-tile pass once ran out of memory.
+set droute_end_iter 6
+if {[info exists ::env(DROUTE_END_ITER)]} {
+    set droute_end_iter $::env(DROUTE_END_ITER)
+}
 if {[dict size $nets]} {
     for {set attempt 0} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1} message]} {
+        if {![catch {detailed_route -output_drc $report_dir/6_eco.drc.rpt -verbose 1 \
+                         -droute_end_iter $droute_end_iter} message]} {
             break
         }
         # The error carries only its code, so the pin is read from the log.
