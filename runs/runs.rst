@@ -47,6 +47,7 @@ top_route_4 place      bp_top     4_place      0 (+0.1)    0          n/a      n
 top_route_4 tree       bp_top     5_cts        0 (+13.6)   0          -88.2    n/a       n/a    n/a     0c78e49
 top_route_4 GR         bp_top     6_route      -8.3        -51.1      -47.2    0         n/a    n/a     ad5cd22
 top_route_5 DR         bp_top     6_route      0 (+10.3)   0          -48.1    0         25     n/a     1d86387
+top_route_5 ECO        bp_top     6_eco        -30.0       -67.2      -56.2    n/a       n/a    n/a     53c2fc2
 engine_signoff_5       bp_engine  sign-off     0 (+13.6)   0          +4.7     0         0      56.7%   1e28655
 engine_signoff_6       bp_engine  sign-off     0 (+13.6)   0          +4.7     0         0      56.7%   f02ad7b
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================

@@ -14,8 +14,10 @@ placement, clock tree and global route are those of run top_route_4, and
 ``make top-finish THREADS=14`` restarted the route stage from the saved
 global-route database (commit 1d86387), whose stamp matched the clock
 tree stage's and the scripts'. The restart saved the 25 minutes of global
-route and repair. The ECO stage and the finish followed in the same make
-run, and the ECO stage was then changed and run again (section 3).
+route and repair. The ECO stage followed in the same make run, and was
+then changed and run again (section 3). The second ECO stage was stopped
+in its detailed route, so this run has no finished top and no sign-off
+run.
 
 2. Detailed route
 =================
@@ -80,3 +82,66 @@ Two faults showed:
   It now uses the name as the log gives it.
 
 The stage was run again from the routed database with both changes.
+
+The second ECO stage (commit 53c2fc2) started from the same figures. The
+trim measured one delay buffer at 25.3 ps (slow) and 14.7 ps (fast) from
+a start of -22.9 and +19.7 ps. It took two buffers out (to -58.9 and
+-13.3 ps, further than the measured step predicted, since a removal
+still merges two extracted nets) and added two back, and ended at -8.2
+and +16.1 ps, within the specification's 30 ps at both corners. Repair
+then gave the same design and setup results as in the first stage, and
+mended hold at 1,448 endpoints with 2,454 delay buffers (worst +5.0 ps
+at ``collector.spare_data[186]``, a scan input). In all 2,584 cells were
+new or resized and 4,984 nets lost their wires.
+
+Detailed routing stopped once more on DRT-1231 at the same scan-enable
+pin. The retry destroyed the wires of its net (``net12981``, 55 pins),
+and the second attempt passed pin access. Its first pass left 10,024
+violations in 40.2 minutes of routing (46 minutes with pin access), with
+a peak of 32.2 GB. The stage has no bound on its passes, and the route
+stage's bound exists because an unbounded stubborn-tile pass once ran out
+of memory, so the stage was stopped there. The ECO stage now bounds its
+passes in the same way (commit a033b9a).
+
+4. Result
+=========
+
+The top of the changed RTL is routed in detail with 25 violations, and
+on its extracted parasitics setup misses by 30.0 ps at the slow corner
+and hold by 59.9 ps (slow) and 56.2 ps (fast) before repair
+(``reports/6_eco_before.summary``). Repair on those parasitics meets
+setup (+5.6 ps) and hold (+5.0 ps) and brings ``clk_cfg`` within 30 ps
+of the west block, but routing its 2,454 hold buffers is a second
+detailed route of the whole top. The figures below are the flow's own.
+
+=================================  ============  ============  ==============
+Figure                             Route stage   ECO, before   ECO, repaired
+=================================  ============  ============  ==============
+Setup, slow                        +10.3 ps      -30.0 ps      +5.6 ps
+Hold, slow                         -44.8 ps      -59.9 ps      n/a
+Hold, fast                         -48.1 ps      -56.2 ps      +5.0 ps
+``clk_cfg`` offset, slow / fast    n/a           -22.9 / 19.7  -8.2 / 16.1
+Detailed-route violations          25            n/a           10,024 after
+                                                               pass 0
+=================================  ============  ============  ==============
+
+The route stage's figures are estimated from the global routes on the
+routed database, the ECO's from the stage's own extraction. The worst
+hold path before repair at the fast corner in the ``clk`` group is the
+scan hop from ``engine_column[0].column_select`` to
+``engine_column[0].column_data[76]`` (-33.9 ps), across the two clock
+gates named in run top_route_4's record.
+
+5. Next
+=======
+
+- Hold: the tree stage repairs hold at a margin of 5 ps on placement
+  estimates, and routing then took about 60 ps from 1,448 endpoints. A
+  margin that covers the routing loss at the tree stage, where each
+  buffer costs no route, would leave the ECO stage a few buffers instead
+  of 2,454.
+- The M3 violations against ``VSS`` under the M7 straps: fewer via
+  stacks from the rails to M7 in the west block, or a rail-to-strap
+  connection that leaves M3 free, ahead of the next detailed route.
+- The clock trunk and the clock gates shared across regions, as in run
+  top_route_4's record.
