@@ -74,9 +74,9 @@ run (records in `runs/`) and the commit whose sources made it.
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
 | Bench on RTL | every run passes | top: 10 of 10 runs; engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, f02ad7b; engine_signoff_6 | met |
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (6c6bb4b); engine 100%, 95% (one survivor) | `signoff --only mutants`, 6c6bb4b; engine_signoff_6 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (four survivors); engine 100%, 95% (one survivor) | `make ci`, a033b9a; engine_signoff_6 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 840 s (CI PASS) on a clean checkout, alone; 2,003 s at low priority beside a 14-thread detailed route | `.ci/run`, 8a689fc; 73532b3 | met |
+| CI time | about 20 minutes | 931 s (CI PASS) on a clean checkout with the engine bench; 840 s before it | `.ci/run`, a033b9a; 8a689fc | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_signoff_4), and
 that of the whole strip 480.05 mW (run top_signoff_1, on the earlier top
@@ -118,10 +118,9 @@ record names why no input at the top reaches a difference
 (`runs/excerpts/bp_top_mutants.txt`). The engine's (91, its reset pin stuck
 inactive in the reset of view lane 0) changes no engine output under a
 reset of two cycles or more, and the top holds the engine's reset for at
-least 15 (`runs/engine_route_4.rst`, section 4). A fifth top survivor of the
-last CI's draw (18, a return stage of an engine chain stuck at 1) is caught
-by the bench of commit f02ad7b on an RTL copy, and has not yet been through
-a mutant run. Release 1.0 and the hand-off
+least 15 (`runs/engine_route_4.rst`, section 4). A fifth top survivor of an
+earlier draw (18, a return stage of an engine chain stuck at 1) is caught
+by the bench since commit f02ad7b (`make ci` of commit a033b9a). Release 1.0 and the hand-off
 views of the top wait for a signed-off top.
 
 ## Tools
