@@ -31,9 +31,10 @@ is -8.3 ps before repair and +10.4 ps after it, against -310.2 and
 -233.3 ps in run top_route_3. Run top_route_5 routed it in detail, with
 25 violations left on M3 against VSS. On the flow's own extraction of
 that route, the ECO stage met setup (+5.6 ps) and hold (+5.0 ps) with
-2,454 hold buffers and trimmed `clk_cfg` to within 30 ps, but its second
-detailed route did not finish in the session, so the changed RTL has no
-finished top and no sign-off run. Release 1.0 has not been made.
+2,454 hold buffers and trimmed `clk_cfg` to within 30 ps, but its
+detailed route was stopped after its first pass (10,024 violations), so
+the changed RTL has no finished top and no sign-off run. Release 1.0 has
+not been made, and the design as a whole is not signed off.
 
 ## Status
 
