@@ -140,8 +140,10 @@ gates named in run top_route_4's record.
   margin that covers the routing loss at the tree stage, where each
   buffer costs no route, would leave the ECO stage a few buffers instead
   of 2,454.
-- The M3 violations against ``VSS`` under the M7 straps: fewer via
-  stacks from the rails to M7 in the west block, or a rail-to-strap
-  connection that leaves M3 free, ahead of the next detailed route.
+- The M3 violations against ``VSS`` under the M7 straps: the grid's
+  ``add_pdn_connect -layers {M2 M7}`` (``flow/top/3_pdn.tcl``) puts a via
+  stack at every crossing of a rail and a strap, 10.8 um apart along each
+  rail. Fewer stacks in the west block, or a rail-to-strap connection
+  that leaves M3 free, should come ahead of the next detailed route.
 - The clock trunk and the clock gates shared across regions, as in run
   top_route_4's record.
