@@ -121,8 +121,23 @@ inactive in the reset of view lane 0) changes no engine output under a
 reset of two cycles or more, and the top holds the engine's reset for at
 least 15 (`runs/engine_route_4.rst`, section 4). A fifth top survivor of an
 earlier draw (18, a return stage of an engine chain stuck at 1) is caught
-by the bench since commit f02ad7b (`make ci` of commit a033b9a). Release 1.0 and the hand-off
-views of the top wait for a signed-off top.
+by the bench since commit f02ad7b (`make ci` of commit a033b9a). Release
+1.0 and the hand-off views of the top wait for a signed-off top.
+
+Known weaknesses of the tests:
+
+- The engine testbench catches engine mutant 90 only by driving random
+  tile fields in cycles without `tile_valid`. The interface qualifies
+  every field by `tile_valid` and does not say that the fields hold, but
+  the top's taps do hold them.
+- The `reset_sweep` run cannot see a `WR_ERR` flag that the main reset
+  fails to clear, since the flag is set at the edge of its B handshake
+  and the bench's memory drops responses once `rst_n` falls. A flag set a
+  cycle late passes too, as the specification gives no time for it.
+- The RTL's own assertions, guarded by the registered reset, fire before
+  the reset acts when the engine testbench is built with them and starts
+  from a random state. The sign-off's bench builds leave assertions out,
+  so no check runs them from a random start.
 
 ## Tools
 
