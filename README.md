@@ -132,8 +132,9 @@ Known weaknesses of the tests:
   the top's taps do hold them.
 - The `reset_sweep` run cannot see a `WR_ERR` flag that the main reset
   fails to clear, since the flag is set at the edge of its B handshake
-  and the bench's memory drops responses once `rst_n` falls. A flag set a
-  cycle late passes too, as the specification gives no time for it.
+  and the bench's memory drops responses once `rst_n` falls. An `RD_ERR`
+  flag set a cycle late passes too, as the specification gives no time
+  for it.
 - The RTL's own assertions, guarded by the registered reset, fire before
   the reset acts when the engine testbench is built with them and starts
   from a random state. The sign-off's bench builds leave assertions out,
