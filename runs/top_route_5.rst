@@ -103,6 +103,15 @@ stage's bound exists because an unbounded stubborn-tile pass once ran out
 of memory, so the stage was stopped there. The ECO stage now bounds its
 passes in the same way (commit a033b9a).
 
+The bounded stage was started once more from the routed database (commit
+950bc84). Its trim, repair and first pass repeated the second stage's
+figures exactly (10,024 violations after pass 0), and its second pass
+stood at 8,192 violations after 20% of the die in 8.5 minutes, against
+3,257 after the route stage's whole second pass from 27,100. At that rate
+its six passes would have ended after the time left for the run, so it
+was stopped as well, and the routed database of section 2 stays the last
+saved one.
+
 4. Result
 =========
 
