@@ -22,6 +22,77 @@ foreach corner $repair_corners {
     report_balance $balance $corner
 }
 
+# ----------------------------------------------------------------------------
+# Grid via stacks under the route stage's supply markers
+# ----------------------------------------------------------------------------
+
+# The grid joins every rail to each M7 strap above it by a via stack whose
+# M3 pad is 0.5 um wide (flow/top/3_pdn.tcl), and the route stage of run
+# top_route_5 left 25 markers on M3 between such pads and signal wires.
+# Each such marker loses the M2-M3 and M3-M4 cuts of the stack it touches,
+# which takes the M3 pad away; the stack still joins M4 to M7, and the rail
+# keeps the stacks 10.8 um to either side along it.
+proc grid_markers {path} {
+    set markers {}
+    if {![file exists $path]} {
+        return $markers
+    }
+    set file [open $path]
+    set srcs {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {srcs:(.*)$} $line -> text]} {
+            set srcs [regexp -all -inline {net:(\S+)} $text]
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                       $line -> x0 y0 x1 y1 layer]} {
+            foreach {match net} $srcs {
+                if {$net in {VSS VDD} && $layer eq "M3"} {
+                    lappend markers [list $net $x0 $y0 $x1 $y1]
+                }
+            }
+        }
+    }
+    close $file
+    return $markers
+}
+
+set dbu [$block getDefUnits]
+set reach [expr {round(0.1 * $dbu)}]
+set cut_count 0
+set stack_report [open $report_dir/6_eco.stacks w]
+foreach marker [grid_markers $report_dir/6_route.drc.rpt] {
+    lassign $marker net_name x0 y0 x1 y1
+    set mx0 [expr {round($x0 * $dbu) - $reach}]
+    set my0 [expr {round($y0 * $dbu) - $reach}]
+    set mx1 [expr {round($x1 * $dbu) + $reach}]
+    set my1 [expr {round($y1 * $dbu) + $reach}]
+    set found 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            set via_name [expr {$via ne "NULL" ? [$via getName] : [[$box getBlockVia] getName]}]
+            if {![string match -nocase {via23*} $via_name] && ![string match -nocase {via34*} $via_name]} {
+                continue
+            }
+            if {[$box xMax] < $mx0 || [$box xMin] > $mx1 || [$box yMax] < $my0 || [$box yMin] > $my1} {
+                continue
+            }
+            puts $stack_report [format "%s %s at (%.3f, %.3f) for the marker at (%.3f, %.3f)" \
+                $net_name $via_name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $x0 $y0]
+            odb::dbSBox_destroy $box
+            incr found
+            incr cut_count
+        }
+    }
+    if {!$found} {
+        puts $stack_report [format "%s marker at (%.3f, %.3f): no grid via within 0.1 um" $net_name $x0 $y0]
+    }
+}
+close $stack_report
+puts "eco: $cut_count grid vias taken out under the route stage's M3 supply markers"
+
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
