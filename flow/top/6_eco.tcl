@@ -99,6 +99,12 @@ foreach inst [$block getInsts] {
 }
 set moved_nets [dict create]
 
+# Every net that changes from here on is routed again by the incremental
+# global route, which routes only nets changed after its start: the trim's
+# delay buffers, inserted ahead of it in run top_route_6, left two nets of
+# the clk_cfg chain without guides and without wires.
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # clk_cfg trim
 # ----------------------------------------------------------------------------
@@ -223,8 +229,6 @@ puts [format "clk_cfg offset %.1f / %.1f ps with %d delay buffers and %d wire st
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
-global_route -start_incremental
 
 # The margins, in percent and picoseconds, cover the small difference
 # between this extraction and sign-off's.
@@ -377,6 +381,18 @@ if {[dict size $nets]} {
 
 save_stage 6_eco
 
+# A signal net with a driver and a load but no wire is open in the layout.
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2} {
+        lappend open_nets [$net getName]
+    }
+}
+
 set violations 0
 if {[file exists $report_dir/6_eco.drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type:} [read [open $report_dir/6_eco.drc.rpt]]]
@@ -385,6 +401,7 @@ set report [open $report_dir/6_eco.summary w]
 puts $report [format "cells_touched   %d" [llength $touched]]
 puts $report [format "nets_rerouted   %d" [dict size $nets]]
 puts $report [format "drc_violations  %d" $violations]
+puts $report [format "unrouted_nets   %d %s" [llength $open_nets] [lrange $open_nets 0 9]]
 close $report
 
 puts $balance "\nafter the trim and repair, estimated on changed nets"
@@ -392,3 +409,7 @@ foreach corner $repair_corners {
     report_balance $balance $corner
 }
 close $balance
+
+if {[llength $open_nets]} {
+    error "eco: [llength $open_nets] signal nets have no wire: [lrange $open_nets 0 9]"
+}
