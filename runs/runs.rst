@@ -50,8 +50,12 @@ top_route_5 DR         bp_top     6_route      0 (+10.3)   0          -48.1    0
 top_route_5 ECO        bp_top     6_eco        -30.0       -67.2      -56.2    n/a       n/a    n/a     53c2fc2
 engine_signoff_5       bp_engine  sign-off     0 (+13.6)   0          +4.7     0         0      56.7%   1e28655
 engine_signoff_6       bp_engine  sign-off     0 (+13.6)   0          +4.7     0         0      56.7%   f02ad7b
+top_route_6 finish     bp_top     7_finish     -5.5        -5.5       -34.3    n/a       1,515  n/a     a144c5f
+top_signoff_2 (part)   bp_top     sign-off     -5.5        n/a        -34.3    n/a       1      n/a     a144c5f
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
+Run top_signoff_2 was ended with its machine before four of its checks
+had finished, so it has no verdict (``top_route_6.rst``, section 5).
 The utilization column is placed cells, taps and macros over the core.
 For the top it is not a single figure: the west block and the corridor are
 given in each record.
@@ -71,7 +75,8 @@ engine with denser M5 straps and its sign-off runs), ``top_route_2.rst``
 top's layout pass to GDS and its sign-off run), ``engine_route_4.rst``
 (the engine rebuilt on a new machine, with its sign-off runs) and
 ``top_route_4.rst`` (the top with the column scan stages and the
-station) and ``top_route_5.rst`` (its detailed route, ECO stage and
-finish). The excerpts of reports that the records cite are in
+station), ``top_route_5.rst`` (its detailed route, ECO stage and
+finish) and ``top_route_6.rst`` (its ECO stage to GDS and sign-off run
+top_signoff_2). The excerpts of reports that the records cite are in
 ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

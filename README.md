@@ -16,25 +16,27 @@ all) in a row along a strip of 997.8 by 211.4 um.
 
 ![Routed bp_engine, run engine_route_4](runs/bp_engine_final.png)
 
-![bp_top routed in detail, with its six engines as abstracts, run top_route_5 (drawn by flow/top/picture_stage.tcl)](runs/bp_top_route.png)
+![Finished bp_top with its six engines as abstracts, run top_route_6 (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
 
 The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
 engine_signoff_6 of commit f02ad7b, on the engine rebuilt by make in run
 engine_route_4).
-The top is **not signed off**. Its last sign-off run (top_signoff_1, on
-the earlier RTL) is SIGNOFF FAIL with six checks failed, each listed in
-`signoff/pending`. The RTL has since registered every engine scan chain in
-each column it passes and sent the far engines' tile bus and results
-through a mid-strip station. Run top_route_4 of that RTL is placed, has its
-clock tree and is globally routed with no overflow: setup at global route
-is -8.3 ps before repair and +10.4 ps after it, against -310.2 and
--233.3 ps in run top_route_3. Run top_route_5 routed it in detail, with
-25 violations left on M3 against VSS. On the flow's own extraction of
-that route, the ECO stage met setup (+5.6 ps) and hold (+5.0 ps) with
-2,454 hold buffers and trimmed `clk_cfg` to within 30 ps, but its
-detailed route was stopped after its first pass (10,024 violations), so
-the changed RTL has no finished top and no sign-off run. Release 1.0 has
-not been made, and the design as a whole is not signed off.
+The top is **not signed off**. Its RTL registers every engine scan chain
+in each column it passes and sends the far engines' tile bus and results
+through a mid-strip station. Run top_route_6 took it to GDS (commit
+a144c5f): the ECO stage repaired setup and hold on the extracted route
+with 2,454 hold buffers, and its second detailed route ended its bounded
+passes with 1,515 router markers. Its sign-off run top_signoff_2 was ended
+with its machine before four of its checks had finished, so it has no
+verdict; of the checks that finished, `slack` (setup -5.5 ps at one
+endpoint, hold -34.3 ps at 98 endpoints at the fast corner),
+`electrical` (6 slew pins), `clocks`, `lvs` and `routing` (2 `clk_cfg`
+nets left unrouted by the ECO stage, fixed in the flow by commit 7d0a65e,
+and 1 M3 spacing) and `parasitics` (the same 2 nets) are open, and the
+rest passed, IR drop among them. Each miss is listed in `signoff/pending`.
+The build folder of that run was lost with its machine, so the top is
+being built again. Release 1.0 has not been made, and the design as a
+whole is not signed off.
 
 ## Status
 
@@ -54,18 +56,20 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_6, f02ad7b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off, every check | PASS | SIGNOFF FAIL, 23 passed, 6 failed (earlier RTL) | top_signoff_1, 343e33b | open |
-| Top setup and hold, sign-off | >= 0 | setup -289.3 ps (`scan_out[21]`), hold -82.7 ps slow, -47.9 ps fast (earlier RTL) | top_signoff_1, 343e33b | open |
+| Top sign-off, every check | PASS | no verdict: ended before `drc`, `levels`, `goals` and `faults` finished; 6 checks open or failed of those that finished | top_signoff_2, a144c5f | open |
+| Top setup, sign-off | >= 0 | -5.5 ps at 1 endpoint (`collector.vox_hold` to engine 5), slow corner (was -289.3 ps in top_signoff_1) | top_signoff_2, a144c5f | open |
+| Top hold, sign-off | >= 0 | -0.4 ps slow (1 endpoint), -16.9 ps typical (83), -34.3 ps fast (98) on scan hops (was -82.7 and -47.9 ps) | top_signoff_2, a144c5f | open |
 | Top setup, slow corner, global route | >= 0 | -8.3 ps before repair, +10.4 ps after (was -310.2 and -233.3 ps) | top_route_4, ad5cd22 | met at global route |
 | Top hold, fast corner, global route | >= 0 | -47.2 ps, left to the ECO stage | top_route_4, ad5cd22 | open |
-| Top setup and hold, flow's extraction of the detailed route | >= 0 | setup -30.0 ps slow, hold -59.9 ps slow and -56.2 ps fast before the ECO repair; +5.6 and +5.0 ps after it, on a database whose ECO route did not finish | top_route_5, 53c2fc2 | open |
 | Top global route overflow | 0 | 0 gcells (1 before) | top_route_4, ad5cd22 | met |
-| Top detailed routing | 0 violations | 25 after 6 passes, all on M3 against VSS under the M7 VSS straps (19 in top_route_3) | top_route_5, 1d86387 | open |
-| Top DRC (deck, 440 sampled windows) | clean | pass (earlier RTL) | top_signoff_1, 343e33b | met |
-| Top LVS and routing | clean | 2 supply shorts; 18 router markers and 12 VSS rail shorts (earlier RTL and floorplan) | top_signoff_1, 343e33b | open |
-| Top static IR drop | 2.25% | VSS 3.56% on the rail that shorted (earlier floorplan) | top_signoff_1, 343e33b | open |
+| Top detailed routing, router markers | 0 violations | 25 after the route stage; 1,515 after the ECO stage's second route | top_route_5, 1d86387; top_route_6, a144c5f | open |
+| Top electrical (slew, capacitance) | within limits | 6 slew pins at the slow corner (worst 361.4 ps against 320), no capacitance miss (was 66 and 1) | top_signoff_2, a144c5f | open |
+| Top DRC (deck, 440 sampled windows) | clean | pass (earlier RTL); not finished in top_signoff_2 | top_signoff_1, 343e33b | open |
+| Top LVS and routing check | clean | 2 open `clk_cfg` nets and 1 M3 spacing, no short (was 2 shorts, 18 markers, 12 rail shorts) | top_signoff_2, a144c5f | open |
+| Top static IR drop | 2.25% | passed its limits (was VSS 3.56% on the rail that shorted) | top_signoff_2, a144c5f | met |
+| Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | 49.7 ps at 1 of 678 port registers; 76.9 ps on 1 pin | top_signoff_2, a144c5f | open |
 | Top clock insertion, slow corner | under a period | about 1,050 ps in every region | top_route_4, 0c78e49 | open |
-| Top `clk_cfg` against the west block | 30 ps, slow and fast | -22.9 and +19.7 ps on the extracted route; -8.2 and +16.1 ps after the ECO trim, whose route did not finish | top_route_5, 53c2fc2 | open |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | +37.5 and +56.7 ps on the finish stage's extraction, after the ECO trim to -8.2 and +16.1 ps was routed again | top_route_6, a144c5f | open |
 | Top cells (synthesis) | <= 42,000 | 41,881 | top_route_4, 0c78e49 | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
 | Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
@@ -105,13 +109,14 @@ placement, functional and scan pins apart (`checks/`), each shown to fail
 on a bad input under `tests/cases/`.
 
 Open, each listed with its figure and cause in `signoff/pending`: the top
-of the changed RTL is routed in detail with 25 violations, and its ECO
-stage, which repairs setup and hold on extracted parasitics, did not
-finish its detailed route, so the top's sign-off rows and flat timing
-still hold the figures of the earlier RTL. The tree stage's hold margin
-of 5 ps left 1,448 endpoints for the ECO stage after routing, and its
-2,454 hold buffers made the ECO's route a second detailed route of the
-whole top (`runs/top_route_5.rst`). The clock
+of the changed RTL went to GDS in run top_route_6, and its sign-off run
+top_signoff_2 found setup, hold, slew, clock, open-net and one spacing
+misses; flat timing and the engine port budget have not run on it, so
+their rows still hold the figures of the earlier RTL. The tree stage's
+hold margin of 5 ps on placement estimates left 1,448 endpoints for the
+ECO stage after routing, and its 2,454 hold buffers made the ECO's route
+a second detailed route of the whole top that ended with 1,515 markers
+and moved hold and `clk_cfg` again (`runs/top_route_6.rst`). The clock
 insertion is about 1,050 ps at the slow corner in every region, set by the
 corridor trunk's delay to engine 5, and shortening the trunk has not been
 tried. Four top mutants and one engine mutant survive. For the top's the
@@ -156,7 +161,7 @@ library runs the reference model, and `tclsh` the flat timing summary.
 | `make signoff` | Both levels from the sources to GDS, the sign-off command on each, and every own check with its bad input (hours) |
 | `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/`, ECO stage included |
 | `make engine-abstract` | Engine LEF and a timing model per corner from the finished engine |
-| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO stage included (runs top_route_4 and top_route_5 with `THREADS=14` from the clock tree on); a rerun restarts the detailed route from the saved global route when that stage's inputs are unchanged |
+| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO stage included (runs top_route_4 to top_route_6 with `THREADS=14` from the clock tree on); a rerun restarts the detailed route from the saved global route when that stage's inputs are unchanged |
 | `make handoff` | Hand-off views of both levels from their finished databases |
 | `make check-latency` | Latency monitor on every bench run and on five bad RTL copies |
 | `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
