@@ -243,47 +243,20 @@ if {![info exists ::env(SKIP_REPAIR)]} {
 # Hold endpoints left by repair
 # ----------------------------------------------------------------------------
 
-# repair_timing stops on endpoints whose hold it cannot improve (RSZ-0064,
-# regfile.write_data_held at -89 ps after the tree in run top_route_4),
-# among about 15,000 that it mended. Each one left under 3 ps gets delay
-# buffers of its own in front of its pin in every round, one for each 15
-# ps that it lacks and at most eight, while its setup at either corner
-# keeps 100 ps. A BUFx2 adds 10 to 13 ps at the fast corner.
-set hold_cell     BUFx2_ASAP7_75t_L
-set hold_step     15.0
-set hold_target   3.0
-set setup_reserve 100.0
-set mended        0
+# Endpoints that repair_timing left under 3 ps get delay buffers of their
+# own (mend_hold, flow/top/top_reports.tcl) in rounds, without a route
+# between them; the route stage has already mended hold on global routes.
+set hold_target 3.0
+set hold_report [open $report_dir/6_eco.hold_mend w]
 for {set round 0} {$round < 12} {incr round} {
-    set pins [dict create]
-    foreach corner $repair_corners {
-        foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 \
-                         -endpoint_path_count 1 -slack_max $hold_target] {
-            set pin [$end pin]
-            if {[$pin instance] ne "NULL" && ![$pin is_top_level_port]} {
-                dict set pins [get_full_name $pin] $pin
-            }
-        }
-    }
-    set added 0
-    dict for {name pin} $pins {
-        if {[get_property $pin slack_max] < $setup_reserve} {
-            continue
-        }
-        set inst  [sta::sta_to_db_inst [$pin instance]]
-        set count [expr {min(8, max(1, int(ceil(($hold_target - [get_property $pin slack_min]) / $hold_step))))}]
-        for {set step 0} {$step < $count} {incr step} {
-            insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [inst_center $inst] \
-                -buffer_name hold_eco_$mended -net_name hold_eco_net_$mended
-            incr mended
-            incr added
-        }
-    }
-    puts "hold round $round: [dict size $pins] endpoints below $hold_target ps, $added delay buffers"
+    puts $hold_report "round $round"
+    set added [mend_hold $hold_target hold_eco $hold_report]
+    puts "hold round $round: $added delay buffers"
     if {!$added} {
         break
     }
 }
+close $hold_report
 
 # Only new and resized cells move.
 set touched {}
@@ -323,6 +296,49 @@ dict for {name value} $moved_nets {
         dict set nets $name $net
     }
 }
+# Detailed routing stopped three times in run top_route_6 on DRT-1231, a
+# scan-enable pin of an untouched flop next to a new buffer that had lost
+# its access point, and each stop cost a restart. The wires of every net
+# on a cell in the same row within 0.5 um of a new or resized cell are
+# destroyed as well, so that the router gives those pins access anew;
+# clock and gated clock pins (CLK, GCLK) keep their nets, which carry
+# whole branches of the tree.
+set near [expr {round(0.5 * $dbu)}]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    dict lappend row_cells [[$inst getBBox] yMin] $inst
+}
+set neighbours [dict create]
+foreach inst $touched {
+    set box [$inst getBBox]
+    if {![dict exists $row_cells [$box yMin]]} {
+        continue
+    }
+    foreach other [dict get $row_cells [$box yMin]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= [$box xMin] - $near && [$other_box xMin] <= [$box xMax] + $near} {
+            dict set neighbours [$other getName] $other
+        }
+    }
+}
+set neighbour_nets 0
+dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+            continue
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            incr neighbour_nets
+        }
+    }
+}
+puts "eco: [dict size $neighbours] cells next to changed ones add $neighbour_nets nets to the route"
+
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -106,6 +106,44 @@ if {$resume} {
             -congestion_report_file $report_dir/6_route.congestion_timing.rpt
     }
 
+    # ------------------------------------------------------------------------
+    # Hold on global routes
+    # ------------------------------------------------------------------------
+
+    # The tree stage mends hold to 5 ps on placement estimates, and the
+    # routed top of run top_route_5 then missed hold by up to 59.9 ps at
+    # 1,448 endpoints. The ECO stage's 2,454 hold buffers made its route a
+    # second detailed route of the top, which ended with 1,515 markers and
+    # moved hold and clk_cfg again (run top_route_6). Hold is therefore
+    # mended here, on global routes, before the detailed route places and
+    # routes the buffers once. The mend of the ECO stage (mend_hold) needs no
+    # route between its insertions, where repair_timing mended about 7
+    # endpoints a minute on global routes (run top_route_4). Its target adds
+    # to the hold margin the loss from global route to extraction at the
+    # worst endpoint, 8 to 13 ps (fast hold -47.2 ps at global route in run
+    # top_route_4, -48.1 ps on the global-route estimate of the detailed
+    # route and -56.2 ps extracted in run top_route_5). Each round routes
+    # its buffers incrementally before the next one measures.
+    set route_hold_loss 10.0
+    if {![info exists ::env(SKIP_REPAIR)]} {
+        set route_hold_target [expr {$hold_margin + $route_hold_loss}]
+        set hold_report [open $report_dir/6_route.hold_mend w]
+        for {set round 0} {$round < 4} {incr round} {
+            puts $hold_report "round $round"
+            global_route -start_incremental
+            set added [mend_hold $route_hold_target hold_route $hold_report]
+            detailed_placement -max_displacement $legal_reach
+            global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$grt_flags \
+                -congestion_report_file $report_dir/6_route.congestion_hold.rpt
+            estimate_parasitics -global_routing
+            puts "route stage hold round $round: $added delay buffers"
+            if {!$added} {
+                break
+            }
+        }
+        close $hold_report
+    }
+
     check_placement -verbose
     connect_supplies
 
@@ -121,7 +159,7 @@ if {$resume} {
     # it (run top_route_3). It starts only from a clean global route with
     # setup within route_setup_gate of met at the slow corner.
     set route_setup_gate 50.0
-    set last_report $report_dir/6_route.congestion_[expr {[info exists ::env(SKIP_REPAIR)] ? "design" : "timing"}].rpt
+    set last_report $report_dir/6_route.congestion_[expr {[info exists ::env(SKIP_REPAIR)] ? "design" : "hold"}].rpt
     set overflow_cells [overflow_count $last_report]
     set setup_wns [worst_slack -max -corner [lindex $repair_corners 0]]
     set west_util [west_utilization]
