@@ -81,7 +81,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (four survivors); engine 100%, 95% (one survivor) | `make ci`, a033b9a; engine_signoff_6 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 931 s (CI PASS) on a clean checkout with the engine bench; 840 s before it | `.ci/run`, a033b9a; 8a689fc | met |
+| CI time | about 20 minutes | 1,031 s (CI PASS) on a clean checkout with an empty HOME, while the engine's detailed route shared the machine (931 s at a033b9a) | `.ci/run`, 1c1864b | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_signoff_4), and
 that of the whole strip 480.05 mW (run top_signoff_1, on the earlier top
