@@ -97,7 +97,7 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash $(TOP_DIR)/4_place.odb
 	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/5_cts.tcl)
 
 $(TOP_DIR)/6_route.hash: $(TOP_DIR)/5_cts.hash FORCE
-	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/6_route.tcl $<)
+	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/hold_mend.tcl flow/top/6_route.tcl $<)
 
 $(TOP_DIR)/6_route.odb: LEVEL := bp_top
 $(TOP_DIR)/6_route.odb: STAGE := 6_route
@@ -105,7 +105,7 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash $(TOP_DIR)/5_cts.odb
 	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/6_route.tcl)
 
 $(TOP_DIR)/6_eco.hash: $(TOP_DIR)/6_route.hash FORCE
-	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/6_eco.tcl flow/extract.tcl $<)
+	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/hold_mend.tcl flow/top/6_eco.tcl flow/extract.tcl $<)
 
 $(TOP_DIR)/6_eco.odb: LEVEL := bp_top
 $(TOP_DIR)/6_eco.odb: STAGE := 6_eco

@@ -4,6 +4,7 @@
 
 source flow/top/top_common.tcl
 source flow/top/top_reports.tcl
+source flow/top/hold_mend.tcl
 
 exec env EXTRACT_STAGE=6_route openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
 

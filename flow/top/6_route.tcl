@@ -4,6 +4,7 @@
 
 source flow/top/top_common.tcl
 source flow/top/top_reports.tcl
+source flow/top/hold_mend.tcl
 
 set ::clock_tree_built 1
 
@@ -21,7 +22,7 @@ proc grt_stamp {} {
     set script [read [open flow/top/6_route.tcl]]
     set script [string range $script 0 [string first "\n# Detailed route\n" $script]]
     set files [list flow/platform.tcl flow/top/bp_top.cfg flow/top/top_common.tcl \
-                   flow/top/top_reports.tcl $build_dir/5_cts.hash]
+                   flow/top/top_reports.tcl flow/top/hold_mend.tcl $build_dir/5_cts.hash]
     set digest [exec sha256sum {*}$files]
     append digest $script [info exists ::env(SKIP_REPAIR)]
     return [lindex [exec sha256sum << $digest] 0]
@@ -123,7 +124,11 @@ if {$resume} {
     # worst endpoint, 8 to 13 ps (fast hold -47.2 ps at global route in run
     # top_route_4, -48.1 ps on the global-route estimate of the detailed
     # route and -56.2 ps extracted in run top_route_5). Each round routes
-    # its buffers incrementally before the next one measures.
+    # its buffers incrementally before the next one measures. On
+    # global-route parasitics each insert_buffer took about 0.7 s (50 in
+    # 34.9 s on the tree of run top_route_7, against 0.12 s on placement
+    # parasitics), so the slacks are read on global routes and the buffers
+    # go in on placement estimates, which the next estimate replaces.
     set route_hold_loss 10.0
     if {![info exists ::env(SKIP_REPAIR)]} {
         set route_hold_target [expr {$hold_margin + $route_hold_loss}]
@@ -131,7 +136,7 @@ if {$resume} {
         for {set round 0} {$round < 4} {incr round} {
             puts $hold_report "round $round"
             global_route -start_incremental
-            set added [mend_hold $route_hold_target hold_route $hold_report]
+            set added [mend_hold $route_hold_target hold_route $hold_report {estimate_parasitics -placement}]
             detailed_placement -max_displacement $legal_reach
             global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$grt_flags \
                 -congestion_report_file $report_dir/6_route.congestion_hold.rpt
