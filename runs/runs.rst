@@ -52,6 +52,10 @@ engine_signoff_5       bp_engine  sign-off     0 (+13.6)   0          +4.7     0
 engine_signoff_6       bp_engine  sign-off     0 (+13.6)   0          +4.7     0         0      56.7%   f02ad7b
 top_route_6 finish     bp_top     7_finish     -5.5        -5.5       -34.3    n/a       1,515  n/a     a144c5f
 top_signoff_2 (part)   bp_top     sign-off     -5.5        n/a        -34.3    n/a       1      n/a     a144c5f
+engine_route_5         bp_engine  7_finish     0 (+20.8)   0          +4.7     0         0      56.7%   7d0a65e
+top_route_7 GR         bp_top     6_route      -10.9       -81.4      -47.4    0         n/a    n/a     2195403
+top_route_7 mended     bp_top     6_route      -4.0        -4.0       -4.7     0         n/a    n/a     2195403
+top_route_7 DR         bp_top     6_route      -4.0        -4.0       -4.7     0         224    n/a     2195403
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
@@ -76,7 +80,9 @@ top's layout pass to GDS and its sign-off run), ``engine_route_4.rst``
 (the engine rebuilt on a new machine, with its sign-off runs) and
 ``top_route_4.rst`` (the top with the column scan stages and the
 station), ``top_route_5.rst`` (its detailed route, ECO stage and
-finish) and ``top_route_6.rst`` (its ECO stage to GDS and sign-off run
-top_signoff_2). The excerpts of reports that the records cite are in
+finish), ``top_route_6.rst`` (its ECO stage to GDS and sign-off run
+top_signoff_2) and ``top_route_7.rst`` (both levels rebuilt on a new
+machine, run engine_route_5 among them, and the top's hold mend on
+global routes). The excerpts of reports that the records cite are in
 ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

@@ -34,8 +34,16 @@ endpoint, hold -34.3 ps at 98 endpoints at the fast corner),
 nets left unrouted by the ECO stage, fixed in the flow by commit 7d0a65e,
 and 1 M3 spacing) and `parasitics` (the same 2 nets) are open, and the
 rest passed, IR drop among them. Each miss is listed in `signoff/pending`.
-The build folder of that run was lost with its machine, so the top is
-being built again. Release 1.0 has not been made, and the design as a
+The build folder of that run was lost with its machine, so both levels
+were built again by make (run top_route_7): the engine repeated its
+signed-off layout exactly, and the top's route stage now mends hold on
+global routes before the detailed route, which took fast-corner hold from
+-47.4 to -4.7 ps and slow-corner hold from -43.4 to -19.3 ps with 8,253
+delay buffers, leaving 136 endpoints with little setup to the ECO stage. Its detailed
+route ended its bounded passes with 224 violations (25 without the mend
+in run top_route_5), 202 of them at the south-west corner among the hold
+buffers of the `m_axi_rdata` inputs; its ECO stage was running when
+these figures were written. Release 1.0 has not been made, and the design as a
 whole is not signed off.
 
 ## Status
@@ -59,10 +67,10 @@ run (records in `runs/`) and the commit whose sources made it.
 | Top sign-off, every check | PASS | no verdict: ended before `drc`, `levels`, `goals` and `faults` finished; 6 checks open or failed of those that finished | top_signoff_2, a144c5f | open |
 | Top setup, sign-off | >= 0 | -5.5 ps at 1 endpoint (`collector.vox_hold` to engine 5), slow corner (was -289.3 ps in top_signoff_1) | top_signoff_2, a144c5f | open |
 | Top hold, sign-off | >= 0 | -0.4 ps slow (1 endpoint), -16.9 ps typical (83), -34.3 ps fast (98) on scan hops (was -82.7 and -47.9 ps) | top_signoff_2, a144c5f | open |
-| Top setup, slow corner, global route | >= 0 | -8.3 ps before repair, +10.4 ps after (was -310.2 and -233.3 ps) | top_route_4, ad5cd22 | met at global route |
-| Top hold, fast corner, global route | >= 0 | -47.2 ps, left to the ECO stage | top_route_4, ad5cd22 | open |
-| Top global route overflow | 0 | 0 gcells (1 before) | top_route_4, ad5cd22 | met |
-| Top detailed routing, router markers | 0 violations | 25 after the route stage; 1,515 after the ECO stage's second route | top_route_5, 1d86387; top_route_6, a144c5f | open |
+| Top setup, slow corner, global route | >= 0 | -10.9 ps before repair, +10.1 ps after it, -4.0 ps at 1 endpoint after the hold mend (-310.2 and -233.3 ps in top_route_3) | top_route_7, 2195403 | open |
+| Top hold, global route | >= 0 | fast -47.4 ps before the mend, -4.7 ps after it; slow -43.4 and -19.3 ps; 136 endpoints with under 100 ps of setup left to the ECO stage | top_route_7, 2195403 | open |
+| Top global route overflow | 0 | 0 gcells, with the west block at 47.2% after the mend | top_route_7, 2195403 | met |
+| Top detailed routing, router markers | 0 violations | 224 after the route stage with the hold mend, 202 of them at the south-west corner (25 without the mend in top_route_5; 1,515 after the ECO stage's second route in top_route_6) | top_route_7, 2195403 | open |
 | Top electrical (slew, capacitance) | within limits | 6 slew pins at the slow corner (worst 361.4 ps against 320), no capacitance miss (was 66 and 1) | top_signoff_2, a144c5f | open |
 | Top DRC (deck, 440 sampled windows) | clean | pass (earlier RTL); not finished in top_signoff_2 | top_signoff_1, 343e33b | open |
 | Top LVS and routing check | clean | 2 open `clk_cfg` nets and 1 M3 spacing, no short (was 2 shorts, 18 markers, 12 rail shorts) | top_signoff_2, a144c5f | open |
@@ -116,7 +124,10 @@ their rows still hold the figures of the earlier RTL. The tree stage's
 hold margin of 5 ps on placement estimates left 1,448 endpoints for the
 ECO stage after routing, and its 2,454 hold buffers made the ECO's route
 a second detailed route of the whole top that ended with 1,515 markers
-and moved hold and `clk_cfg` again (`runs/top_route_6.rst`). The clock
+and moved hold and `clk_cfg` again (`runs/top_route_6.rst`). The route
+stage now mends hold on global routes before the detailed route
+(`runs/top_route_7.rst`); its detailed route left 224 violations, and
+its ECO stage and sign-off run are still to come. The clock
 insertion is about 1,050 ps at the slow corner in every region, set by the
 corridor trunk's delay to engine 5, and shortening the trunk has not been
 tried. Four top mutants and one engine mutant survive. For the top's the
@@ -161,7 +172,7 @@ library runs the reference model, and `tclsh` the flat timing summary.
 | `make signoff` | Both levels from the sources to GDS, the sign-off command on each, and every own check with its bad input (hours) |
 | `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/`, ECO stage included |
 | `make engine-abstract` | Engine LEF and a timing model per corner from the finished engine |
-| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO stage included (runs top_route_4 to top_route_6 with `THREADS=14` from the clock tree on); a rerun restarts the detailed route from the saved global route when that stage's inputs are unchanged |
+| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO stage included (runs top_route_4 to top_route_7 with `THREADS=14` from the clock tree on); a rerun restarts the detailed route from the saved global route when that stage's inputs are unchanged |
 | `make handoff` | Hand-off views of both levels from their finished databases |
 | `make check-latency` | Latency monitor on every bench run and on five bad RTL copies |
 | `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
