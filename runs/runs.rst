@@ -56,6 +56,7 @@ engine_route_5         bp_engine  7_finish     0 (+20.8)   0          +4.7     0
 top_route_7 GR         bp_top     6_route      -10.9       -81.4      -47.4    0         n/a    n/a     2195403
 top_route_7 mended     bp_top     6_route      -4.0        -4.0       -4.7     0         n/a    n/a     2195403
 top_route_7 DR         bp_top     6_route      -4.0        -4.0       -4.7     0         224    n/a     2195403
+top_route_7 ECO        bp_top     6_eco        -96.9       -375.2     -4.7     n/a       n/a    n/a     2195403
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks

@@ -153,10 +153,42 @@ buffers on each of those input paths, and the mend put 836 more in front
 of 434 ``loader.read_data`` registers; 53 of the markers name a net of
 the mend's buffers. The
 route stage's estimate on global routes is unchanged by the detailed
-route (``reports/6_route.summary``). The ECO stage started at 21:17 and
-was running when this record was written.
+route (``reports/6_route.summary``).
 
-7. Next
+7. ECO stage, first part
+========================
+
+The ECO stage (commit 2195403) started at 21:17 and was in its detailed
+route when this record was written. Up to the route
+(``logs/6_eco.log``):
+
+- The grid lost 136 via cuts under the route stage's M3 supply markers
+  (``reports/6_eco.stacks``).
+- Extracted before repair (``reports/6_eco_before.summary``): setup
+  -96.9 ps at the slow corner (25 endpoints, TNS -375.2 ps), worst at the
+  input ``m_axi_rdata[105]`` to ``loader.read_data[105]``, then -39.6 ps
+  at ``m_axi_rdata[94]``; hold -36.6 ps slow (TNS -1.55 ns) and -4.7 ps
+  fast (TNS -30.9 ps). Against the global-route estimate of section 5,
+  slow hold lost 17.3 ps, fast hold nothing, and setup 92.9 ps on the
+  input paths of the south-west corner, where the detailed route is
+  crowded (section 6).
+- ``clk_cfg`` trim from -19.9 / +20.4 ps to -7.2 / +15.1 ps (slow / fast)
+  with 19 delay buffers.
+- Repair: 128 slew and 2 capacitance misses with 131 buffers and 3
+  resized cells; setup at 25 endpoints to +5.4 ps with 41 resized cells
+  (31 threshold-voltage swaps); hold at 145 endpoints to +5.1 ps with 281
+  hold buffers; the mend at 3 ps then found no endpoint. In run
+  top_route_6 the same repair had 1,448 hold endpoints and 2,454 buffers.
+- 447 cells new or resized and 2,495 nets rerouted, 1,641 of them the
+  nets of 1,250 cells next to a changed one.
+- Pin access still stopped twice on DRT-1231
+  (``loader.queue_data[687]`` ``D`` and ``collector.beat_data[493]``
+  ``SE``), so the rerouted neighbours did not prevent it; the stage
+  rerouted those nets and went on, each stop costing only the pin access.
+- The first pass of the detailed route stood at 12,285 violations at
+  90% of the die (9,962 in the first pass of run top_route_6).
+
+8. Next
 =======
 
 - The mend sizes its buffers by the hold it lacks and checks 100 ps of
@@ -172,10 +204,11 @@ was running when this record was written.
   on the ``m_axi_rdata`` input paths; the input delay of those ports
   (``constraints/bp_top_func.sdc``, minimum 0 ps against the clock's mean
   arrival) and the place of the buffers are what to read before the next
-  route. The ECO stage of commit 2195403 (``clk_cfg`` trim, repair on
-  extracted parasitics, the mend at 3 ps, the reroute of changed nets and
-  of their neighbours, and the grid cuts under M3 supply markers) had not
-  finished on this route when this record was written.
+  route; they also cost 92.9 ps of setup from global route to
+  extraction (section 7).
+- The ECO's detailed route starts from about 12,000 violations although
+  it reroutes about 2,500 nets; how far its passes rip up the routed top
+  is what to read in its log before the next ECO.
 - The ``clk_cfg`` trim is still measured before the ECO's route and
   routed after it; in run top_route_6 the route moved it by about 45 ps.
 - The clock insertion is still about 1,050 ps at the slow corner in

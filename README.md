@@ -42,8 +42,11 @@ global routes before the detailed route, which took fast-corner hold from
 delay buffers, leaving 136 endpoints with little setup to the ECO stage. Its detailed
 route ended its bounded passes with 224 violations (25 without the mend
 in run top_route_5), 202 of them at the south-west corner among the hold
-buffers of the `m_axi_rdata` inputs; its ECO stage was running when
-these figures were written. Release 1.0 has not been made, and the design as a
+buffers of the `m_axi_rdata` inputs. On the extracted route the ECO
+stage found setup -96.9 ps on those input paths and hold at 145
+endpoints (1,448 in run top_route_6), repaired them with 41 resized cells
+and 281 hold buffers on estimates, and was routing the changes when these
+figures were written. Release 1.0 has not been made, and the design as a
 whole is not signed off.
 
 ## Status
