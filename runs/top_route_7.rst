@@ -155,12 +155,12 @@ the mend's buffers. The
 route stage's estimate on global routes is unchanged by the detailed
 route (``reports/6_route.summary``).
 
-7. ECO stage, first part
-========================
+7. ECO stage, first attempt
+===========================
 
-The ECO stage (commit 2195403) started at 21:17 and was in its detailed
-route when this record was written. Up to the route
-(``logs/6_eco.log``):
+The ECO stage (commit 2195403) started at 21:17 and was ended with its
+machine in the second pass of its detailed route (first pass 14,325
+violations). Up to the route (``logs/6_eco.log``):
 
 - The grid lost 136 via cuts under the route stage's M3 supply markers
   (``reports/6_eco.stacks``).
@@ -188,28 +188,168 @@ route when this record was written. Up to the route
 - The first pass of the detailed route stood at 12,285 violations at
   90% of the die (9,962 in the first pass of run top_route_6).
 
-8. Next
-=======
+8. ECO stage, second attempt
+============================
 
-- The mend sizes its buffers by the hold it lacks and checks 100 ps of
-  setup before it inserts, but not what its buffers cost: the count can
-  be capped by the setup left over the reserve, at about 40 ps a buffer
-  at the slow corner, once the cause of the ``m_axi_rdata[105]`` path
-  (section 5) has been read.
-- The 136 endpoints left to the ECO stage are mostly the tile-bus column
-  registers under engine 0, where hold and setup meet from both sides
-  (hold -19.3 ps with under 100 ps of setup); their clock arrival against
-  ``loader.weights`` is what to read first.
-- The 202 violations at the south-west corner come with the hold buffers
-  on the ``m_axi_rdata`` input paths; the input delay of those ports
-  (``constraints/bp_top_func.sdc``, minimum 0 ps against the clock's mean
-  arrival) and the place of the buffers are what to read before the next
-  route; they also cost 92.9 ps of setup from global route to
-  extraction (section 7).
-- The ECO's detailed route starts from about 12,000 violations although
-  it reroutes about 2,500 nets; how far its passes rip up the routed top
-  is what to read in its log before the next ECO.
-- The ``clk_cfg`` trim is still measured before the ECO's route and
-  routed after it; in run top_route_6 the route moved it by about 45 ps.
-- The clock insertion is still about 1,050 ps at the slow corner in
-  every region (section 3).
+The machine came back with the build folder, so the ECO stage ran again
+on the same routed top (``make top-finish THREADS=14``, flow of commit
+0a1a74f with the change below). The 202 route-stage markers at the
+south-west corner stand at the M3 pads of the first two straps' via
+stacks, and the ECO's detailed route is a route of the whole top (its
+first pass took 16 minutes against the route stage's 19, with the same
+progress of violations), so taking out only the stacks that touch a
+marker would move the markers to the next stack along the strap. The
+stage took out the M2-M3 and M3-M4 cuts of every grid stack within 3 um
+of any of the route stage's 224 markers: 600 cuts
+(``reports/6_eco.stacks``). Trim and repair repeated section 7
+exactly (447 cells, 2,495 nets), and pin access stopped on the same two
+pins.
+
+=====  ===========
+Pass   Violations
+=====  ===========
+0      13,967
+1      4,831
+2      4,672
+3      3,139
+4      3,057
+5      3,049
+6      3,048
+=====  ===========
+
+Passes 5 and 6 took 4 s of processor time each: the router found nothing
+it could rip up. Of the 3,048 markers, 2,621 lay in the south 50 um of
+the strip along its whole length and 880 in the 50 um square at the
+south-west corner; 594 name a clock net, among them 100 at the clock's
+padding buffers (``clock_pad_*``, 62 of them M1 spacings to the rail),
+cells that had not moved (their placement in ``6_route.odb`` and
+``6_eco.odb`` compared). The finish stage's extraction gave setup
+-76.1 ps at the slow corner and hold -26.2 ps at the fast corner (TNS
+-1.54 ns). With kept wires, the ECO's route was worse than the route
+stage's from the guides (224), and in run top_route_6 it had ended at
+1,515.
+
+9. ECO stage, third attempt: every wire routed again
+====================================================
+
+The ECO stage then destroyed the wires of every signal net (70,941), so
+that its detailed route works from the guides as the route stage does,
+and kept the 600-cut change of section 8 (commit of this record, flow
+``flow/top/6_eco.tcl``). The stage took 5,799 s; no pin-access stop
+occurred.
+
+=====  ========================  ==========================
+Pass   Violations, this attempt  Route stage (section 6)
+=====  ========================  ==========================
+0      31,709                    33,592
+1      4,902                     5,766
+2      4,483                     5,345
+3      330                       967
+4      34                        400
+5      26                        246
+6      23                        224
+=====  ========================  ==========================
+
+The 23 markers left (``reports/6_eco.drc.rpt``) are spread over the
+west block: 12 M3 spacings and 8 M3 shorts between a signal wire and
+the M3 pad of a grid stack, and 3 rechecks on one scan-enable net
+(``net13053``). None lies at the clock's padding. The finish stage
+(201 s) then gave, on its own extraction (``reports/7_finish.summary``):
+
+=====================  ================  ===============
+Figure                 Slow              Fast
+=====================  ================  ===============
+Setup WNS (TNS)        -62.0 (-74.2) ps  +154.5 ps
+Hold WNS (TNS)         +4.5 ps           -26.3 ps (-1.55 ns)
+``clk_cfg`` offset     +34.3 ps          +53.4 ps
+=====================  ================  ===============
+
+The setup misses are the inputs ``m_axi_rdata[105]`` (-62.0 ps) and
+``[94]`` (-12.2 ps), whose paths hold nine buffers, most of them
+already SLVT, between the port and ``loader.read_data``. The hold misses
+are all clk-to-``clk_cfg`` paths: the trim had measured the offset at
+-7.1 and +15.1 ps on the route stage's wires and estimates for its new
+nets, and the route of every wire moved it by about +40 ps at both
+corners (by about 45 ps in run top_route_6).
+
+10. Sign-off run top_signoff_3
+==============================
+
+``signoff run signoff/bp_top.toml -j 14 --record`` on this finish (33
+minutes, signoff 1.6d; ``excerpts/bp_top_signoff_3.txt``): SIGNOFF FAIL,
+22 checks passed (DRC, gate-level simulation, mutants, equivalence,
+grid, crossings and the rest), ``ir`` and ``parasitics`` failed, and
+``routing``, ``lvs``, ``slack``, ``clocks`` and ``electrical`` open
+under their pending rows.
+
+- ``parasitics`` failed only because nothing failed under its pending
+  row any more (the 2 unrouted ``clk_cfg`` nets of run top_signoff_2 are
+  gone); the row is removed.
+- ``slack``: setup -58.0 ps at 2 endpoints (``m_axi_rdata[105]``,
+  slow); hold -26.3 ps at 97 endpoints (fast) and -8.2 ps at 8
+  (typical), all clk-to-``clk_cfg``, worst
+  ``reset_control.state[1]`` to ``regfile.main_busy_seen``.
+- ``routing`` and ``lvs``: 12 M3 spacings and 8 M3 shorts between
+  signal wires and grid pads, the router's own markers of section 9;
+  LVS names 2 of the shorts (VDD to ``_22631_``, VSS to ``_03484_``,
+  ``_04880_`` and ``_09110_``).
+- ``ir``: VDD 2.67% at (1.3, 25.7) um and VSS 3.39% at (88.6, 86.4) um,
+  against 2.25%; run top_signoff_2 passed. Both points lie where
+  section 8 took out grid cuts, so the 600 cuts that took the route from
+  224 markers to 23 cost the rails of the west block their nearest
+  straps.
+- ``electrical``: 9 pins over the 320 ps slew limit at the slow corner,
+  worst 370.9 ps at ``wire13990/A`` and 367.4 ps at
+  ``engine_column[5].engine_tile_data[39]``, on long tile-bus nets to
+  engine 5.
+- ``clocks``: port skew 51.7 ps against 46.9 ps at one port register
+  (``collector.lane[1].collector_lane.pack_data[122]``), and clock slew
+  75.0 ps against 60 ps at the typical corner on 6 pins of the scan
+  stages under engine 3.
+- Power 460.4 mW for the strip, each engine counted at its own run's
+  73.02 mW.
+
+11. Trim stage
+==============
+
+A new stage between the ECO stage and the finish
+(``flow/top/6_trim.tcl``, ``make top-trim``) extracts the ECO's route
+and makes only changes that keep every wire as routed: threshold-voltage
+swaps, whose footprint and pins are the same in every flavour, and the
+removal of grid pads. Four trial passes ran by hand in a copy of the
+build folder while run top_signoff_3 read the finished top: the first
+chose the ``clk_cfg`` count by the offsets alone and took the slow
+corner's offset to -55.3 ps, the second chose it by the slacks as below,
+the third found no hold candidate (it asked pins for a property they do
+not have), and the fourth stopped on the script edited as it started.
+The first pass by make stopped on an abort inside OpenSTA
+(``PathExpanded``, reading a path's points after a pin's slack had been
+read), which the stage now avoids by listing every path's pins first;
+the second pass by make (``make top-finish THREADS=14``) is the one
+recorded here.
+
+- ``clk_cfg``: LVT to SLVT on one delay buffer in the middle of the chain
+  took 3.8 ps off the slow corner's offset and 0.9 ps off the fast one's
+  (trial), so no count brings both to zero. The buffers become SLVT one
+  at a time from the port, and the count with the best hold at both
+  corners is kept (``reports/6_trim.clk_cfg``): 8 of 19, with the offset
+  from +34.3 / +53.4 ps to -16.9 / +37.5 ps (slow / fast) and hold from
+  +4.5 / -26.3 ps to -6.5 / -10.4 ps; with more buffers the slow
+  corner's clk_cfg-to-clk paths fail faster than the fast corner's
+  clk-to-clk_cfg paths recover.
+- Hold: the cells of each failing path, other than clock cells and those
+  with under 40 ps of setup, go one flavour slower, two a path and a
+  round (``reports/6_trim.hold``): -6.5 / -10.4 ps, then -6.0 / -6.6,
+  +0.1 / -1.2 and +0.1 / +0.1 ps after three rounds, with 142 cells;
+  setup stayed at -62.0 / +154.5 ps.
+- Slew (trial only): making the drivers of the nets over 95% of the
+  limit SLVT took 12 pins to 11 and left the worst (370.9 ps) as it was,
+  since the tile-bus nets to engine 5 are set by their wire; the stage
+  does not do it.
+- Grid: the 20 M3 supply markers of the ECO's route each lost the
+  M2-M3 and M3-M4 cuts of the stack under them, 40 cuts
+  (``reports/6_trim.stacks``).
+
+The finish stage's extraction then gave setup -62.0 ps at the slow
+corner (TNS -74.2 ps, the two ``m_axi_rdata`` inputs) and hold +0.1 ps
+at the slow and the fast corner (``reports/7_finish.summary``).

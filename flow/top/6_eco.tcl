@@ -24,32 +24,32 @@ foreach corner $repair_corners {
 }
 
 # ----------------------------------------------------------------------------
-# Grid via stacks under the route stage's supply markers
+# Grid via stacks near the route stage's markers
 # ----------------------------------------------------------------------------
 
 # The grid joins every rail to each M7 strap above it by a via stack whose
-# M3 pad is 0.5 um wide (flow/top/3_pdn.tcl), and the route stage of run
-# top_route_5 left 25 markers on M3 between such pads and signal wires.
-# Each such marker loses the M2-M3 and M3-M4 cuts of the stack it touches,
-# which takes the M3 pad away; the stack still joins M4 to M7, and the rail
-# keeps the stacks 10.8 um to either side along it.
-proc grid_markers {path} {
+# M3 pad is 0.5 um wide (flow/top/3_pdn.tcl). The route stage of run
+# top_route_7 left 224 markers, 202 of them within 50 um of the south-west
+# corner, where the pads of the first two straps (x 3.8 and 9.2 um) fence
+# the M3 tracks among the hold buffers of the m_axi_rdata inputs; 130 were
+# on M3, 92 against a supply pad. This stage's detailed route routes every
+# net again (its first pass took as long as the route stage's and ended at
+# 14,325 violations in run top_route_7), so taking out only the stacks that
+# touch a marker moves the markers to the next stacks along the strap.
+# Every stack within 3 um of any marker of the route stage loses its M2-M3
+# and M3-M4 cuts, which takes its M3 pad away; the stack still joins M4 to
+# M7, and each rail keeps the stacks under the straps further east, 10.8 um
+# apart along it.
+proc route_markers {path} {
     set markers {}
     if {![file exists $path]} {
-        return $markers
+        error "eco: no route-stage DRC report $path"
     }
     set file [open $path]
-    set srcs {}
     foreach line [split [read $file] \n] {
-        if {[regexp {srcs:(.*)$} $line -> text]} {
-            set srcs [regexp -all -inline {net:(\S+)} $text]
-        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
-                       $line -> x0 y0 x1 y1 layer]} {
-            foreach {match net} $srcs {
-                if {$net in {VSS VDD} && $layer eq "M3"} {
-                    lappend markers [list $net $x0 $y0 $x1 $y1]
-                }
-            }
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer]} {
+            lappend markers [list $layer $x0 $y0 $x1 $y1]
         }
     }
     close $file
@@ -57,16 +57,12 @@ proc grid_markers {path} {
 }
 
 set dbu [$block getDefUnits]
-set reach [expr {round(0.1 * $dbu)}]
+set reach [expr {round(3.0 * $dbu)}]
+set markers [route_markers $report_dir/6_route.drc.rpt]
 set cut_count 0
 set stack_report [open $report_dir/6_eco.stacks w]
-foreach marker [grid_markers $report_dir/6_route.drc.rpt] {
-    lassign $marker net_name x0 y0 x1 y1
-    set mx0 [expr {round($x0 * $dbu) - $reach}]
-    set my0 [expr {round($y0 * $dbu) - $reach}]
-    set mx1 [expr {round($x1 * $dbu) + $reach}]
-    set my1 [expr {round($y1 * $dbu) + $reach}]
-    set found 0
+puts $stack_report "[llength $markers] markers in the route stage's report"
+foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia]} {
@@ -77,22 +73,24 @@ foreach marker [grid_markers $report_dir/6_route.drc.rpt] {
             if {![string match -nocase {via23*} $via_name] && ![string match -nocase {via34*} $via_name]} {
                 continue
             }
-            if {[$box xMax] < $mx0 || [$box xMin] > $mx1 || [$box yMax] < $my0 || [$box yMin] > $my1} {
-                continue
+            foreach marker $markers {
+                lassign $marker layer x0 y0 x1 y1
+                if {[$box xMax] < round($x0 * $dbu) - $reach || [$box xMin] > round($x1 * $dbu) + $reach ||
+                    [$box yMax] < round($y0 * $dbu) - $reach || [$box yMin] > round($y1 * $dbu) + $reach} {
+                    continue
+                }
+                puts $stack_report [format "%s %s at (%.3f, %.3f) near the %s marker at (%.3f, %.3f)" \
+                    $net_name $via_name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                    $layer $x0 $y0]
+                odb::dbSBox_destroy $box
+                incr cut_count
+                break
             }
-            puts $stack_report [format "%s %s at (%.3f, %.3f) for the marker at (%.3f, %.3f)" \
-                $net_name $via_name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $x0 $y0]
-            odb::dbSBox_destroy $box
-            incr found
-            incr cut_count
         }
-    }
-    if {!$found} {
-        puts $stack_report [format "%s marker at (%.3f, %.3f): no grid via within 0.1 um" $net_name $x0 $y0]
     }
 }
 close $stack_report
-puts "eco: $cut_count grid vias taken out under the route stage's M3 supply markers"
+puts "eco: $cut_count grid vias taken out within 3 um of the route stage's [llength $markers] markers"
 
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -280,8 +278,9 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 connect_supplies
 
-# The wires of every net on a new or resized cell, and of every net that
-# took the loads of a removed one, are routed again.
+# The nets on a new or resized cell, and every net that took the loads of
+# a removed one, are counted as changed; the incremental global route
+# gives them guides.
 set nets [dict create]
 foreach inst $touched {
     foreach iterm [$inst getITerms] {
@@ -297,56 +296,29 @@ dict for {name value} $moved_nets {
         dict set nets $name $net
     }
 }
-# Detailed routing stopped three times in run top_route_6 on DRT-1231, a
-# scan-enable pin of an untouched flop next to a new buffer that had lost
-# its access point, and each stop cost a restart. The wires of every net
-# on a cell in the same row within 0.5 um of a new or resized cell are
-# destroyed as well, so that the router gives those pins access anew;
-# clock and gated clock pins (CLK, GCLK) keep their nets, which carry
-# whole branches of the tree.
-set near [expr {round(0.5 * $dbu)}]
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    dict lappend row_cells [[$inst getBBox] yMin] $inst
-}
-set neighbours [dict create]
-foreach inst $touched {
-    set box [$inst getBBox]
-    if {![dict exists $row_cells [$box yMin]]} {
-        continue
-    }
-    foreach other [dict get $row_cells [$box yMin]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= [$box xMin] - $near && [$other_box xMin] <= [$box xMax] + $near} {
-            dict set neighbours [$other getName] $other
-        }
-    }
-}
-set neighbour_nets 0
-dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
-            continue
-        }
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $nets [$net getName]]} {
-            dict set nets [$net getName] $net
-            incr neighbour_nets
-        }
-    }
-}
-puts "eco: [dict size $neighbours] cells next to changed ones add $neighbour_nets nets to the route"
 
-dict for {name net} $nets {
+# The detailed route then routes every signal net again from its guides.
+# Kept wires did not serve: with only the changed nets and their
+# neighbours' nets (2,495) destroyed, the router's first pass took as long
+# as a whole route and its passes stopped at 3,048 violations in run
+# top_route_7 (1,515 in run top_route_6), 880 of them at the clock's
+# padding buffers and along the south edge of the strip, which the route
+# stage had left clean; later passes found nothing to rip up (4 s each).
+# A route of every wire from the guides is what the route stage does, and
+# it ended at 224.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-puts [format "eco: %d cells new or resized, %d nets rerouted" [llength $touched] [dict size $nets]]
+puts [format "eco: %d cells new or resized, %d nets changed, wires of %d signal nets destroyed" \
+    [llength $touched] [dict size $nets] $destroyed]
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_eco.congestion.rpt
 # With nothing changed the router is not run. It can stop on a pin of an

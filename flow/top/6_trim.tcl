@@ -1,0 +1,320 @@
+# ============================================================================
+# 6_trim.tcl    Top trims on the routed ECO database that need no routing
+# ============================================================================
+
+# The ECO stage's detailed route routes every net again, so what it changes
+# is measured only after that route. The changes here keep every wire as
+# routed: threshold-voltage swaps (a cell's footprint and pins are the same
+# in every flavour) of the clk_cfg delay buffers and of cells on paths
+# that miss hold, and the removal of the M3 pads of grid via stacks under
+# the route's remaining M3 supply markers. Slew was tried the same way, by
+# making the drivers of the nets over the limit SLVT: 6 drivers took the
+# pins over 95% of the limit from 12 to 11 and left the worst (371 ps on
+# a tile-bus net to engine 5) as it was, since wire resistance sets it; a
+# repeater, and so a routed change, is what those nets need.
+
+source flow/top/top_common.tcl
+source flow/top/top_reports.tcl
+
+exec env EXTRACT_STAGE=6_eco openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+
+set ::clock_tree_built 1
+load_stage 6_eco $repair_corners
+
+set block [ord::get_db_block]
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/6_eco.spef
+}
+report_stage 6_trim_before $repair_corners
+
+set balance [open $report_dir/6_trim.balance w]
+puts $balance "routed, extracted (ECO stage)"
+foreach corner $repair_corners {
+    report_balance $balance $corner
+}
+
+# ----------------------------------------------------------------------------
+# clk_cfg trim by threshold voltage
+# ----------------------------------------------------------------------------
+
+# The ECO stage trims the clk_cfg chain with delay buffers before its
+# route, on estimates for the new nets; its route then moved the offset of
+# the clk_cfg registers against the west block's clk registers from -7.1
+# to +34.3 ps at the slow corner and from +15.1 to +53.4 ps at the fast
+# one in run top_route_7, which failed hold at the fast corner on the
+# clk-to-clk_cfg paths (-26.3 ps at 97 endpoints). Here the chain's delay
+# buffers change flavour only. LVT to SLVT took 3.8 ps off the slow
+# corner's offset and only 0.9 ps off the fast one's (one buffer in the
+# middle of the chain, in the same run), so no count brings both offsets
+# to zero; the count is chosen by the slacks themselves. Buffers become
+# SLVT one at a time from the port, and the count kept is the one with
+# the best hold at the slow and fast corners whose setup is no worse than
+# before at either corner.
+proc delay_cells {} {
+    set cells {}
+    set net [[[ord::get_db_block] findBTerm clk_cfg] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [lindex $loads 0]
+        if {[string match clk_cfg_delay_* [$inst getName]]} {
+            lappend cells $inst
+        } elseif {![string match clk_cfg_wire_* [$inst getName]]} {
+            break
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $cells
+}
+
+proc flavour {inst} {
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt]} {
+        return ""
+    }
+    return $vt
+}
+
+proc set_flavour {inst vt} {
+    set name [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$vt]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "trim: no master $name"
+    }
+    $inst swapMaster $master
+}
+
+proc trim_slacks {} {
+    global repair_corners
+    set slacks {}
+    foreach corner $repair_corners {
+        lappend slacks [worst_slack -min -corner $corner] [worst_slack -max -corner $corner]
+    }
+    return $slacks
+}
+
+set cells [lmap inst [delay_cells] {expr {[flavour $inst] eq "L" ? $inst : [continue]}}]
+if {[llength $cells] < 3} {
+    error "trim: fewer than three LVT clk_cfg delay buffers in the routed database"
+}
+set trim_report [open $report_dir/6_trim.clk_cfg w]
+puts $trim_report "SLVT  hold_slow  setup_slow  hold_fast  setup_fast  (ps, worst of the top)"
+set start [trim_slacks]
+lassign $start hold_slow0 setup_slow0 hold_fast0 setup_fast0
+set best_count 0
+set best_hold [expr {min($hold_slow0, $hold_fast0)}]
+puts $trim_report [format "%4d  %9.1f  %10.1f  %9.1f  %10.1f" 0 {*}$start]
+for {set count 1} {$count <= [llength $cells]} {incr count} {
+    set_flavour [lindex $cells [expr {$count - 1}]] SL
+    lassign [trim_slacks] hold_slow setup_slow hold_fast setup_fast
+    puts $trim_report [format "%4d  %9.1f  %10.1f  %9.1f  %10.1f" $count $hold_slow $setup_slow $hold_fast $setup_fast]
+    if {$setup_slow < $setup_slow0 - 0.5 || $setup_fast < min(0.0, $setup_fast0) - 0.5} {
+        continue
+    }
+    if {min($hold_slow, $hold_fast) > $best_hold + 0.5} {
+        set best_hold [expr {min($hold_slow, $hold_fast)}]
+        set best_count $count
+    }
+}
+foreach inst [lrange $cells $best_count end] {
+    set_flavour $inst L
+}
+puts $trim_report "kept: $best_count SLVT"
+close $trim_report
+puts [format "trim: %d of %d clk_cfg delay buffers to SLVT; hold %.1f / %.1f ps, setup %.1f / %.1f ps (slow / fast)" \
+    $best_count [llength $cells] {*}[lmap {hold setup} [trim_slacks] {expr {$hold}}] {*}[lmap {hold setup} [trim_slacks] {expr {$setup}}]]
+
+# ----------------------------------------------------------------------------
+# Hold by threshold voltage
+# ----------------------------------------------------------------------------
+
+# The clk_cfg window is narrow at both ends: the clk-to-clk_cfg paths want
+# the clk_cfg registers early at the fast corner, and the clk_cfg-to-clk
+# paths want them late at the slow corner (section above). What hold is
+# left after the trim is taken on the data paths: each failing path's
+# cells, other than clock cells and those whose setup slack is under the
+# reserve, go one flavour slower (SLVT to LVT, LVT to RVT), two cells a
+# path and a round, for up to eight rounds. A round whose setup is worse
+# than before it at either corner is undone, and the rounds stop.
+set hold_setup_reserve 40.0
+proc slower {vt} {
+    return [dict get {SL L L R} $vt]
+}
+
+# Every path's output pins are listed before any slack is read: reading a
+# pin's slack can search again and free the paths (an abort in
+# PathExpanded in the first run of this stage).
+proc hold_candidates {corner reserve done} {
+    set path_pins {}
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        set pins {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend pins $pin
+            }
+        }
+        lappend path_pins $pins
+    }
+    set chosen [dict create]
+    foreach pins $path_pins {
+        set cells {}
+        foreach pin $pins {
+            # A port has no instance, and stays as it is.
+            set iterm [sta::sta_to_db_pin $pin]
+            if {![string match *dbITerm* $iterm]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[[$inst getMaster] isBlock] || [dict exists $done $name] || [dict exists $chosen $name] ||
+                [string match clk* $name] || [string match clock_* $name] || [flavour $inst] ni {SL L}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup eq "INF"} {
+                lappend cells [list 1e9 $inst]
+            } elseif {$setup > $reserve} {
+                lappend cells [list $setup $inst]
+            }
+        }
+        foreach entry [lrange [lsort -real -decreasing -index 0 $cells] 0 1] {
+            dict set chosen [[lindex $entry 1] getName] [lindex $entry 1]
+        }
+    }
+    return $chosen
+}
+
+set hold_report [open $report_dir/6_trim.hold w]
+set done [dict create]
+set hold_swaps 0
+for {set round 0} {$round < 8} {incr round} {
+    lassign [trim_slacks] hold_slow setup_slow hold_fast setup_fast
+    puts $hold_report [format "round %d: hold %.1f / %.1f ps, setup %.1f / %.1f ps (slow / fast)" \
+        $round $hold_slow $hold_fast $setup_slow $setup_fast]
+    if {$hold_slow >= 0 && $hold_fast >= 0} {
+        break
+    }
+    set chosen [dict create]
+    foreach corner $repair_corners {
+        dict for {name inst} [hold_candidates $corner $hold_setup_reserve $done] {
+            dict set chosen $name $inst
+        }
+    }
+    if {![dict size $chosen]} {
+        break
+    }
+    set undo {}
+    dict for {name inst} $chosen {
+        set vt [flavour $inst]
+        lappend undo [list $inst $vt]
+        set_flavour $inst [slower $vt]
+        dict set done $name 1
+        puts $hold_report "  $name [[$inst getMaster] getName]"
+    }
+    lassign [trim_slacks] new_hold_slow new_setup_slow new_hold_fast new_setup_fast
+    if {$new_setup_slow < min($setup_slow, 0.0) - 0.5 || $new_setup_fast < min($setup_fast, 0.0) - 0.5} {
+        foreach entry $undo {
+            set_flavour {*}$entry
+        }
+        puts $hold_report "  undone: setup [format %.1f / %.1f $new_setup_slow $new_setup_fast] ps"
+        break
+    }
+    incr hold_swaps [llength $undo]
+}
+lassign [trim_slacks] hold_slow setup_slow hold_fast setup_fast
+puts $hold_report [format "end: hold %.1f / %.1f ps, setup %.1f / %.1f ps (slow / fast), %d cells one flavour slower" \
+    $hold_slow $hold_fast $setup_slow $setup_fast $hold_swaps]
+close $hold_report
+puts [format "trim: %d cells one flavour slower for hold; hold %.1f / %.1f ps, setup %.1f / %.1f ps (slow / fast)" \
+    $hold_swaps $hold_slow $hold_fast $setup_slow $setup_fast]
+
+# ----------------------------------------------------------------------------
+# Grid via stacks under the route's M3 supply markers
+# ----------------------------------------------------------------------------
+
+# The ECO stage's route left its markers mostly on M3 between a signal
+# wire and the 0.5 um M3 pad of a grid via stack (20 of 23 in run
+# top_route_7). The stack under each such marker loses its M2-M3 and M3-M4
+# cuts, which takes the pad away and leaves the signal wire as routed; the
+# stack still joins M4 to M7, and the rail keeps its other stacks.
+proc supply_markers {path} {
+    if {![file exists $path]} {
+        error "trim: no DRC report $path"
+    }
+    set markers {}
+    set file [open $path]
+    set srcs {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {srcs:(.*)$} $line -> text]} {
+            set srcs [regexp -all -inline {net:(\S+)} $text]
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                       $line -> x0 y0 x1 y1 layer]} {
+            foreach {match net} $srcs {
+                if {$net in {VSS VDD} && $layer eq "M3"} {
+                    lappend markers [list $net $x0 $y0 $x1 $y1]
+                }
+            }
+        }
+    }
+    close $file
+    return $markers
+}
+
+set dbu [$block getDefUnits]
+set reach [expr {round(0.1 * $dbu)}]
+set cut_count 0
+set markers [supply_markers $report_dir/6_eco.drc.rpt]
+set stack_report [open $report_dir/6_trim.stacks w]
+puts $stack_report "[llength $markers] M3 supply markers in the ECO stage's report"
+foreach marker $markers {
+    lassign $marker net_name x0 y0 x1 y1
+    set mx0 [expr {round($x0 * $dbu) - $reach}]
+    set my0 [expr {round($y0 * $dbu) - $reach}]
+    set mx1 [expr {round($x1 * $dbu) + $reach}]
+    set my1 [expr {round($y1 * $dbu) + $reach}]
+    set found 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            set via_name [expr {$via ne "NULL" ? [$via getName] : [[$box getBlockVia] getName]}]
+            if {![string match -nocase {via23*} $via_name] && ![string match -nocase {via34*} $via_name]} {
+                continue
+            }
+            if {[$box xMax] < $mx0 || [$box xMin] > $mx1 || [$box yMax] < $my0 || [$box yMin] > $my1} {
+                continue
+            }
+            puts $stack_report [format "%s %s at (%.3f, %.3f) for the marker at (%.3f, %.3f)" \
+                $net_name $via_name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $x0 $y0]
+            odb::dbSBox_destroy $box
+            incr found
+            incr cut_count
+        }
+    }
+    if {!$found} {
+        puts $stack_report [format "%s marker at (%.3f, %.3f): no grid via within 0.1 um" $net_name $x0 $y0]
+    }
+}
+close $stack_report
+puts "trim: $cut_count grid vias taken out under [llength $markers] M3 supply markers"
+
+# ----------------------------------------------------------------------------
+# Save and report
+# ----------------------------------------------------------------------------
+
+save_stage 6_trim
+report_stage 6_trim $repair_corners
+puts $balance "\nafter the trim, on the ECO stage's extraction"
+foreach corner $repair_corners {
+    report_balance $balance $corner
+}
+close $balance
