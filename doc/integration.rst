@@ -159,16 +159,30 @@ from.
 
 .. begin flat timing figures
 
-=====================================  ======  ======  =====================
-Budget                                 Mode    Corner  Worst slack
-=====================================  ======  ======  =====================
-Engine inputs, worst of six copies     func    slow    Not yet measured
-Engine outputs, worst of six copies    func    slow    Not yet measured
-Engine pins, hold, worst of six        func    fast    Not yet measured
-Top ports, setup                       func    slow    Not yet measured
-Top ports, hold                        func    fast    Not yet measured
-Top ports, setup and hold              shift   slow    Not yet measured
-=====================================  ======  ======  =====================
+The figures below come from ``make check-flat-timing`` on sign-off runs
+engine_release_1 and top_signoff_4 (commit 7c56778), whose output is in
+``runs/excerpts/bp_top_flat_timing_4.txt``. Arrivals count from the
+engine's mean clock arrival, as the budgets do.
+
+=====================================  ======  ======  ==================================================
+Budget                                 Mode    Corner  Measured
+=====================================  ======  ======  ==================================================
+Engine inputs, worst of six copies     func    slow    367.1 ps at engine 5 (``tile_data``, 14 of 276
+                                                       pins over) against 300 ps; 296.1 ps at worst in
+                                                       the other five
+Engine outputs, worst of six copies    func    slow    292.2 ps at engine 1 against 300 ps: met
+Engine inputs, minimum                 func    fast    -12.3 ps at engine 3's ``scan_in`` and -3.6 ps at
+                                                       its ``tile_valid`` against 0 ps
+Engine outputs, minimum                func    slow    -83.0 ps at engine 0's ``scan_out`` and -14.7 ps
+                                                       at its ``vox_data`` against 0 ps
+Top ports, setup                       func    slow    -58.0 ps at ``m_axi_rdata[105]`` (2 ports miss)
+Whole strip, hold                      func    fast    +0.1 ps: met (also at the slow corner)
+Whole strip, setup and hold            shift   slow    setup +876.2 ps, hold +0.1 ps: met
+=====================================  ======  ======  ==================================================
+
+Flat timing itself meets hold at both corners in both modes, so the
+negative minima of the engine pins are the budgets' own margin, which the
+top's first register after each engine output does not keep.
 
 .. end flat timing figures
 

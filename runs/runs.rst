@@ -57,6 +57,12 @@ top_route_7 GR         bp_top     6_route      -10.9       -81.4      -47.4    0
 top_route_7 mended     bp_top     6_route      -4.0        -4.0       -4.7     0         n/a    n/a     2195403
 top_route_7 DR         bp_top     6_route      -4.0        -4.0       -4.7     0         224    n/a     2195403
 top_route_7 ECO        bp_top     6_eco        -96.9       -375.2     -4.7     n/a       n/a    n/a     2195403
+engine_release_1       bp_engine  sign-off     0 (+13.6)   0          +4.7     0         0      56.7%   0a1a74f
+top_route_7 ECO 2      bp_top     7_finish     -76.1       -113.5     -26.2    n/a       3,048  n/a     tree before 7c56778
+top_route_7 ECO 3      bp_top     7_finish     -62.0       -74.2      -26.3    n/a       23     n/a     7c56778
+top_signoff_3          bp_top     sign-off     -58.0       -66.3      -26.3    n/a       20     n/a     7c56778
+top_route_7 trim       bp_top     7_finish     -62.0       -74.2      +0.1     n/a       23     n/a     7c56778
+top_signoff_4          bp_top     sign-off     -58.0       -66.3      +0.1     n/a       0      n/a     7c56778
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
@@ -83,7 +89,9 @@ top's layout pass to GDS and its sign-off run), ``engine_route_4.rst``
 station), ``top_route_5.rst`` (its detailed route, ECO stage and
 finish), ``top_route_6.rst`` (its ECO stage to GDS and sign-off run
 top_signoff_2) and ``top_route_7.rst`` (both levels rebuilt on a new
-machine, run engine_route_5 among them, and the top's hold mend on
-global routes). The excerpts of reports that the records cite are in
+machine, run engine_route_5 among them, the top's hold mend on global
+routes, its ECO stage's three attempts, the trim stage, sign-off runs
+top_signoff_3 and top_signoff_4, and the engine's release run
+engine_release_1). The excerpts of reports that the records cite are in
 ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

@@ -2,9 +2,9 @@
 .. top_route_7.rst    Top rebuilt with the hold mend on global routes
 .. ===========================================================================
 
-=====================================================
+======================================================
 Run top_route_7: Top with the hold mend before routing
-=====================================================
+======================================================
 
 1. Run
 ======
@@ -96,15 +96,15 @@ The 8,253 buffers took the west block from 37.8% to 47.2% and left no
 gcell over capacity. On global-route parasitics
 (``reports/6_route_repaired.summary``):
 
-==========================  ==================  ==================
-Figure                      Global route        After repair and
-                            (before repair)     the mend
-==========================  ==================  ==================
-Setup, slow                 -10.9 ps            -4.0 ps (1 endpoint)
-Hold, slow (TNS)            -43.4 ps (-4.25 ns) -19.3 ps (-0.30 ns)
-Hold, fast (TNS)            -47.4 ps (-6.74 ns) -4.7 ps (-0.006 ns)
-Instances                   67,596              76,043
-==========================  ==================  ==================
+==========================  ====================  ====================
+Figure                      Global route          After repair and
+                            (before repair)       the mend
+==========================  ====================  ====================
+Setup, slow                 -10.9 ps              -4.0 ps (1 endpoint)
+Hold, slow (TNS)            -43.4 ps (-4.25 ns)   -19.3 ps (-0.30 ns)
+Hold, fast (TNS)            -47.4 ps (-6.74 ns)   -4.7 ps (-0.006 ns)
+Instances                   67,596                76,043
+==========================  ====================  ====================
 
 The hold left is at the 136 endpoints whose setup is under 100 ps, which
 the mend does not touch: 96 of them are the column registers of the tile
@@ -353,3 +353,54 @@ recorded here.
 The finish stage's extraction then gave setup -62.0 ps at the slow
 corner (TNS -74.2 ps, the two ``m_axi_rdata`` inputs) and hold +0.1 ps
 at the slow and the fast corner (``reports/7_finish.summary``).
+12. Sign-off run top_signoff_4
+==============================
+
+``signoff run signoff/bp_top.toml -j 14 --record`` on the finish of
+section 11 (35 minutes; ``excerpts/bp_top_signoff_4.txt``): SIGNOFF
+FAIL, 23 checks passed, among them ``routing``, ``lvs``, ``drc`` (440
+sampled windows), ``parasitics``, ``gatesim`` and ``mutants``; ``lvs``
+and ``routing`` failed only because nothing failed under their pending
+rows any more (no short, no open net, no routing rule broken), and those
+rows are removed; ``slack``, ``electrical``, ``ir`` and ``clocks`` are
+open under their rows.
+
+- ``slack``: setup -58.0 ps at the 2 ``m_axi_rdata`` endpoints of
+  section 9 (slow corner, TNS -66.3 ps); hold +0.075 ps at its worst, met
+  at the slow, typical and fast corners (-26.3 ps fast in run
+  top_signoff_3).
+- ``electrical``, ``ir`` and ``clocks``: as in run top_signoff_3 (9 slew
+  pins, worst 370.9 ps; VDD 2.67% and VSS 3.39%; port skew 51.7 ps at one
+  register and clock slew 75.0 ps on 6 pins at the typical corner); the
+  40 cuts of the trim stage did not move the IR figures by more than
+  0.01%.
+- Power 460.4 mW for the strip, as before.
+
+13. Next
+========
+
+- The grid: every rail has a via stack with a 0.5 um M3 pad under every
+  M7 strap, 5.4 um apart along the strip, and the crowded west block
+  needs those M3 tracks; taking the pads out after the fact cleared the
+  route and cost the IR limit. A grid built so that the stacks leave M3
+  tracks free in the west block (fewer, wider stacks there, or rails
+  joined to M4 straps that the stacks land on) is to be tried at the
+  floorplan, judged by the route stage's markers and the IR check
+  together.
+- The two ``m_axi_rdata`` inputs: their paths hold nine buffers between
+  the port and ``loader.read_data``, most put in for hold by the tree
+  stage and the route stage's mend, and lose about 90 ps from global
+  route to extraction at the crowded corner (section 7); why hold needs
+  so many there (the input's minimum delay of 0 ps against the clock's
+  mean arrival, with 5% derating on a 1 ns insertion) is to be read
+  before the next route.
+- The tile-bus nets to engine 5: a repeater on each of the nets over the
+  slew limit, in the route stage, with the 300 ps engine budget as its
+  target.
+- The ``clk_cfg`` offset: the ECO stage's route moves it by about 40 ps
+  at both corners; the trim stage can only take it down at the slow
+  corner. Trimming after the route by delay buffers needs a route of
+  their few nets that keeps the rest, which OpenROAD's detailed router
+  does not do here.
+- The clock insertion is still about 1,050 ps at the slow corner in
+  every region.
