@@ -63,6 +63,7 @@ top_route_7 ECO 3      bp_top     7_finish     -62.0       -74.2      -26.3    n
 top_signoff_3          bp_top     sign-off     -58.0       -66.3      -26.3    n/a       20     n/a     7c56778
 top_route_7 trim       bp_top     7_finish     -62.0       -74.2      +0.1     n/a       23     n/a     7c56778
 top_signoff_4          bp_top     sign-off     -58.0       -66.3      +0.1     n/a       0      n/a     7c56778
+top_signoff_5          bp_top     sign-off     -58.0       -66.3      +0.1     n/a       0      n/a     bf53995
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks

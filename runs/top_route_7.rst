@@ -376,6 +376,12 @@ open under their rows.
   0.01%.
 - Power 460.4 mW for the strip, as before.
 
+With the ``lvs`` and ``routing`` rows removed from ``signoff/pending``,
+run top_signoff_5 (the same command with ``--out
+build/signoff/top_signoff_5``, commit bf53995, same layout) gave SIGNOFF
+OPEN with 25 checks passed and the same figures
+(``excerpts/bp_top_signoff_5.txt``).
+
 13. Next
 ========
 

@@ -42,9 +42,10 @@ with its cause: `slack` (setup -58.0 ps at the two inputs
 the 320 ps slew limit on the tile-bus nets to engine 5), `ir` (VDD 2.67%
 and VSS 3.39% against 2.25%, where the ECO stage took out grid cuts),
 and `clocks` (port skew 51.7 ps against 46.9 ps at one port register,
-clock slew 75.0 ps against 60 ps at the typical corner on 6 pins); its
-verdict is FAIL only because two pending rows (`lvs`, `routing`) had
-nothing left to fail under them, and they are removed. Flat timing
+clock slew 75.0 ps against 60 ps at the typical corner on 6 pins); with
+the two pending rows that had nothing left to fail under them (`lvs`,
+`routing`) removed, run top_signoff_5 of commit bf53995 gives SIGNOFF
+OPEN with the same figures. Flat timing
 across both levels and the engine port budget are not met either (see
 the table). Release 1.0 goes out from this layout without sign-off of
 the top, with every miss listed below and in `signoff/pending`.
@@ -67,7 +68,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_6, f02ad7b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off, every check | PASS | SIGNOFF FAIL: 23 checks passed; `slack`, `electrical`, `ir` and `clocks` open, `lvs` and `routing` failed only on pending rows with nothing left under them | top_signoff_4, 7c56778 | open |
+| Top sign-off, every check | PASS | SIGNOFF OPEN: 25 checks passed; `slack`, `electrical`, `ir` and `clocks` open under their pending rows (top_signoff_4 gave the same figures, with two stale rows) | top_signoff_5, bf53995 | open |
 | Top setup, sign-off | >= 0 | -58.0 ps at 2 endpoints, the inputs `m_axi_rdata[105]` and `[94]`, slow corner | top_signoff_4, 7c56778 | open |
 | Top hold, sign-off | >= 0 | met at the slow, typical and fast corners (-26.3 ps fast at 97 clk-to-`clk_cfg` endpoints before the trim stage, top_signoff_3) | top_signoff_4, 7c56778 | met |
 | Top setup, slow corner, global route | >= 0 | -10.9 ps before repair, +10.1 ps after it, -4.0 ps at 1 endpoint after the hold mend (-310.2 and -233.3 ps in top_route_3) | top_route_7, 2195403 | open |
@@ -110,7 +111,7 @@ exactly) and the top of run top_route_7, with the hand-off views that
 from a session with that corner alone, netlist, SPEF and the SDC of each
 mode, for both levels, and the west-edge pin table). Its sign-off runs
 are engine_release_1 (`signoff run --release`, SIGNOFF PASS) and
-top_signoff_4. **The top is not signed off**: it goes out with these
+top_signoff_5 (SIGNOFF OPEN; figures as in top_signoff_4). **The top is not signed off**: it goes out with these
 misses, each in `signoff/pending` with its cause:
 
 - setup -58.0 ps at the inputs `m_axi_rdata[105]` and `[94]` (slow
