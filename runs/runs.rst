@@ -64,6 +64,9 @@ top_signoff_3          bp_top     sign-off     -58.0       -66.3      -26.3    n
 top_route_7 trim       bp_top     7_finish     -62.0       -74.2      +0.1     n/a       23     n/a     7c56778
 top_signoff_4          bp_top     sign-off     -58.0       -66.3      +0.1     n/a       0      n/a     7c56778
 top_signoff_5          bp_top     sign-off     -58.0       -66.3      +0.1     n/a       0      n/a     bf53995
+top_route_8 grid       bp_top     7_finish     -62.0       -74.2      +0.1     n/a       23     n/a     tree before b
+top_route_8 ECO a      bp_top     7_finish     +16.2       0          -1.2     n/a       43     n/a     tree before b
+top_route_8a (part)    bp_top     sign-off     +3.8        0          -1.2     n/a       19     n/a     tree before b
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
@@ -93,6 +96,8 @@ top_signoff_2) and ``top_route_7.rst`` (both levels rebuilt on a new
 machine, run engine_route_5 among them, the top's hold mend on global
 routes, its ECO stage's three attempts, the trim stage, sign-off runs
 top_signoff_3 and top_signoff_4, and the engine's release run
-engine_release_1). The excerpts of reports that the records cite are in
+engine_release_1) and ``top_route_8.rst`` (the trim stage's grid repair
+and the ECO stage's attempts on the route of run top_route_7). The
+excerpts of reports that the records cite are in
 ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

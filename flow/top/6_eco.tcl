@@ -226,17 +226,187 @@ puts [format "clk_cfg offset %.1f / %.1f ps with %d delay buffers and %d wire st
     {*}[both_offsets] [llength $delay_cells] [llength $wire_steps]]
 
 # ----------------------------------------------------------------------------
+# Port registers clocked early
+# ----------------------------------------------------------------------------
+
+# A collector lane's chain end, which drives a scan_out port, was clocked
+# 51.7 ps before the mean of the 678 port registers against 46.9 ps (run
+# top_signoff_4). Every port register whose late arrival at the slow
+# corner is more than 40 ps before their mean gets a clock buffer of its
+# own beside it; setup and hold repair follow. The same buffer on the
+# registers far out on a leaf net, tried for the clock slew of a scan
+# stage 93 um from its leaf buffer, made them up to 89 ps late for the
+# port mean and raised the slew to 102 ps (run top_route_8, first ECO),
+# so those are left as the tree built them.
+set port_early 40.0
+set sinks      {}
+
+# Port registers are those at the ends of paths from and to the ports
+# that have budgets in func, with scan shift off.
+set slow_corner [lindex $repair_corners 0]
+set_case_analysis 0 [get_ports scan_en]
+set port_names [dict create]
+foreach path [find_timing_paths -to [get_ports -filter "direction == output" {m_axi_* s_axil_* irq scan_*}] \
+                  -scenes $slow_corner -path_delay max -group_path_count 100000 -endpoint_path_count 50 \
+                  -unique_paths_to_endpoint] {
+    set pin [get_property [lindex [get_property $path points] 0] pin]
+    if {![$pin is_top_level_port]} {
+        dict set port_names [get_full_name [$pin instance]] 1
+    }
+}
+foreach path [find_timing_paths -from [get_ports -filter "direction == input" {m_axi_* s_axil_* scan_in*}] \
+                  -scenes $slow_corner -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property [lindex [get_property $path points] end] pin]
+    if {![$pin is_top_level_port]} {
+        dict set port_names [get_full_name [$pin instance]] 1
+    }
+}
+set port_times {}
+foreach entry [register_arrivals $slow_corner] {
+    lassign $entry name master clock time
+    if {$clock eq "clk" && [dict exists $port_names [string map {\\ ""} $name]]} {
+        lappend port_times [list $name $time]
+    }
+}
+unset_case_analysis [get_ports scan_en]
+set port_mean [mean [lmap entry $port_times {lindex $entry 1}]]
+foreach entry $port_times {
+    lassign $entry name time
+    if {$time < $port_mean - $port_early} {
+        lappend sinks [$block findInst $name]
+        puts [format "clock sink %s: %.1f ps before the mean of %d port registers" $name \
+            [expr {$port_mean - $time}] [llength $port_times]]
+    }
+}
+
+set sink_count 0
+foreach inst [lsort -unique $sinks] {
+    set clock_pin [get_pins [string map {\\ ""} [$inst getName]]/CLK]
+    insert_buffer -buffer_cell $delay_buffer -load_pins $clock_pin -location [inst_center $inst] \
+        -buffer_name clock_sink_eco_$sink_count -net_name clock_sink_eco_net_$sink_count
+    incr sink_count
+}
+puts "clock sinks: $sink_count registers get a clock buffer"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 # The margins, in percent and picoseconds, cover the small difference
 # between this extraction and sign-off's.
 set eco_margin 10
-repair_design -slew_margin $eco_margin -cap_margin $eco_margin
+set eco_slew_margin 25
+# Slew keeps the wider margin: nets that this repair buffered on the tile
+# bus to engine 5 reached 370.9 ps once routed, against the 320 ps limit
+# (run top_signoff_4).
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_margin
+# Two nets of the west block that this repair left on a BUFx2 ran over
+# 180 um to their loads and, routed mostly on M2 and M3, reached 461.5 and
+# 387.8 ps of slew against 320 ps (run top_route_8, first ECO route), where
+# the estimate had them under the margin. Every signal net whose farthest
+# cell load lies more than 170 um from its driver gets a repeater midway.
+set long_net      170.0
+set repeater_cell BUFx12f_ASAP7_75t_L
+set long_count    0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        continue
+    }
+    lassign [inst_center $driver] driver_x driver_y
+    set far 0.0
+    set load_pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend load_pins [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$reach > $far} {
+            set far $reach
+            set far_x $x
+            set far_y $y
+        }
+    }
+    if {$far > $long_net} {
+        puts [format "long net %s: %.0f um from %s" [$net getName] $far [$driver getName]]
+        insert_buffer -buffer_cell $repeater_cell -load_pins $load_pins \
+            -location [list [expr {($driver_x + $far_x) / 2.0}] [expr {($driver_y + $far_y) / 2.0}]] \
+            -buffer_name long_eco_$long_count -net_name long_eco_net_$long_count
+        incr long_count
+    }
+}
+puts "long nets: $long_count repeaters"
+
 # A quick layout pass (SKIP_REPAIR set) leaves timing as the tree gives it.
 if {![info exists ::env(SKIP_REPAIR)]} {
     repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -repair_tns 100 -verbose
 }
+
+# ----------------------------------------------------------------------------
+# Input paths padded beyond their hold
+# ----------------------------------------------------------------------------
+
+# The tree and route stages put up to nine hold buffers on each
+# m_axi_rdata input, and on extracted parasitics most of those paths keep
+# far more hold than they need: m_axi_rdata[105] had 124 ps at the fast
+# corner and missed setup by 58 ps at the slow one (run top_signoff_4).
+# The 470 hold buffers of the 12 by 8 um south-west corner, at 84%
+# utilization, also left this stage's route with signal shorts there (run
+# top_route_8). On every path from an input port, the hold buffer nearest
+# the port is taken out, one a path and a round, where it drives one pin
+# and the endpoint keeps the hold floor after losing that buffer's delay.
+set input_hold_floor 40.0
+set input_removed    {}
+set input_ports [get_ports -filter "direction == input" {m_axi_* s_axil_*}]
+for {set round 0} {$round < 10} {incr round} {
+    set candidates {}
+    foreach path [find_timing_paths -from $input_ports -path_delay min -group_path_count 20000 \
+                      -endpoint_path_count 1 -slack_min $input_hold_floor] {
+        set slack    [get_property $path slack]
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin     [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set iterm   [sta::sta_to_db_pin $pin]
+            if {$previous ne "" && [string match *dbITerm* $iterm] && [get_property $pin direction] eq "output"} {
+                set inst [$iterm getInst]
+                if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend candidates [list $inst [expr {$slack - ($arrival - $previous)}]]
+                    break
+                }
+            }
+            set previous $arrival
+        }
+    }
+    set chosen [dict create]
+    foreach candidate $candidates {
+        lassign $candidate inst left
+        set loads [llength [net_loads [[$inst findITerm Y] getNet]]]
+        if {$left > $input_hold_floor && $loads == 1} {
+            dict set chosen [$inst getName] $inst
+        }
+    }
+    puts "input paths, round $round: [llength $candidates] over $input_hold_floor ps of hold with a hold buffer, [dict size $chosen] taken out"
+    if {![dict size $chosen]} {
+        break
+    }
+    # remove_buffers breaks the incremental global route here (GRT-0703),
+    # so each buffer's loads move to its input net as in the trim above.
+    dict for {name inst} $chosen {
+        remove_element $inst
+    }
+    lappend input_removed {*}[dict keys $chosen]
+}
+puts "input paths: [llength $input_removed] hold buffers taken out"
 
 # ----------------------------------------------------------------------------
 # Hold endpoints left by repair
@@ -256,6 +426,198 @@ for {set round 0} {$round < 12} {incr round} {
     }
 }
 close $hold_report
+
+# ----------------------------------------------------------------------------
+# Engine port minimum budgets
+# ----------------------------------------------------------------------------
+
+# An engine output must stay put until the engine's mean clock arrival, and
+# an input must not change before it (Baroque-BP Specification, section
+# 8.5). Flat timing meets hold through the engine's own clock-to-output, but
+# the top's register after each engine's scan_out was clocked up to 83 ps
+# after that time (run top_signoff_4). A pin under the target at a repair
+# corner gets one delay buffer on the top's side a round, for up to eight
+# rounds, while its paths keep the setup reserve and its 300 ps maximum
+# keeps the budget reserve at the slow corner.
+set budget_target  5.0
+set budget_reserve 40.0
+set budget_max     300.0
+set budget_period  937.5
+set budget_keep    30.0
+
+proc clock_pin_arrival {pin corner min_max} {
+    set vertex [lindex [$pin vertices] 0]
+    set found  ""
+    set paths  [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]} {
+            continue
+        }
+        if {$path_corner eq $corner && $clock eq "clk"} {
+            set found [sta::time_sta_ui [$path arrival]]
+        }
+    }
+    $paths finish
+    return $found
+}
+
+proc engine_tree_path {corner kind} {
+    set text  [read [open [engine_liberty $corner]]]
+    set start [string first "${kind}_clock_tree_path" $text]
+    if {$start < 0 || ![regexp -start $start {values\("([^",]*)} $text -> value]} {
+        error "no ${kind}_clock_tree_path in [engine_liberty $corner]"
+    }
+    return [expr {$value * [engine_time_unit $text]}]
+}
+
+# Mean register clock arrival of every engine at one corner, in ps
+proc engine_means {corner} {
+    set insertion [expr {([engine_tree_path $corner min] + [engine_tree_path $corner max]) / 2.0}]
+    set means [dict create]
+    sta::worst_slack_cmd max
+    foreach engine [find_engines] {
+        set name  [string map {\\ ""} [$engine getName]]
+        set pin   [get_pins $name/clk]
+        set early [clock_pin_arrival $pin $corner min]
+        set late  [clock_pin_arrival $pin $corner max]
+        if {$early eq "" || $late eq ""} {
+            error "eco: no clock arrival at [$engine getName]/clk at the $corner corner"
+        }
+        dict set means $name [expr {($early + $late) / 2.0 + $insertion}]
+    }
+    return $means
+}
+
+# Budget slack of every engine signal pin under the target at one corner:
+# a list of {pin direction slack}
+proc budget_misses {corner target} {
+    set misses {}
+    set means  [engine_means $corner]
+    foreach engine [find_engines] {
+        set name [string map {\\ ""} [$engine getName]]
+        set mean [dict get $means $name]
+        foreach iterm [$engine getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+                continue
+            }
+            set pin [get_pins $name/[[$iterm getMTerm] getName]]
+            if {[$iterm isInputSignal]} {
+                set paths [find_timing_paths -to $pin -path_delay min -scenes $corner -group_path_count 1]
+                if {![llength $paths]} {
+                    continue
+                }
+                set arrival [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+                set slack   [expr {$arrival - $mean}]
+                set direction input
+            } else {
+                set paths [find_timing_paths -through $pin -path_delay min -scenes $corner -group_path_count 1]
+                if {![llength $paths]} {
+                    continue
+                }
+                set path  [lindex $paths 0]
+                set slack ""
+                foreach point [get_property $path points] {
+                    if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+                        set slack [expr {[get_property $path slack] + $mean - [get_property $point arrival]}]
+                    }
+                }
+                if {$slack eq ""} {
+                    continue
+                }
+                set direction output
+            }
+            if {$slack < $target} {
+                lappend misses [list [get_full_name $pin] $direction $slack]
+            }
+        }
+    }
+    return $misses
+}
+
+# The part of the 300 ps maximum left at one pin, in ps
+proc budget_max_left {name direction mean corner} {
+    global budget_max budget_period
+    set pin [get_pins $name]
+    if {$direction eq "input"} {
+        set paths [find_timing_paths -to $pin -path_delay max -scenes $corner -group_path_count 1]
+        if {![llength $paths]} {
+            return $budget_max
+        }
+        set arrival [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+        return [expr {$budget_max - ($arrival - $mean)}]
+    }
+    set paths [find_timing_paths -through $pin -path_delay max -scenes $corner -group_path_count 1]
+    if {![llength $paths]} {
+        return $budget_max
+    }
+    set path [lindex $paths 0]
+    foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq $name} {
+            set required [expr {[get_property $point arrival] + [get_property $path slack]}]
+            return [expr {$budget_max - ($mean + $budget_period - $required)}]
+        }
+    }
+    return $budget_max
+}
+
+set budget_report [open $report_dir/6_eco.budget w]
+set budget_count 0
+for {set round 0} {$round < 8} {incr round} {
+    set pins [dict create]
+    foreach corner $repair_corners {
+        foreach miss [budget_misses $corner $budget_target] {
+            lassign $miss name direction slack
+            if {![dict exists $pins $name] || $slack < [lindex [dict get $pins $name] 1]} {
+                dict set pins $name [list $direction $slack $corner]
+            }
+        }
+    }
+    set plan {}
+    set slow_corner [lindex $repair_corners 0]
+    set slow_means  [engine_means $slow_corner]
+    dict for {name entry} $pins {
+        lassign $entry direction slack corner
+        set left  [budget_max_left $name $direction [dict get $slow_means [lindex [split $name /] 0]] $slow_corner]
+        set setup [get_property [get_pins $name] slack_max]
+        set kept [expr {$setup < $budget_reserve || $left < $budget_keep}]
+        puts $budget_report [format "round %d  %-50s %-6s %7.1f ps at %s  setup %7.1f ps  maximum left %7.1f ps%s" \
+            $round $name $direction $slack $corner $setup $left [expr {$kept ? "  kept: reserve" : ""}]]
+        if {!$kept} {
+            lappend plan [list $name $direction]
+        }
+    }
+    puts "engine budgets, round $round: [dict size $pins] pins under $budget_target ps, [llength $plan] delay buffers"
+    if {![llength $plan]} {
+        break
+    }
+    foreach item $plan {
+        lassign $item name direction
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set net   [$iterm getNet]
+        if {$direction eq "input"} {
+            set loads [list [get_pins $name]]
+            set place [net_driver $net]
+        } else {
+            set loads {}
+            set place ""
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                    set place [$load getInst]
+                }
+            }
+        }
+        if {![llength $loads] || $place eq ""} {
+            continue
+        }
+        insert_buffer -buffer_cell $hold_cell -load_pins $loads -location [inst_center $place] \
+            -buffer_name budget_eco_$budget_count -net_name budget_eco_net_$budget_count
+        incr budget_count
+    }
+}
+close $budget_report
 
 # Only new and resized cells move.
 set touched {}

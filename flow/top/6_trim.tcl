@@ -308,6 +308,212 @@ close $stack_report
 puts "trim: $cut_count grid vias taken out under [llength $markers] M3 supply markers"
 
 # ----------------------------------------------------------------------------
+# Single-cut stacks where the grid lost its M3 pads
+# ----------------------------------------------------------------------------
+
+# The pads taken out by the ECO stage and above left the rails of the west
+# block up to 13 um from the nearest stack, and the drop there broke the IR
+# limit (VDD 2.67%, VSS 3.39% in run top_signoff_4). Each stack without
+# its M2-M3 and M3-M4 cuts gets them back as single cuts (the tech LEF's
+# VIA23 and VIA34, whose 18 x 34 nm M3 pad meets the deck's 504 nm2
+# minimum area) on M3 tracks under its M4 pad that the routed wires leave
+# free: no M3 shape of a signal net on the track within 120 nm of the
+# rail, and none ending or turning on the tracks beside it within that
+# reach. A stack left without a cut tries again at reaches nearer the
+# deck's rules: 57 nm on the track (31 nm end to end past the 34 nm pad,
+# and a margin) and 47 nm beside it. Chosen tracks stand at least three
+# tracks apart. Lengths are in database units (1,000 per um).
+if {$dbu != 1000} {
+    error "trim: the grid repair expects 1000 database units per um, not $dbu"
+}
+set tech      [ord::get_db_tech]
+set m3_reach  120
+set m3_pitch  36
+set m3_offset 9
+set near_track_reach 57
+set near_side_reach  47
+
+proc add_m3_rect {x0 y0 x1 y1} {
+    global m3_shapes
+    for {set bucket [expr {$y0 / 1000}]} {$bucket <= $y1 / 1000} {incr bucket} {
+        dict lappend m3_shapes $bucket [list $x0 $y0 $x1 $y1]
+    }
+}
+
+proc via_m3_box {via} {
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M3"} {
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return {}
+}
+
+# Stacks without their lower cuts
+set sites {}
+foreach net_name {VDD VSS} {
+    set lower [dict create]
+    set upper {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            set via_name [expr {$via ne "NULL" ? [$via getName] : [[$box getTechVia] getName]}]
+            if {[string match VIA34* $via_name]} {
+                dict set lower [$box getViaXY] 1
+            } elseif {[string match VIA45* $via_name]} {
+                lappend upper [list [$box getViaXY] $swire]
+            }
+        }
+    }
+    foreach item $upper {
+        lassign $item xy swire
+        if {![dict exists $lower $xy]} {
+            lappend sites [list $net_name {*}$xy $swire]
+        }
+    }
+}
+
+# M3 shapes of the routed signal nets, by 1 um bands in y
+set m3_shapes [dict create]
+set via_boxes [dict create]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $opcode [list \
+            $odb::dbWireDecoder_PATH - \
+            $odb::dbWireDecoder_SHORT {
+                set layer [[$decoder getLayer] getName]
+                set last ""
+            } \
+            $odb::dbWireDecoder_JUNCTION {
+                set layer [[$decoder getLayer] getName]
+                set last [$wire getCoord [$decoder getJunctionValue]]
+            } \
+            $odb::dbWireDecoder_POINT - \
+            $odb::dbWireDecoder_POINT_EXT {
+                if {$opcode == $odb::dbWireDecoder_POINT} {
+                    set point [lrange [$decoder getPoint] 0 1]
+                } else {
+                    set point [lrange [$decoder getPoint_ext] 0 1]
+                }
+                if {$layer eq "M3" && $last ne ""} {
+                    lassign $last xa ya
+                    lassign $point xb yb
+                    add_m3_rect [expr {min($xa, $xb) - 9}] [expr {min($ya, $yb) - 20}] \
+                        [expr {max($xa, $xb) + 9}] [expr {max($ya, $yb) + 20}]
+                }
+                set last $point
+            } \
+            $odb::dbWireDecoder_VIA - \
+            $odb::dbWireDecoder_TECH_VIA {
+                if {$opcode == $odb::dbWireDecoder_VIA} {
+                    set via [$decoder getVia]
+                } else {
+                    set via [$decoder getTechVia]
+                }
+                set via_name [$via getName]
+                if {![dict exists $via_boxes $via_name]} {
+                    dict set via_boxes $via_name [list [via_m3_box $via] \
+                        [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+                }
+                lassign [dict get $via_boxes $via_name] box top bottom
+                if {$box ne "" && $last ne ""} {
+                    lassign $last x y
+                    lassign $box bx0 by0 bx1 by1
+                    add_m3_rect [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]
+                }
+                set layer [expr {$layer eq $top ? $bottom : $top}]
+            } \
+            $odb::dbWireDecoder_RECT {
+                # A patch is taken as 120 nm square around its point.
+                if {$layer eq "M3" && $last ne ""} {
+                    lassign $last x y
+                    add_m3_rect [expr {$x - 60}] [expr {$y - 60}] [expr {$x + 60}] [expr {$y + 60}]
+                }
+            } \
+        ]
+    }
+}
+
+# Free tracks and the new cuts
+proc free_tracks {near cx cy track_reach side_reach} {
+    global m3_pitch m3_offset
+    set chosen {}
+    set first [expr {int(ceil(($cx - 237 - $m3_offset) / double($m3_pitch)))}]
+    for {set track $first} {$m3_offset + $m3_pitch * $track <= $cx + 237} {incr track} {
+        set x [expr {$m3_offset + $m3_pitch * $track}]
+        if {[llength $chosen] && $x - [lindex $chosen end] < 3 * $m3_pitch} {
+            continue
+        }
+        set free 1
+        foreach rect $near {
+            lassign $rect rx0 ry0 rx1 ry1
+            if {$rx1 <= $x - 45 || $rx0 >= $x + 45} {
+                continue
+            }
+            if {$rx1 > $x - 27 && $rx0 < $x + 27} {
+                set reach $track_reach
+            } elseif {$ry0 <= $cy - $side_reach && $ry1 >= $cy + $side_reach} {
+                continue
+            } else {
+                set reach $side_reach
+            }
+            if {$ry1 >= $cy - $reach && $ry0 <= $cy + $reach} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend chosen $x
+        }
+    }
+    return $chosen
+}
+
+set via23 [$tech findVia VIA23]
+set via34 [$tech findVia VIA34]
+set restored_sites 0
+set restored_cuts 0
+set near_sites 0
+set stack_report [open $report_dir/6_trim.restored w]
+foreach site $sites {
+    lassign $site net_name cx cy swire
+    set near {}
+    for {set bucket [expr {($cy - $m3_reach) / 1000}]} {$bucket <= ($cy + $m3_reach) / 1000} {incr bucket} {
+        if {[dict exists $m3_shapes $bucket]} {
+            lappend near {*}[dict get $m3_shapes $bucket]
+        }
+    }
+    set chosen [free_tracks $near $cx $cy $m3_reach $m3_reach]
+    set reach wide
+    if {![llength $chosen]} {
+        set chosen [free_tracks $near $cx $cy $near_track_reach $near_side_reach]
+        set reach near
+        incr near_sites [expr {[llength $chosen] > 0}]
+    }
+    foreach x $chosen {
+        odb::dbSBox_create $swire $via23 $x $cy STRIPE
+        odb::dbSBox_create $swire $via34 $x $cy STRIPE
+    }
+    puts $stack_report [format "%s stack at (%.3f, %.3f): %d single cuts (%s reach)" $net_name \
+        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [llength $chosen] $reach]
+    incr restored_cuts [llength $chosen]
+    incr restored_sites [expr {[llength $chosen] > 0}]
+}
+close $stack_report
+puts "trim: $restored_cuts single-cut stacks at $restored_sites of [llength $sites] grid stacks without M3 pads, $near_sites of them at the near reach"
+
+# ----------------------------------------------------------------------------
 # Save and report
 # ----------------------------------------------------------------------------
 

@@ -159,15 +159,21 @@ The clock
 insertion is about 1,050 ps at the slow corner in every region, set by the
 corridor trunk's delay to engine 5, and shortening the trunk has not been
 tried. Four top mutants and one engine mutant survive (run
-engine_signoff_6); the engine's release run engine_release_1 drew three
-survivors, 90, 91 and 105, of which the engine bench catches 90 and 105
-on RTL copies (commit 1e28655); why the release run's draw left them
-has not been read. For the top's the
+engine_signoff_6). The engine's release run engine_release_1 drew three
+survivors, 90, 91 and 105, because at a release only the design's own
+bench counts, and for the engine that is the top's bench, which reaches
+the engine only through its taps. The engine bench catches 90 (test
+`bus`) and 105 (test `write`) in the same draw (run engine_mutants_1,
+`runs/excerpts/bp_engine_mutants_1.txt`). For the top's the
 record names why no input at the top reaches a difference
-(`runs/excerpts/bp_top_mutants.txt`). The engine's (91, its reset pin stuck
-inactive in the reset of view lane 0) changes no engine output under a
-reset of two cycles or more, and the top holds the engine's reset for at
-least 15 (`runs/engine_route_4.rst`, section 4). A fifth top survivor of an
+(`runs/excerpts/bp_top_mutants.txt`). The engine's 91 (`reset_n_pin`
+stuck at 1 in `!reset_n_pin`; Yosys names the engine's one reset net
+after view lane 0's reset input) reaches only the row control's post-stage
+enable and its load flag, and differs from the design only in a reset
+cycle: the next reset edge overwrites the flag, and in a one-cycle reset
+no voxel is in flight and `vox_data` is 0, so no engine output changes.
+The top holds the engine's reset for at least 15 cycles
+(`runs/engine_route_4.rst`, section 4). A fifth top survivor of an
 earlier draw (18, a return stage of an engine chain stuck at 1) is caught
 by the bench since commit f02ad7b (`make ci` of commit a033b9a). The
 hand-off views of both levels were built by `make handoff` from the
