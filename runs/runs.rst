@@ -64,9 +64,9 @@ top_signoff_3          bp_top     sign-off     -58.0       -66.3      -26.3    n
 top_route_7 trim       bp_top     7_finish     -62.0       -74.2      +0.1     n/a       23     n/a     7c56778
 top_signoff_4          bp_top     sign-off     -58.0       -66.3      +0.1     n/a       0      n/a     7c56778
 top_signoff_5          bp_top     sign-off     -58.0       -66.3      +0.1     n/a       0      n/a     bf53995
-top_route_8 grid       bp_top     7_finish     -62.0       -74.2      +0.1     n/a       23     n/a     tree before b
-top_route_8 ECO a      bp_top     7_finish     +16.2       0          -1.2     n/a       43     n/a     tree before b
-top_route_8a (part)    bp_top     sign-off     +3.8        0          -1.2     n/a       19     n/a     tree before b
+top_route_8 grid       bp_top     7_finish     -62.0       -74.2      +0.1     n/a       23     n/a     tree before 9c2cee7
+top_route_8 ECO a      bp_top     7_finish     +16.2       0          -1.2     n/a       43     n/a     tree before 9c2cee7
+top_route_8a (part)    bp_top     sign-off     +3.8        0          -1.2     n/a       19     n/a     tree before 9c2cee7
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
