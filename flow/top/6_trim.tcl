@@ -6,7 +6,8 @@
 # is measured only after that route. The changes here keep every wire as
 # routed: threshold-voltage swaps (a cell's footprint and pins are the same
 # in every flavour) of the clk_cfg delay buffers and of cells on paths
-# that miss hold, and the removal of the M3 pads of grid via stacks under
+# that miss hold or setup, single-cut grid stacks on free M3 tracks, and
+# the removal of the M3 pads of grid via stacks under
 # the route's remaining M3 supply markers. Slew was tried the same way, by
 # making the drivers of the nets over the limit SLVT: 6 drivers took the
 # pins over 95% of the limit from 12 to 11 and left the worst (371 ps on
@@ -207,6 +208,16 @@ for {set round 0} {$round < 8} {incr round} {
             dict set chosen $name $inst
         }
     }
+    # A cell already one flavour slower takes a second step (LVT to RVT)
+    # once no other cell is left on the failing paths: in attempt a of run
+    # top_route_8 the rounds stopped at -1.2 ps with none left.
+    if {![dict size $chosen]} {
+        foreach corner $repair_corners {
+            dict for {name inst} [hold_candidates $corner $hold_setup_reserve [dict create]] {
+                dict set chosen $name $inst
+            }
+        }
+    }
     if {![dict size $chosen]} {
         break
     }
@@ -234,6 +245,114 @@ puts $hold_report [format "end: hold %.1f / %.1f ps, setup %.1f / %.1f ps (slow 
 close $hold_report
 puts [format "trim: %d cells one flavour slower for hold; hold %.1f / %.1f ps, setup %.1f / %.1f ps (slow / fast)" \
     $hold_swaps $hold_slow $hold_fast $setup_slow $setup_fast]
+
+# ----------------------------------------------------------------------------
+# Setup by threshold voltage
+# ----------------------------------------------------------------------------
+
+# The ECO stage's hold repair can leave a few setup paths short once
+# routed: -8.3 ps at engine 0's column_data[108], behind ten hold and
+# fanout buffers from m_axi_bready, in attempt b of run top_route_8. Each
+# failing path's cells whose own hold slack keeps the hold reserve go one
+# flavour faster (RVT to LVT, LVT to SLVT), two cells a path and a round,
+# those with the most hold first, for up to six rounds. A round that takes
+# hold under zero, or under where it was, at either corner is undone, and
+# the rounds stop.
+set setup_hold_reserve 20.0
+proc faster {vt} {
+    return [dict get {R L L SL} $vt]
+}
+
+proc setup_candidates {corner reserve} {
+    set path_pins {}
+    foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        set pins {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend pins $pin
+            }
+        }
+        lappend path_pins $pins
+    }
+    set chosen [dict create]
+    foreach pins $path_pins {
+        set cells {}
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {![string match *dbITerm* $iterm]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[[$inst getMaster] isBlock] || [dict exists $chosen $name] ||
+                [string match clk* $name] || [string match clock_* $name] || [flavour $inst] ni {R L}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set master [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_[faster [flavour $inst]]]
+            if {[[ord::get_db] findMaster $master] eq "NULL"} {
+                continue
+            }
+            set hold [get_property $pin slack_min]
+            if {$hold eq "INF"} {
+                lappend cells [list 1e9 $inst]
+            } elseif {$hold > $reserve} {
+                lappend cells [list $hold $inst]
+            }
+        }
+        foreach entry [lrange [lsort -real -decreasing -index 0 $cells] 0 1] {
+            dict set chosen [[lindex $entry 1] getName] [lindex $entry 1]
+        }
+    }
+    return $chosen
+}
+
+set setup_report [open $report_dir/6_trim.setup w]
+set setup_swaps 0
+for {set round 0} {$round < 6} {incr round} {
+    lassign [trim_slacks] hold_slow setup_slow hold_fast setup_fast
+    puts $setup_report [format "round %d: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast)" \
+        $round $setup_slow $setup_fast $hold_slow $hold_fast]
+    if {$setup_slow >= 0 && $setup_fast >= 0} {
+        break
+    }
+    set chosen [dict create]
+    foreach corner $repair_corners {
+        dict for {name inst} [setup_candidates $corner $setup_hold_reserve] {
+            dict set chosen $name $inst
+        }
+    }
+    if {![dict size $chosen]} {
+        break
+    }
+    set undo {}
+    dict for {name inst} $chosen {
+        set vt [flavour $inst]
+        lappend undo [list $inst $vt]
+        set_flavour $inst [faster $vt]
+        puts $setup_report "  $name [[$inst getMaster] getName]"
+    }
+    lassign [trim_slacks] new_hold_slow new_setup_slow new_hold_fast new_setup_fast
+    if {$new_hold_slow < min($hold_slow, 0.0) || $new_hold_fast < min($hold_fast, 0.0)} {
+        foreach entry $undo {
+            set_flavour {*}$entry
+        }
+        puts $setup_report "  undone: hold [format %.1f / %.1f $new_hold_slow $new_hold_fast] ps"
+        break
+    }
+    incr setup_swaps [llength $undo]
+}
+lassign [trim_slacks] hold_slow setup_slow hold_fast setup_fast
+puts $setup_report [format "end: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast), %d cells one flavour faster" \
+    $setup_slow $setup_fast $hold_slow $hold_fast $setup_swaps]
+close $setup_report
+puts [format "trim: %d cells one flavour faster for setup; setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast)" \
+    $setup_swaps $setup_slow $setup_fast $hold_slow $hold_fast]
 
 # ----------------------------------------------------------------------------
 # Grid via stacks under the route's M3 supply markers
