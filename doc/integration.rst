@@ -160,29 +160,30 @@ from.
 .. begin flat timing figures
 
 The figures below come from ``make check-flat-timing`` on sign-off runs
-engine_release_1 and top_signoff_4 (commit 7c56778), whose output is in
-``runs/excerpts/bp_top_flat_timing_4.txt``. Arrivals count from the
+engine_release_1 and top_signoff_7 (commit 4416603), whose output is in
+``runs/excerpts/bp_top_flat_timing_7.txt``. Arrivals count from the
 engine's mean clock arrival, as the budgets do.
 
 =====================================  ======  ======  ==================================================
 Budget                                 Mode    Corner  Measured
 =====================================  ======  ======  ==================================================
-Engine inputs, worst of six copies     func    slow    367.1 ps at engine 5 (``tile_data``, 14 of 276
-                                                       pins over) against 300 ps; 296.1 ps at worst in
+Engine inputs, worst of six copies     func    slow    359.1 ps at engine 5 (``tile_data``, 8 of 276
+                                                       pins over) against 300 ps; 287.5 ps at worst in
                                                        the other five
-Engine outputs, worst of six copies    func    slow    292.2 ps at engine 1 against 300 ps: met
-Engine inputs, minimum                 func    fast    -12.3 ps at engine 3's ``scan_in`` and -3.6 ps at
-                                                       its ``tile_valid`` against 0 ps
-Engine outputs, minimum                func    slow    -83.0 ps at engine 0's ``scan_out`` and -14.7 ps
-                                                       at its ``vox_data`` against 0 ps
-Top ports, setup                       func    slow    -58.0 ps at ``m_axi_rdata[105]`` (2 ports miss)
-Whole strip, hold                      func    fast    +0.1 ps: met (also at the slow corner)
-Whole strip, setup and hold            shift   slow    setup +876.2 ps, hold +0.1 ps: met
+Engine outputs, worst of six copies    func    slow    310.4 ps at engine 1's ``vox_valid`` against
+                                                       300 ps; 275.4 ps at worst in the other five
+Engine inputs and outputs, minimum     func    fast    +5.9 ps at engine 3's inputs against 0 ps: met
+                                                       at every copy in both modes
+Top ports, setup                       func    slow    met
+Whole strip, setup and hold            func    slow    setup +9.3 ps, hold +4.9 ps: met
+Whole strip, setup and hold            func    fast    setup +239.4 ps, hold +0.2 ps: met
+Whole strip, setup and hold            shift   slow    setup +878.4 ps, hold +4.9 ps: met
 =====================================  ======  ======  ==================================================
 
-Flat timing itself meets hold at both corners in both modes, so the
-negative minima of the engine pins are the budgets' own margin, which the
-top's first register after each engine output does not keep.
+The top's ECO stage puts delay buffers on its side of the engine pins
+whose minimum budget it finds short, counted from the engine's mean clock
+arrival as here, which met every minimum (run top_signoff_4 had them down
+to -83.0 ps at engine 0's ``scan_out``).
 
 .. end flat timing figures
 

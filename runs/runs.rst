@@ -67,6 +67,10 @@ top_signoff_5          bp_top     sign-off     -58.0       -66.3      +0.1     n
 top_route_8 grid       bp_top     7_finish     -62.0       -74.2      +0.1     n/a       23     n/a     tree before 9c2cee7
 top_route_8 ECO a      bp_top     7_finish     +16.2       0          -1.2     n/a       43     n/a     tree before 9c2cee7
 top_route_8a (part)    bp_top     sign-off     +3.8        0          -1.2     n/a       19     n/a     tree before 9c2cee7
+top_route_8 ECO b      bp_top     7_finish     -8.3        -11.1      +0.2     n/a       24     n/a     tree before 4416603
+top_signoff_6          bp_top     sign-off     -8.3        -11.1      +0.2     n/a       0      n/a     tree before 4416603
+top_route_8 finish     bp_top     7_finish     +9.3        0          +0.2     n/a       24     n/a     4416603
+top_signoff_7          bp_top     sign-off     +9.3        0          +0.2     n/a       0      n/a     4416603
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks

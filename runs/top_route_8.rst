@@ -165,3 +165,116 @@ Attempt b changes the ECO stage as follows:
   its driver gets a BUFx12f repeater midway (30 nets on the database of
   attempt a, the two slew misses among them).
 - Only the early port registers get a clock buffer.
+
+6. Attempt b, ECO stage and trim
+================================
+
+The stage put in 2 clock buffers (``pack_data[122]`` and ``[119]``, 57.1
+and 48.2 ps before the port mean), 28 repeaters on nets over 170 um, 329
+hold buffers in its repair, took out 243 hold buffers on input paths in
+three rounds, and put 159 delay buffers at the engines' pins. It changed
+995 cells and 1,980 nets and ended at 24 markers after 5,650 s:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      29,160
+1      4,319
+2      3,476
+3      194
+4      47
+5      24
+6      24
+=====  ==========
+
+Every one of the 24 is on M3 between a signal net and a grid pad (16
+spacings and 8 shorts), and no marker lies between signal nets. The trim
+stage made one ``clk_cfg`` delay buffer SLVT and 182 cells one flavour
+slower, which took hold from -1.0 and -10.2 ps to +4.9 and +0.2 ps (slow
+and fast), took out 48 grid cuts under the 24 markers and put 686 single
+cuts at 310 of 324 stacks, 59 of them at the nearer reach. Setup was
+-8.3 ps at the slow corner (2 endpoints).
+
+7. Sign-off of attempt b
+========================
+
+Run top_signoff_6 (``signoff run signoff/bp_top.toml -j 12 --record``,
+``excerpts/bp_top_signoff_6.txt``) judged the layout of section 6. It
+passed 25 checks and failed ``ir`` only because nothing failed under its
+pending row any more; ``slack``, ``clocks`` and ``electrical`` stayed open.
+
+=====================  ========================  ===========================
+Check                  top_signoff_4             top_signoff_6
+=====================  ========================  ===========================
+Setup                  -58.0 ps (2 endpoints)    -8.3 ps (2 endpoints,
+                                                 ``m_axi_bready`` to engine
+                                                 0's ``column_data[108]``)
+Hold                   +0.1 ps                   +0.2 ps
+IR, VDD and VSS        2.67% and 3.39%           2.14% and 1.71%: pass
+Routing, LVS, DRC      pass                      pass
+Port skew              51.7 ps (1 register)      24.3 ps: pass
+Clock slew, TT         75.0 ps (6 pins)          70.2 ps (1 pin)
+Slew                   9 pins, 370.9 ps          6 pins, 518.4 ps
+                                                 (``wire13990/A``)
+Power                  460.4 mW                  460.3 mW
+=====================  ========================  ===========================
+
+The slew misses are the two long nets of section 4 again. In attempt b the
+repeater step runs after ``repair_design`` and before the setup repair,
+and the net that reaches ``wire13990`` is made by that later repair (a
+BUFx2 at (88.8, 89.6) um driving 146.6 um of M2 and 104.9 um of M3 to
+(198.8, 17.0) um), so the step did not see it. Moving the step after the
+repair is the fix; it needs the ECO stage's route again (about 95
+minutes) and was not run.
+
+8. Setup step in the trim stage
+===============================
+
+The setup miss of section 7 comes from the ECO stage's hold buffers on
+the fanout of ``m_axi_bready``'s register. The trim stage now makes the
+cells of each failing setup path one flavour faster where their own hold
+keeps 20 ps, two a path and a round, and undoes a round that takes hold
+below zero. On the database of attempt b it swapped 4 cells and took
+setup from -8.3 to +9.3 ps at the slow corner with hold unchanged (+4.9
+and +0.2 ps), and ``make top-finish`` built the finished layout again
+from it.
+
+9. Sign-off of the finished top
+===============================
+
+Run top_signoff_7 (``signoff run signoff/bp_top.toml -j 14 --record``,
+``excerpts/bp_top_signoff_7.txt``) judged the layout of section 8, with
+the pending rows of ``ir`` and ``slack`` taken out. Setup is +9.3 ps at
+the slow corner and hold +0.2 ps at the fast corner; IR drop, routing,
+LVS, DRC, port skew and the rest pass as in run top_signoff_6.
+``electrical`` (6 slew pins, worst 518.4 ps) and ``clocks`` (clock slew
+70.2 ps at the typical corner on one scan stage) stay open under their
+pending rows. The sign-off power is 460.3 mW.
+
+10. Flat timing
+===============
+
+``make check-flat-timing`` on runs engine_release_1 and top_signoff_7
+(``excerpts/bp_top_flat_timing_7.txt``) meets setup and hold at both
+corners in both modes: func setup +9.3 ps slow and +239.4 ps fast, hold
++4.9 ps slow and +0.2 ps fast, shift setup +878.4 ps. Every engine
+minimum budget is met (worst +5.9 ps at engine 3's inputs, fast corner),
+where run top_signoff_4 had them down to -83.0 ps. Two maxima miss: engine
+5's ``tile_data`` inputs (359.1 ps against 300 ps on 8 of 276 pins, the
+long nets of section 7) and engine 1's ``vox_valid`` output (310.4 ps;
+292.2 ps in run top_signoff_4). The ECO stage put no delay buffer on that
+output, and which change of its repair or route lengthened the path has
+not been read.
+
+11. Next
+========
+
+- The repeater step for nets over 170 um runs before the ECO stage's
+  setup repair, which made the two long nets of section 7; it is to run
+  after that repair, ahead of the route (about 95 minutes of ECO route).
+- The scan stage under engine 3, 93 um from its leaf buffer, needs a
+  nearer leaf rather than a buffer of its own (section 4).
+- Engine 1's ``vox_valid`` path to its tap register is to be read.
+- The ``clk_cfg`` offset is +37.0 ps at the fast corner after the trim
+  stage, against the floorplan's 30 ps; hold is met on both sides.
+- The clock insertion is still about 1,030 ps at the slow corner.

@@ -16,7 +16,7 @@ all) in a row along a strip of 997.8 by 211.4 um.
 
 ![Routed bp_engine, run engine_route_4](runs/bp_engine_final.png)
 
-![Finished bp_top with its six engines as abstracts, run top_route_7 after its trim stage (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
+![Finished bp_top with its six engines as abstracts, run top_route_8 after its trim stage (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
 
 The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
 engine_signoff_6 of commit f02ad7b, on the engine rebuilt by make in run
@@ -27,28 +27,26 @@ with 29 checks passed under signoff 1.6d (run engine_release_1,
 
 The top is **not signed off**. Its RTL registers every engine scan chain
 in each column it passes and sends the far engines' tile bus and results
-through a mid-strip station. Run top_route_7 (commit 7c56778) built it by
-make from the sources to GDS: the route stage mends hold on global
-routes; the ECO stage repairs on the extracted route, takes out the grid
-cuts within 3 um of the route stage's 224 markers and routes every wire
-again from the guides, which left 23 markers; and a new trim stage, which
-changes no wire, swaps threshold voltages for the `clk_cfg` offset and
-for hold (142 cells) and takes out the grid pads under the route's M3
-supply markers. Its sign-off run top_signoff_4 passed routing, LVS,
-DRC, parasitics, hold at every corner, gate-level simulation, mutants and
-the rest, and leaves five checks open, each listed in `signoff/pending`
-with its cause: `slack` (setup -58.0 ps at the two inputs
-`m_axi_rdata[105]` and `[94]`, slow corner), `electrical` (9 pins over
-the 320 ps slew limit on the tile-bus nets to engine 5), `ir` (VDD 2.67%
-and VSS 3.39% against 2.25%, where the ECO stage took out grid cuts),
-and `clocks` (port skew 51.7 ps against 46.9 ps at one port register,
-clock slew 75.0 ps against 60 ps at the typical corner on 6 pins); with
-the two pending rows that had nothing left to fail under them (`lvs`,
-`routing`) removed, run top_signoff_5 of commit bf53995 gives SIGNOFF
-OPEN with the same figures. Flat timing
-across both levels and the engine port budget are not met either (see
-the table). Release 1.0 goes out from this layout without sign-off of
-the top, with every miss listed below and in `signoff/pending`.
+through a mid-strip station. Run top_route_8 (flow of commit 4416603)
+built its ECO, trim and finish stages again by make on the route of run
+top_route_7 (commit 7c56778, whose route stage is unchanged). The ECO
+stage now buffers the clocks of port registers clocked early, puts
+repeaters on nets over 170 um, takes 243 surplus hold buffers off the
+input paths (most of them in the crowded south-west corner, where they
+had caused signal shorts) and pads the engines' minimum port budgets, and
+its route left 24 markers, all between a signal wire and a grid pad. The
+trim stage takes those pads out, puts single-cut grid stacks back where
+the ECO stage took grid cuts out, and swaps threshold voltages for the
+`clk_cfg` offset, hold and setup. Its sign-off run top_signoff_7 passes
+27 checks (SIGNOFF OPEN), among them setup and hold at every corner, routing, LVS, DRC,
+static IR drop (VDD 2.14%, VSS 1.71%) and gate-level simulation, and
+leaves two open under their pending rows: `electrical` (6 pins over the
+320 ps slew limit on two nets of about 190 um, worst 518.4 ps) and
+`clocks` (clock slew 70.2 ps against 60 ps at the typical corner on one
+scan stage). Flat timing across both levels is met in both modes at both
+corners, and the engine port budget holds at every copy but two maxima
+(see the table). Release 1.0 goes out from this layout without sign-off
+of the top, with every miss listed below and in `signoff/pending`.
 
 ## Status
 
@@ -68,25 +66,25 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_6, f02ad7b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off, every check | PASS | SIGNOFF OPEN: 25 checks passed; `slack`, `electrical`, `ir` and `clocks` open under their pending rows (top_signoff_4 gave the same figures, with two stale rows) | top_signoff_5, bf53995 | open |
-| Top setup, sign-off | >= 0 | -58.0 ps at 2 endpoints, the inputs `m_axi_rdata[105]` and `[94]`, slow corner | top_signoff_4, 7c56778 | open |
-| Top hold, sign-off | >= 0 | met at the slow, typical and fast corners (-26.3 ps fast at 97 clk-to-`clk_cfg` endpoints before the trim stage, top_signoff_3) | top_signoff_4, 7c56778 | met |
+| Top sign-off, every check | PASS | SIGNOFF OPEN: 27 checks passed; `electrical` and `clocks` open under their pending rows | top_signoff_7, 4416603 | open |
+| Top setup, sign-off | >= 0 | +9.3 ps at the slow corner (-58.0 ps in top_signoff_4, -8.3 ps in top_signoff_6 before the trim stage's setup step) | top_signoff_7, 4416603 | met |
+| Top hold, sign-off | >= 0 | +0.2 ps at the fast corner, met at every corner | top_signoff_7, 4416603 | met |
 | Top setup, slow corner, global route | >= 0 | -10.9 ps before repair, +10.1 ps after it, -4.0 ps at 1 endpoint after the hold mend (-310.2 and -233.3 ps in top_route_3) | top_route_7, 2195403 | open |
 | Top hold, global route | >= 0 | fast -47.4 ps before the mend, -4.7 ps after it; slow -43.4 and -19.3 ps; 136 endpoints with under 100 ps of setup left to the ECO stage | top_route_7, 2195403 | open |
 | Top global route overflow | 0 | 0 gcells, with the west block at 47.2% after the mend | top_route_7, 2195403 | met |
-| Top detailed routing | 0 violations | sign-off routing check clean; the ECO stage's route left 23 router markers (224 at the route stage, 3,048 with kept wires), and the trim stage took out the grid pads under 20 of them | top_signoff_4, 7c56778 | met |
-| Top electrical (slew, capacitance) | within limits | 9 slew pins at the slow corner (worst 370.9 ps against 320, tile-bus nets to engine 5), 5 typical, 1 fast; no capacitance miss | top_signoff_4, 7c56778 | open |
-| Top DRC (deck, sampled windows) | clean | pass on 440 of 2,200 windows | top_signoff_4, 7c56778 | met |
-| Top LVS and routing check | clean | pass: no short, no open net, no routing rule broken | top_signoff_4, 7c56778 | met |
-| Top static IR drop | 2.25% | VDD 2.67%, VSS 3.39%, where the ECO stage took out grid cuts (passed in top_signoff_2) | top_signoff_4, 7c56778 | open |
-| Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | 51.7 ps at 1 of 678 port registers; 75.0 ps on 6 pins of the scan stages under engine 3 | top_signoff_4, 7c56778 | open |
-| Top clock insertion, slow corner | under a period | about 1,050 ps in every region | top_route_4, 0c78e49 | open |
-| Top `clk_cfg` against the west block | 30 ps, slow and fast | -16.9 and +37.5 ps after the trim stage (+34.3 and +53.4 ps after the ECO stage's route); hold met on both sides | top_route_7, 7c56778 | open |
+| Top detailed routing | 0 violations | sign-off routing check clean; the ECO stage's route left 24 router markers, all between a signal wire and a grid pad (43, with 6 signal shorts, before the surplus hold buffers came off the input paths), and the trim stage took out those pads | top_signoff_7, 4416603 | met |
+| Top electrical (slew, capacitance) | within limits | 6 slew pins at the slow corner on two nets of about 190 um (worst 518.4 ps against 320 at `wire13990/A`), 5 typical, 5 fast; no capacitance miss | top_signoff_7, 4416603 | open |
+| Top DRC (deck, sampled windows) | clean | pass on 440 of 2,200 windows | top_signoff_7, 4416603 | met |
+| Top LVS and routing check | clean | pass: no short, no open net, no routing rule broken | top_signoff_7, 4416603 | met |
+| Top static IR drop | 2.25% | VDD 2.14%, VSS 1.71%, with single-cut stacks back where the ECO stage took grid cuts out | top_signoff_7, 4416603 | met |
+| Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 24.3 ps; clock slew 70.2 ps on 1 pin, a scan stage under engine 3 93 um from its leaf buffer | top_signoff_7, 4416603 | open |
+| Top clock insertion, slow corner | under a period | 1,027.5 ps mean, 1,058.9 ps at most (`reports/7_finish.balance`) | top_route_8, 4416603 | open |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | +4.4 and +37.0 ps after the trim stage (+18.1 and +41.3 ps after the ECO stage's route); hold met on both sides | top_route_8, 4416603 | open |
 | Top cells (synthesis) | <= 42,000 | 41,881 | top_route_4, 0c78e49 | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
 | Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
-| Flat timing, both levels | >= 0 | func setup -58.0 ps slow at the two `m_axi_rdata` inputs; hold +0.1 ps at both corners in both modes; shift setup +876.2 ps | `check-flat-timing`, engine_release_1 and top_signoff_4 | open |
-| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | maxima met but engine 5's `tile_data` (367.1 ps); minima down to -83.0 ps at engine 0's `scan_out` | `check-flat-timing`, engine_release_1 and top_signoff_4 | open |
+| Flat timing, both levels | >= 0 | met: func setup +9.3 ps slow, +239.4 ps fast; hold +4.9 ps slow, +0.2 ps fast, in both modes; shift setup +878.4 ps | `check-flat-timing`, engine_release_1 and top_signoff_7 | met |
+| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | minima met at every copy (worst +5.9 ps); maxima met but engine 5's `tile_data` inputs (359.1 ps, 8 of 276 pins, the long nets of the slew misses) and engine 1's `vox_valid` output (310.4 ps) | `check-flat-timing`, engine_release_1 and top_signoff_7 | open |
 | Scan chains flushed | every chain | engine 4 of 4; top 32 of 32 through the column stages | `check-scan-shift`, `check-scan-shift-top` on the top_route_4 placement | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
 | Bench on RTL | every run passes | top: 10 of 10 runs; engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, f02ad7b; engine_signoff_6 | met |
@@ -96,7 +94,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | CI time | about 20 minutes | 1,031 s (CI PASS) on a clean checkout with an empty HOME, while the engine's detailed route shared the machine (931 s at a033b9a); CI PASS again on a clean checkout of bf53995 in 2,172 s, run at lower priority beside a 14-core sign-off run (engine placement 1,627 s against 316 s alone), so not a measure of CI time | `.ci/run`, 1c1864b and bf53995 | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_release_1), and
-that of the whole strip 460.4 mW (run top_signoff_4, with each engine
+that of the whole strip 460.3 mW (run top_signoff_7, with each engine
 counted at its own run's 73.02 mW). Both come from the activity of the
 testbench's runs without cell delays, so glitch power is left out. The
 SRAMs' power is only what their typical-only view and the specification's
@@ -104,29 +102,27 @@ SRAMs' power is only what their typical-only view and the specification's
 
 ## Release 1.0
 
-Release 1.0 is the layout that commit 7c56778 builds by make: the engine
+Release 1.0 is the layout that commit 4416603 builds by make: the engine
 of run engine_route_5 (the signed-off engine_route_4 layout, repeated
-exactly) and the top of run top_route_7, with the hand-off views that
+exactly) and the top of run top_route_8, with the hand-off views that
 `make handoff` writes from them (GDS, LEF, Liberty of each corner, each
 from a session with that corner alone, netlist, SPEF and the SDC of each
-mode, for both levels, and the west-edge pin table). Its sign-off runs
-are engine_release_1 (`signoff run --release`, SIGNOFF PASS) and
-top_signoff_5 (SIGNOFF OPEN; figures as in top_signoff_4). **The top is not signed off**: it goes out with these
-misses, each in `signoff/pending` with its cause:
+mode, for both levels, and the west-edge pin table; built again from
+this layout). Its sign-off runs are engine_release_1 (`signoff run
+--release`, SIGNOFF PASS) and top_signoff_7 (SIGNOFF OPEN). **The top is
+not signed off**: it goes out with these misses, each in
+`signoff/pending` with its cause:
 
-- setup -58.0 ps at the inputs `m_axi_rdata[105]` and `[94]` (slow
-  corner), so the west-edge read data needs 58 ps less than the 375 ps
-  input budget at those two pins until the top is rebuilt;
-- 9 pins over the 320 ps slew limit on the tile-bus nets to engine 5
-  (worst 370.9 ps), and engine 5's tile inputs arriving up to 367.1 ps
-  after its clock against the 300 ps engine budget;
-- static IR drop of 2.67% on VDD and 3.39% on VSS against 2.25%, in the
-  west block;
-- port skew 51.7 ps against 46.9 ps at one port register, and clock slew
-  75.0 ps against 60 ps at the typical corner on 6 clock pins;
-- the engines' minimum output budgets (hold side) in flat timing, down to
-  -83.0 ps at engine 0's `scan_out` (run top_signoff_3; flat hold itself
-  is met at the slow corner).
+- 6 pins over the 320 ps slew limit at the slow corner on two nets of
+  about 190 um between the west block and the corridor (worst 518.4 ps),
+  and engine 5's tile inputs arriving up to 359.1 ps after its clock
+  against the 300 ps engine budget on 8 of its 276 tile pins;
+- engine 1's `vox_valid` output taking 310.4 ps of the 300 ps engine
+  budget on the top's side;
+- clock slew 70.2 ps against 60 ps at the typical corner on one scan
+  stage under engine 3;
+- the `clk_cfg` registers clocked 37.0 ps after the west block's at the
+  fast corner against the floorplan's 30 ps (hold is met on both sides).
 
 ## What is closed and what is open
 
@@ -146,18 +142,16 @@ placement, functional and scan pins apart (`checks/`), each shown to fail
 on a bad input under `tests/cases/`.
 
 Open, each listed with its figure and cause in `signoff/pending`: the top
-of run top_route_7 fails its sign-off on setup at two `m_axi_rdata`
-inputs, slew on the tile-bus nets to engine 5, static IR drop in the west
-block and two clock figures (run top_signoff_4), and flat timing and the
-engine port budget miss on the same setup paths, on engine 5's tile-bus
-inputs and on the minimum (hold-side) budgets of the engines' outputs.
-The ECO stage's cuts under the route stage's markers cleared the
-routing and cost the IR drop: the grid's via stacks put a 0.5 um M3 pad
-on every rail under every M7 strap, and in the crowded west block the
-router needs those M3 tracks (`runs/top_route_7.rst`, sections 8 to 11).
-The clock
-insertion is about 1,050 ps at the slow corner in every region, set by the
-corridor trunk's delay to engine 5, and shortening the trunk has not been
+of run top_route_8 fails its sign-off on slew at two long nets and on
+clock slew at one scan stage (run top_signoff_7), and the engine port
+budget misses its maximum at engine 5's tile inputs (the same long nets)
+and at engine 1's `vox_valid` output. The long nets come from the ECO
+stage's setup repair, which runs after its repeater step for nets over
+170 um; moving the step after the repair needs the ECO stage's route
+again and was not run (`runs/top_route_8.rst`, sections 7 and 10). The
+clock insertion is about 1,030 ps at the slow corner in every region, set
+by the corridor trunk's delay to engine 5, and shortening the trunk has
+not been
 tried. Four top mutants and one engine mutant survive (run
 engine_signoff_6). The engine's release run engine_release_1 drew three
 survivors, 90, 91 and 105, because at a release only the design's own
@@ -177,7 +171,7 @@ The top holds the engine's reset for at least 15 cycles
 earlier draw (18, a return stage of an engine chain stuck at 1) is caught
 by the bench since commit f02ad7b (`make ci` of commit a033b9a). The
 hand-off views of both levels were built by `make handoff` from the
-layouts of runs engine_route_5 and top_route_7.
+layouts of runs engine_route_5 and top_route_8.
 
 Known weaknesses of the tests:
 
@@ -211,7 +205,7 @@ library runs the reference model, and `tclsh` the flat timing summary.
 | `make signoff` | Both levels from the sources to GDS, the sign-off command on each, and every own check with its bad input (hours) |
 | `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/`, ECO stage included |
 | `make engine-abstract` | Engine LEF and a timing model per corner from the finished engine |
-| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO and trim stages included (runs top_route_4 to top_route_7 with `THREADS=14` from the clock tree on); a rerun restarts the detailed route from the saved global route when that stage's inputs are unchanged |
+| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO and trim stages included (runs top_route_4 to top_route_8 with `THREADS=14` from the clock tree or the ECO stage on); a rerun restarts the detailed route from the saved global route when that stage's inputs are unchanged |
 | `make handoff` | Hand-off views of both levels from their finished databases |
 | `make check-latency` | Latency monitor on every bench run and on five bad RTL copies |
 | `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
