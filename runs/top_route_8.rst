@@ -15,16 +15,19 @@ limit where the ECO stage had taken out grid cuts, two clock figures and
 the engines' minimum port budgets open (run top_signoff_4). This run keeps
 the route stage's database of run top_route_7 (its inputs are unchanged)
 and builds the ECO, trim and finish stages again by
-``make top-finish THREADS=14``, in three steps:
+``make top-finish THREADS=14``, in four steps:
 
 - a trim stage with a grid repair, on the ECO database of run
   top_route_7 (section 2);
 - attempt a of the new ECO stage (sections 3 and 4);
-- attempt b, with the causes that attempt a showed taken out (section 5).
+- attempt b, with the causes that attempt a showed taken out (sections 5
+  to 7);
+- a setup step in the trim stage on attempt b's database (sections 8 and
+  9).
 
 Partial sign-off runs (``signoff run --only``) with their own output
-folders judged each step; the whole sign-off run of attempt b is
-top_signoff_6.
+folders judged the first two steps; the whole sign-off runs are
+top_signoff_6 (attempt b) and top_signoff_7 (the finished top).
 
 2. Grid repair in the trim stage
 ================================
