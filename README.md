@@ -91,7 +91,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (four survivors); engine 100%, 95% (one survivor) | `make ci`, a033b9a; engine_signoff_6 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 1,031 s (CI PASS) on a clean checkout with an empty HOME, while the engine's detailed route shared the machine (931 s at a033b9a); CI PASS again on a clean checkout of bf53995 in 2,172 s, run at lower priority beside a 14-core sign-off run (engine placement 1,627 s against 316 s alone), so not a measure of CI time | `.ci/run`, 1c1864b and bf53995 | met |
+| CI time | about 20 minutes | 496 s (CI PASS) on a clean checkout of 9d9f508 with an empty HOME and the machine otherwise idle (1,031 s at 1c1864b beside the engine's detailed route) | `.ci/run`, 9d9f508 | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_release_1), and
 that of the whole strip 460.3 mW (run top_signoff_7, with each engine
