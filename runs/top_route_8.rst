@@ -87,7 +87,10 @@ route, each on the extracted route stage:
   engine pin under 5 ps of its minimum budget at either corner, counted
   from the engine's mean clock arrival (pin arrival plus the model's
   clock tree path), while the pin keeps 40 ps of setup and 30 ps of its
-  300 ps maximum.
+  300 ps maximum. This count is not flat timing's: on the database of run
+  top_route_7 it read engine 0's ``scan_out`` at -98.9 ps where flat
+  timing read -83.0 ps, and its maximum is taken from the engine model's
+  timing, so a pin can pass it and miss the maximum in flat timing.
 
 The stage put in 10 clock buffers, 407 repair buffers for 393 slew and 2
 capacitance misses, and 328 hold buffers, took out 14 hold buffers on
