@@ -226,6 +226,84 @@ puts [format "clk_cfg offset %.1f / %.1f ps with %d delay buffers and %d wire st
     {*}[both_offsets] [llength $delay_cells] [llength $wire_steps]]
 
 # ----------------------------------------------------------------------------
+# Registers far from their leaf buffer
+# ----------------------------------------------------------------------------
+
+# The tree builder put one scan stage of engine column 3,
+# engine_column[3].scan_column[5].outbound_in[2], on a leaf net whose
+# buffer stands 93 um away, while the stage's other three bits share a
+# sibling leaf net whose buffer stands 37 um from them; its clock slew was
+# 70.2 ps at the typical corner against 60 ps (run top_signoff_7). A
+# clock buffer of its own beside it made it late and its slew worse (run
+# top_route_8, first ECO). A register whose leaf buffer lies more than
+# 80 um away moves to the sibling leaf net, fed by the same parent net and
+# so at the same depth of the tree, whose buffer is nearest, where that is
+# at least 30 um nearer. Setup and hold repair follow.
+set far_sink  80.0
+set far_gain  30.0
+set far_moves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL"} {
+        continue
+    }
+    set siblings {}
+    foreach iterm [$parent getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $driver || ![$iterm isInputSignal] || [$inst findITerm Y] eq "NULL"} {
+            continue
+        }
+        set leaf [[$inst findITerm Y] getNet]
+        if {$leaf ne "NULL" && [$leaf getSigType] eq "CLOCK"} {
+            lappend siblings [list $inst $leaf]
+        }
+    }
+    lassign [inst_center $driver] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$reach <= $far_sink} {
+            continue
+        }
+        set best ""
+        set best_reach $reach
+        foreach sibling $siblings {
+            lassign $sibling buffer leaf
+            lassign [inst_center $buffer] buffer_x buffer_y
+            set sibling_reach [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            if {$sibling_reach < $best_reach} {
+                set best $leaf
+                set best_reach $sibling_reach
+            }
+        }
+        if {$best ne "" && $best_reach < $reach - $far_gain} {
+            lappend far_moves [list $iterm $net $best $reach $best_reach]
+        }
+    }
+}
+foreach move $far_moves {
+    lassign $move iterm from to reach new_reach
+    puts [format "far clock sink %s: leaf %s at %.1f um, moved to %s at %.1f um" \
+        [[$iterm getInst] getName] [$from getName] $reach [$to getName] $new_reach]
+    $iterm disconnect
+    $iterm connect $to
+    dict set moved_nets [$from getName] 1
+    dict set moved_nets [$to getName] 1
+}
+puts "far clock sinks: [llength $far_moves] registers moved to a nearer sibling leaf net"
+
+# ----------------------------------------------------------------------------
 # Port registers clocked early
 # ----------------------------------------------------------------------------
 
@@ -300,51 +378,6 @@ set eco_slew_margin 25
 # bus to engine 5 reached 370.9 ps once routed, against the 320 ps limit
 # (run top_signoff_4).
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_margin
-# Two nets of the west block that this repair left on a BUFx2 ran over
-# 180 um to their loads and, routed mostly on M2 and M3, reached 461.5 and
-# 387.8 ps of slew against 320 ps (run top_route_8, first ECO route), where
-# the estimate had them under the margin. Every signal net whose farthest
-# cell load lies more than 170 um from its driver gets a repeater midway.
-set long_net      170.0
-set repeater_cell BUFx12f_ASAP7_75t_L
-set long_count    0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set driver [net_driver $net]
-    if {$driver eq "" || [[$driver getMaster] isBlock]} {
-        continue
-    }
-    lassign [inst_center $driver] driver_x driver_y
-    set far 0.0
-    set load_pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lappend load_pins [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        lassign [inst_center $inst] x y
-        set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$reach > $far} {
-            set far $reach
-            set far_x $x
-            set far_y $y
-        }
-    }
-    if {$far > $long_net} {
-        puts [format "long net %s: %.0f um from %s" [$net getName] $far [$driver getName]]
-        insert_buffer -buffer_cell $repeater_cell -load_pins $load_pins \
-            -location [list [expr {($driver_x + $far_x) / 2.0}] [expr {($driver_y + $far_y) / 2.0}]] \
-            -buffer_name long_eco_$long_count -net_name long_eco_net_$long_count
-        incr long_count
-    }
-}
-puts "long nets: $long_count repeaters"
 
 # A quick layout pass (SKIP_REPAIR set) leaves timing as the tree gives it.
 if {![info exists ::env(SKIP_REPAIR)]} {
@@ -618,6 +651,60 @@ for {set round 0} {$round < 8} {incr round} {
     }
 }
 close $budget_report
+
+# ----------------------------------------------------------------------------
+# Long nets
+# ----------------------------------------------------------------------------
+
+# Two nets of the west block that repair_design left on a BUFx2 ran over
+# 180 um to their loads and, routed mostly on M2 and M3, reached 461.5 and
+# 387.8 ps of slew against 320 ps (run top_route_8, first ECO route), where
+# the estimate had them under the margin. Every signal net whose farthest
+# cell load lies more than 170 um from its driver gets a repeater midway.
+# The step runs after every other change of this stage: run top_route_8
+# ran it ahead of repair_timing, whose setup repair then made two more such
+# nets of about 190 um (518.4 and 435.2 ps at wire13990/A and wire13938/A,
+# run top_signoff_7).
+set long_net      170.0
+set repeater_cell BUFx12f_ASAP7_75t_L
+set long_count    0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        continue
+    }
+    lassign [inst_center $driver] driver_x driver_y
+    set far 0.0
+    set load_pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend load_pins [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$reach > $far} {
+            set far $reach
+            set far_x $x
+            set far_y $y
+        }
+    }
+    if {$far > $long_net} {
+        puts [format "long net %s: %.0f um from %s" [$net getName] $far [$driver getName]]
+        insert_buffer -buffer_cell $repeater_cell -load_pins $load_pins \
+            -location [list [expr {($driver_x + $far_x) / 2.0}] [expr {($driver_y + $far_y) / 2.0}]] \
+            -buffer_name long_eco_$long_count -net_name long_eco_net_$long_count
+        incr long_count
+    }
+}
+puts "long nets: $long_count repeaters"
 
 # Only new and resized cells move.
 set touched {}
