@@ -653,6 +653,106 @@ for {set round 0} {$round < 8} {incr round} {
 close $budget_report
 
 # ----------------------------------------------------------------------------
+# Engine port maximum budgets
+# ----------------------------------------------------------------------------
+
+# Flat timing on runs engine_release_1 and top_signoff_7 found engine 5's
+# tile_data inputs arriving up to 359.1 ps after its mean clock and
+# engine 1's vox_valid output leaving 310.4 ps outside the pin, against
+# the 300 ps maximum. The top-level paths show the cause: the tap register
+# of engine 5's tile_data[236] drives the pin through an INVx1 and 20.3 fF
+# (266.5 ps of slew, 108.1 ps), and engine 1's vox_valid drives its two
+# loads 111 um away through 24.9 fF (166.7 ps of slew at the pin), with
+# 300 ps of setup slack on both, so repair_timing leaves them. A pin with
+# less than 30 ps of its maximum left at the slow corner gets, for an
+# input, its driver resized to the x4 and then the x8 inverter or buffer of
+# its flavour, and, for an output whose farthest load lies more than 60 um
+# away, a buffer midway to it ahead of its loads. Two rounds are run.
+# Tried on the finished database of run top_route_8 with the stage's own
+# measure, which read engine 1's vox_valid 17 ps worse than flat timing:
+# the resized drivers took engine 5's tile_data[236] from -17.6 to 53.7 ps
+# left; a buffer beside each output pin took engine 1's vox_valid from
+# -27.6 to 0.7 ps but cost the outputs whose loads lie within 47 um 2 to
+# 14 ps, and a second round of it cost every one more; the buffer midway
+# gives engine 1 the same 0.7 ps and leaves the others as they are.
+set max_keep     30.0
+set max_buffer   BUFx6f_ASAP7_75t_L
+set max_far      60.0
+set max_report   [open $report_dir/6_eco.budget_max w]
+set max_resized  0
+set max_buffered 0
+set slow_corner  [lindex $repair_corners 0]
+for {set round 0} {$round < 2} {incr round} {
+    set means [engine_means $slow_corner]
+    set plan  {}
+    foreach engine [find_engines] {
+        set engine_name [string map {\\ ""} [$engine getName]]
+        foreach iterm [$engine getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+                continue
+            }
+            set name      $engine_name/[[$iterm getMTerm] getName]
+            set direction [expr {[$iterm isInputSignal] ? "input" : "output"}]
+            set left      [budget_max_left $name $direction [dict get $means $engine_name] $slow_corner]
+            if {$left < $max_keep} {
+                lappend plan [list $iterm $name $direction $left]
+            }
+        }
+    }
+    puts "engine maximum budgets, round $round: [llength $plan] pins with under $max_keep ps left"
+    if {![llength $plan]} {
+        break
+    }
+    foreach item $plan {
+        lassign $item iterm name direction left
+        set net    [$iterm getNet]
+        set action "none"
+        if {$direction eq "input"} {
+            set driver [net_driver $net]
+            if {$driver ne "" && ![[$driver getMaster] isBlock]
+                && [regexp {^(INV|BUF)x(\d+)f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> kind size vt]} {
+                set target [expr {$size < 4 ? 4 : ($size < 8 ? 8 : 0)}]
+                if {$target} {
+                    set action "[[$driver getMaster] getName] to ${kind}x${target}_ASAP7_75t_$vt at [$driver getName]"
+                    replace_cell [string map {\\ ""} [$driver getName]] ${kind}x${target}_ASAP7_75t_$vt
+                    incr max_resized
+                }
+            }
+        } else {
+            set box [$iterm getBBox]
+            set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set loads {}
+            set far 0.0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne [$iterm getInst]} {
+                    lappend loads [get_pins [string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+                    lassign [inst_center [$load getInst]] x y
+                    set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                    if {$reach > $far} {
+                        set far   $reach
+                        set far_x $x
+                        set far_y $y
+                    }
+                }
+            }
+            if {$far > $max_far} {
+                set x [expr {($pin_x + $far_x) / 2.0}]
+                set y [expr {($pin_y + $far_y) / 2.0}]
+                set action "$max_buffer at [format {%.1f %.1f} $x $y] ahead of [llength $loads] loads, the farthest [format %.0f $far] um away"
+                insert_buffer -buffer_cell $max_buffer -load_pins $loads -location [list $x $y] \
+                    -buffer_name budget_max_eco_$max_buffered -net_name budget_max_eco_net_$max_buffered
+                incr max_buffered
+            }
+        }
+        puts $max_report [format "round %d  %-50s %-6s maximum left %7.1f ps  %s" $round $name $direction $left $action]
+    }
+}
+close $max_report
+puts "engine maximum budgets: $max_resized drivers resized, $max_buffered output buffers"
+
+# ----------------------------------------------------------------------------
 # Long nets
 # ----------------------------------------------------------------------------
 
