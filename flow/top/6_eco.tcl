@@ -753,79 +753,126 @@ close $max_report
 puts "engine maximum budgets: $max_resized drivers resized, $max_buffered output buffers"
 
 # ----------------------------------------------------------------------------
-# Long nets
+# Legalization and long nets
 # ----------------------------------------------------------------------------
+
+# Only new and resized cells move: every cell that stands in the given
+# list of names and masters is held in place.
+proc legalize_new {keep} {
+    global legal_reach
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $keep $name] && [dict get $keep $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+    }
+    detailed_placement -max_displacement $legal_reach
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+proc cell_masters {} {
+    set list [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set list [$inst getName] [[$inst getMaster] getName]
+    }
+    return $list
+}
 
 # Two nets of the west block that repair_design left on a BUFx2 ran over
 # 180 um to their loads and, routed mostly on M2 and M3, reached 461.5 and
 # 387.8 ps of slew against 320 ps (run top_route_8, first ECO route), where
 # the estimate had them under the margin. Every signal net whose farthest
 # cell load lies more than 170 um from its driver gets a repeater midway.
-# The step runs after every other change of this stage: run top_route_8
-# ran it ahead of repair_timing, whose setup repair then made two more such
-# nets of about 190 um (518.4 and 435.2 ps at wire13990/A and wire13938/A,
-# run top_signoff_7).
+# The step runs after every other change of this stage and on legal
+# places. Run top_route_8 ran it ahead of repair_timing, whose setup
+# repair then made two more such nets of about 190 um (518.4 and 435.2 ps
+# at wire13990/A and wire13938/A, run top_signoff_7). Run top_route_9 ran
+# it last but before legalization: it did not list those two nets, whose
+# BUFx2 drivers from repair_design stood 183 and 192 um from their loads
+# once legalized (423.2 and 405.9 ps, sign-off run top_partial_9), so
+# legalization, which may move a cell 100 um across, put them there.
+# Legalization now comes first, the repeaters follow on legal places, and
+# a second legalization moves only them; the nets are then measured again,
+# for up to three rounds.
 set long_net      170.0
 set repeater_cell BUFx12f_ASAP7_75t_L
 set long_count    0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set driver [net_driver $net]
-    if {$driver eq "" || [[$driver getMaster] isBlock]} {
-        continue
-    }
-    lassign [inst_center $driver] driver_x driver_y
-    set far 0.0
-    set load_pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal]} {
+
+# Signal nets over the reach: a list of {net driver far_x far_y far load_pins}
+proc long_nets {reach} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
             continue
         }
-        lappend load_pins [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
-        if {[[$inst getMaster] isBlock]} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [[$driver getMaster] isBlock]} {
             continue
         }
-        lassign [inst_center $inst] x y
-        set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$reach > $far} {
-            set far $reach
-            set far_x $x
-            set far_y $y
+        lassign [inst_center $driver] driver_x driver_y
+        set far 0.0
+        set load_pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lappend load_pins [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            lassign [inst_center $inst] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $far} {
+                set far   $distance
+                set far_x $x
+                set far_y $y
+            }
+        }
+        if {$far > $reach} {
+            lappend found [list $net $driver $far_x $far_y $far $load_pins]
         }
     }
-    if {$far > $long_net} {
+    return $found
+}
+
+legalize_new $masters
+for {set round 0} {$round < 3} {incr round} {
+    set found [long_nets $long_net]
+    puts "long nets, round $round: [llength $found] over $long_net um on legal places"
+    if {![llength $found]} {
+        break
+    }
+    set legal_masters [cell_masters]
+    foreach item $found {
+        lassign $item net driver far_x far_y far load_pins
+        lassign [inst_center $driver] driver_x driver_y
         puts [format "long net %s: %.0f um from %s" [$net getName] $far [$driver getName]]
         insert_buffer -buffer_cell $repeater_cell -load_pins $load_pins \
             -location [list [expr {($driver_x + $far_x) / 2.0}] [expr {($driver_y + $far_y) / 2.0}]] \
             -buffer_name long_eco_$long_count -net_name long_eco_net_$long_count
         incr long_count
     }
+    legalize_new $legal_masters
 }
-puts "long nets: $long_count repeaters"
+puts "long nets: $long_count repeaters, [llength [long_nets $long_net]] nets over $long_net um left"
 
-# Only new and resized cells move.
+check_placement -verbose
+connect_supplies
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend touched $inst
     }
 }
-detailed_placement -max_displacement $legal_reach
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-connect_supplies
 
 # The nets on a new or resized cell, and every net that took the loads of
 # a removed one, are counted as changed; the incremental global route
