@@ -800,13 +800,29 @@ proc cell_masters {} {
 # legalization, which may move a cell 100 um across, put them there.
 # Legalization now comes first, the repeaters follow on legal places, and
 # a second legalization moves only them; the nets are then measured again,
-# for up to three rounds.
+# for up to three rounds. Attempt b of run top_route_9 left one net at
+# 443.6 ps (wire13910/A, sign-off run top_partial_9b): a BUFx2 163.5 um
+# from its load, under the 170 um reach. Of the 2,045 signal nets over
+# 90 um on that layout, 22 had a driver of x2 or less and a load over
+# 140 um away, that net among them, so a net from such a driver gets a
+# repeater from 140 um on.
 set long_net      170.0
+set weak_reach    140.0
 set repeater_cell BUFx12f_ASAP7_75t_L
 set long_count    0
 
-# Signal nets over the reach: a list of {net driver far_x far_y far load_pins}
+# A driver of strength x2 or less
+proc weak_driver {inst} {
+    if {![regexp {x(\d*)(p\d+)?_ASAP7} [[$inst getMaster] getName] -> strength fraction]} {
+        return 0
+    }
+    return [expr {$strength eq "" || $strength <= 2}]
+}
+
+# Signal nets over the reach, or over the weak reach from a weak driver: a
+# list of {net driver far_x far_y far load_pins}
 proc long_nets {reach} {
+    global weak_reach
     set found {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL"} {
@@ -836,7 +852,7 @@ proc long_nets {reach} {
                 set far_y $y
             }
         }
-        if {$far > $reach} {
+        if {$far > $reach || ($far > $weak_reach && [weak_driver $driver])} {
             lappend found [list $net $driver $far_x $far_y $far $load_pins]
         }
     }
@@ -846,7 +862,7 @@ proc long_nets {reach} {
 legalize_new $masters
 for {set round 0} {$round < 3} {incr round} {
     set found [long_nets $long_net]
-    puts "long nets, round $round: [llength $found] over $long_net um on legal places"
+    puts "long nets, round $round: [llength $found] over $long_net um ($weak_reach um from a weak driver) on legal places"
     if {![llength $found]} {
         break
     }
@@ -862,7 +878,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     legalize_new $legal_masters
 }
-puts "long nets: $long_count repeaters, [llength [long_nets $long_net]] nets over $long_net um left"
+puts "long nets: $long_count repeaters, [llength [long_nets $long_net]] nets over $long_net um ($weak_reach um from a weak driver) left"
 
 check_placement -verbose
 connect_supplies
