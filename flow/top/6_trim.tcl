@@ -127,6 +127,57 @@ puts [format "trim: %d of %d clk_cfg delay buffers to SLVT; hold %.1f / %.1f ps,
     $best_count [llength $cells] {*}[lmap {hold setup} [trim_slacks] {expr {$hold}}] {*}[lmap {hold setup} [trim_slacks] {expr {$setup}}]]
 
 # ----------------------------------------------------------------------------
+# Engine inputs driven slowly
+# ----------------------------------------------------------------------------
+
+# Flat timing of attempt b of run top_route_9 left one engine input over
+# its 300 ps maximum: engine 5's tile_data[234] at 308.2 ps, driven from its
+# tap register by an INVx1 through 19.5 fF, with 259.8 ps of slew at the
+# pin. The ECO stage's own measure of the maximum, which reads the engine's
+# clock from its timing model, left that pin more than its 30 ps and did
+# not resize its driver. Here the driver of every engine input whose slew
+# at the pin is over 200 ps goes to SLVT, which keeps its footprint and its
+# wires; the step is undone if hold at either corner falls below zero or
+# below where it was.
+set engine_input_slew 200.0
+lassign [trim_slacks] hold_slow0 setup_slow0 hold_fast0 setup_fast0
+set input_report [open $report_dir/6_trim.engine_inputs w]
+set swapped {}
+foreach engine [find_engines] {
+    set engine_name [string map {\\ ""} [$engine getName]]
+    foreach iterm [$engine getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || [[$driver getMaster] isBlock] || [flavour $driver] in {"" SL}} {
+            continue
+        }
+        set pin  $engine_name/[[$iterm getMTerm] getName]
+        set slew [get_property [get_pins $pin] slew_max]
+        if {$slew > $engine_input_slew} {
+            puts $input_report [format "%-50s slew %6.1f ps  %s %s to SLVT" $pin $slew \
+                [$driver getName] [[$driver getMaster] getName]]
+            lappend swapped [list $driver [flavour $driver]]
+            set_flavour $driver SL
+        }
+    }
+}
+lassign [trim_slacks] hold_slow setup_slow hold_fast setup_fast
+if {$hold_slow < min(0.0, $hold_slow0) || $hold_fast < min(0.0, $hold_fast0)} {
+    foreach item $swapped {
+        lassign $item inst vt
+        set_flavour $inst $vt
+    }
+    puts $input_report [format "undone: hold %.1f / %.1f ps (slow / fast)" $hold_slow $hold_fast]
+    set swapped {}
+}
+close $input_report
+puts [format "trim: %d engine input drivers to SLVT; hold %.1f / %.1f ps, setup %.1f / %.1f ps (slow / fast)" \
+    [llength $swapped] {*}[lmap {hold setup} [trim_slacks] {expr {$hold}}] {*}[lmap {hold setup} [trim_slacks] {expr {$setup}}]]
+
+# ----------------------------------------------------------------------------
 # Hold by threshold voltage
 # ----------------------------------------------------------------------------
 
