@@ -71,6 +71,10 @@ top_route_8 ECO b      bp_top     7_finish     -8.3        -11.1      +0.2     n
 top_signoff_6          bp_top     sign-off     -8.3        -11.1      +0.2     n/a       0      n/a     tree before 4416603
 top_route_8 finish     bp_top     7_finish     +9.3        0          +0.2     n/a       24     n/a     4416603
 top_signoff_7          bp_top     sign-off     +9.3        0          +0.2     n/a       0      n/a     4416603
+top_route_9 ECO a      bp_top     7_finish     +10.6       0          0.0      n/a       19     n/a     cbc046b
+top_partial_9 (part)   bp_top     sign-off     n/a         n/a        n/a      n/a       n/a    n/a     cbc046b
+top_route_9 ECO b      bp_top     7_finish     +6.8        0          0.0      n/a       23     n/a     2f8e6d1
+top_signoff_8          bp_top     sign-off     +6.8        0          +0.08    n/a       0      n/a     2f8e6d1
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
@@ -101,7 +105,9 @@ machine, run engine_route_5 among them, the top's hold mend on global
 routes, its ECO stage's three attempts, the trim stage, sign-off runs
 top_signoff_3 and top_signoff_4, and the engine's release run
 engine_release_1) and ``top_route_8.rst`` (the trim stage's grid repair
-and the ECO stage's attempts on the route of run top_route_7). The
+and the ECO stage's attempts on the route of run top_route_7) and
+``top_route_9.rst`` (the ECO stage's far clock sinks, engine port maxima
+and long nets after legalization, with sign-off run top_signoff_8). The
 excerpts of reports that the records cite are in
 ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

@@ -1,0 +1,196 @@
+.. ===========================================================================
+.. top_route_9.rst    Top ECO stage with far clock sinks, port maxima and
+..                    late repeaters, on the route of run top_route_7
+.. ===========================================================================
+
+=====================================================
+Run top_route_9: Top ECO stage for slew and budgets
+=====================================================
+
+1. Run
+======
+
+Run top_route_8 left the top with two sign-off checks open (run
+top_signoff_7): ``electrical``, 6 slew pins on two nets of about 190 um
+that the ECO stage's setup repair made after its repeater step, and
+``clocks``, 70.2 ps of clock slew at the typical corner on one scan
+stage 93 um from its leaf buffer. Flat timing found two engine port
+maxima over 300 ps: engine 5's ``tile_data`` inputs (359.1 ps) and
+engine 1's ``vox_valid`` output (310.4 ps). This run builds the ECO, trim
+and finish stages again by ``make top-finish THREADS=14`` from the flow
+of commit cbc046b on the route stage's database of run top_route_7, whose
+inputs are unchanged. Three changes went into the ECO stage
+(``flow/top/6_eco.tcl``), each at the cause read on the finished
+database of run top_route_8:
+
+- Far clock sinks. The scan stage
+  ``engine_column[3].scan_column[5].outbound_in[2]`` sat on the leaf net
+  ``clknet_1_1__leaf_column_clock_root_4_net_regs``, whose buffer stands
+  93.2 um away at x 796.7 um, while the stage's other three bits share the
+  sibling leaf net ``clknet_1_0__leaf_column_clock_root_4_net_regs``,
+  whose buffer stands 37 um from them. A register more than 80 um from its
+  leaf buffer now moves to the sibling leaf net (fed by the same parent
+  net, so at the same depth of the tree) whose buffer is nearest, where
+  that is at least 30 um nearer. One register moved, to 36.8 um.
+- Engine port maxima. The top-level path to engine 5's
+  ``tile_data[236]`` runs from its tap register through an INVx1 with
+  20.3 fF of load (266.5 ps of slew, 108.1 ps of delay), and engine 1's
+  ``vox_valid`` drives an OR2 and a buffer 111 um from the pin through
+  24.9 fF (166.7 ps of slew at the pin, 46.9 ps of wire), ahead of the
+  tap's result clock gate; both paths keep about 380 ps of setup slack,
+  so ``repair_timing`` leaves them. A pin with under 30 ps of its 300 ps
+  maximum left at the slow corner now gets its top-level inverter or
+  buffer driver resized to x4 and then x8 (inputs), or a buffer midway to
+  a load more than 60 um away (outputs). Tried first on the finished
+  database of run top_route_8 with the stage's own measure, the resized
+  drivers took ``tile_data[236]`` from -17.6 to +53.7 ps left; a buffer
+  beside each output pin took engine 1's ``vox_valid`` from -27.6 to
+  +0.7 ps but cost the outputs whose loads lie within 47 um 2 to 14 ps,
+  and the buffer midway gave engine 1 the same +0.7 ps and left the others
+  alone.
+- Long nets. The repeater step for signal nets whose farthest load lies
+  over 170 um from the driver now runs after every other change of the
+  stage, so that it sees the nets that setup repair makes.
+
+2. Attempt a
+============
+
+The ECO stage (commit cbc046b) moved the one far scan stage, buffered the
+clocks of two port registers clocked early, put 17 and then 1 delay
+buffers on hold endpoints, took 243 surplus hold buffers off the input
+paths, put 158 delay buffers at the engines' pins for their minima in six
+rounds, and resized 59 drivers and put one buffer midway on engine 1's
+``vox_valid`` for their maxima (``reports/6_eco.budget_max``: 61 pins
+under 30 ps in the first round, engine 1's ``vox_valid`` from -8.9 to
++2.5 ps left). Its last step put 28 repeaters on nets over 170 um. It
+changed 1,046 cells and 2,084 nets, and its detailed route, bounded at six
+passes, went from 29,335 violations after the first pass to 19. The trim
+stage made 2 ``clk_cfg`` delay buffers SLVT, 154 cells one flavour slower
+for hold and 4 one flavour faster for setup (hold +2.2 and 0.0 ps, setup
++10.6 ps at the slow corner), took 38 grid vias out under the 19
+markers and put 687 single cuts at 309 of 319 stacks.
+
+A partial sign-off run, top_partial_9 (``signoff run signoff/bp_top.toml
+--only electrical,clocks -j 14 --out build/signoff/top_partial_9``),
+passed ``clocks`` in full: 16 of 17 items, the seventeenth failing only
+because nothing failed any more under the pending row ``bp_top:clocks``.
+``electrical`` stayed open on the same two nets, 5 pins at the slow
+corner, worst 423.2 ps at ``wire13938/A`` and 405.9 ps at
+``wire13990/A`` (518.4 and 435.2 ps in run top_signoff_7). Each is driven
+by a BUFx2 that the stage's ``repair_design`` put in on the route stage's
+net, ``wire38470`` at (88.8, 89.6) um 183 um from ``wire13990`` and
+``wire38471`` at (181.7, 16.5) um 192 um from ``wire13938``. The
+repeater step had not listed them, and legalization, which may move a
+cell 100 um across (``legal_reach``), is the only move after it, so the
+BUFx2 stood nearer their loads when the step measured them.
+
+3. Attempt b
+============
+
+The ECO stage (commit 2f8e6d1) now legalizes its new and resized cells
+first, then puts the repeaters on legal places and legalizes only them,
+for up to three rounds. Tried on attempt a's trimmed database, the step
+found the two nets, and the legalizer moved the two repeaters by up to
+47 um; no net over 170 um was left.
+
+In the run (5,941 s) the stage did as in attempt a up to its last step,
+which found 30 nets over 170 um on legal places, put a repeater on each,
+and left none after the second legalization. It changed 1,048 cells and
+2,086 nets, and its route ended at 23 markers:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      29,024
+1      4,437
+2      3,497
+3      230
+4      36
+5      24
+6      23
+=====  ==========
+
+22 of them are on M3 between a signal or clock net and a grid pad, and
+one is a ``Recheck`` marker on M2 of ``net13032`` alone. The trim stage
+made one ``clk_cfg`` delay buffer SLVT, 150 cells one flavour slower for
+hold and 4 one flavour faster for setup (hold +6.0 and 0.0 ps, setup
++6.8 ps at the slow corner), took 44 grid vias out under the 22 M3
+supply markers and put 674 single cuts at 314 of 322 stacks. The
+``clk_cfg`` offset against the west block is +1.9 ps at the slow corner
+and +35.5 ps at the fast one (``reports/6_trim.balance``).
+
+A partial sign-off run, top_partial_9b (``--only electrical``), left one
+pin over the slew limit: ``wire13910/A`` at 443.6 ps at the slow corner
+(396.6 typical, 373.0 fast). Its driver is again a BUFx2 from
+``repair_design``, ``wire38538`` at (184.9, 16.7) um, 163.5 um from its
+load, under the step's 170 um reach. Of the 2,045 signal nets over 90 um
+on this layout, 22 have a driver of x2 or less and a load over 140 um
+away; the other 21, up to 167 um, are within the slew limit.
+
+4. Sign-off of attempt b
+========================
+
+Run top_signoff_8 (``signoff run signoff/bp_top.toml -j 14 --record``,
+``excerpts/bp_top_signoff_8.txt``) judged the finished top of attempt b,
+with the pending row of ``clocks`` taken out. It is SIGNOFF OPEN with 28
+checks passed, and only ``electrical`` open, on the one net of section 3.
+
+=====================  ==========================  ==========================
+Check                  top_signoff_7               top_signoff_8
+=====================  ==========================  ==========================
+Setup                  +9.3 ps                     +6.8 ps (``collector.vox_hold``
+                                                   to engine 5's ``vox_hold``
+                                                   register)
+Hold                   +0.2 ps                     +0.08 ps at the fast corner
+                                                   (+6.0 ps slow)
+IR, VDD and VSS        2.14% and 1.71%             1.75% and 1.72%
+Routing, LVS, DRC      pass                        pass
+Clocks                 open: clock slew 70.2 ps    pass: clock slew 49.3 ps,
+                       on 1 pin                    port skew 25.2 ps
+Slew                   6 pins, 518.4 ps            1 pin, 443.6 ps
+                                                   (``wire13910/A``)
+Power                  460.3 mW                    460.2 mW
+=====================  ==========================  ==========================
+
+5. Flat timing of attempt b
+===========================
+
+``make check-flat-timing FLAT_ENGINE=build/signoff/engine_release_1`` on
+runs engine_release_1 and top_signoff_8 (``excerpts/bp_top_flat_timing_8.txt``)
+meets setup and hold at both corners in both modes: func setup +6.8 ps
+slow and +239.5 ps fast, hold +6.0 ps slow and +0.1 ps fast, shift setup
++877.0 ps. Every engine minimum budget is met (worst +6.7 ps, engine 5's
+scan inputs at the fast corner). Two maxima miss, and the check fails on
+them:
+
+- engine 5's ``tile_data[234]`` at 308.2 ps (8 pins up to 359.1 ps in run
+  top_signoff_7; the next is 291.0 ps at engine 3's ``tile_data[7]``).
+  Its driver is still the INVx1 of section 1 (19.5 fF, 259.8 ps of slew at
+  the pin): the ECO stage's own measure left it more than 30 ps and did
+  not resize it. Made SLVT on this layout, the driver brought the pin
+  18.6 ps earlier at the slow corner; the trim stage now does so for the
+  driver of every engine input with over 200 ps of slew at the pin
+  (commit a53c9af, three drivers on this layout).
+- engine 1's ``vox_valid`` at 329.2 ps, worse than the 310.4 ps of run
+  top_signoff_7. The top-only path shows why: the buffer midway took
+  17.4 ps off the engine's clock-to-output (444.1 against 461.5 ps with
+  the lighter load) and added 18.2 ps from the pin to the clock gate's
+  enable (138.6 against 120.4 ps). Flat timing measures an output's
+  maximum from the engine's last driver, so the first gain does not count
+  there, while the ECO stage's measure, taken from the engine's timing
+  model, counted it. The buffer is to come out; the path ends at the
+  setup of the tap's result clock gate (57.6 ps), whose clock arrives at
+  791.8 ps, about 230 ps before the engine's mean register clock (712.9 ps
+  at its clock pin and 311.6 ps of insertion), and only the place of that
+  gate and of the OR2 ahead of it, 111 um from the pin, can shorten it.
+
+6. Attempt c
+============
+
+Commit 9080abd gives a net from a driver of x2 or less a repeater from
+140 um on, and commit a53c9af adds the trim stage's step for engine
+inputs driven slowly. ``make top-finish THREADS=14`` builds the ECO, trim
+and finish stages again from them.
+
+The run was in its ECO stage's detailed route when sections 1 to 5 were
+written.

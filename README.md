@@ -16,7 +16,7 @@ all) in a row along a strip of 997.8 by 211.4 um.
 
 ![Routed bp_engine, run engine_route_4](runs/bp_engine_final.png)
 
-![Finished bp_top with its six engines as abstracts, run top_route_8 after its trim stage (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
+![Finished bp_top with its six engines as abstracts, run top_route_9 attempt b (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
 
 The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
 engine_signoff_6 of commit f02ad7b, on the engine rebuilt by make in run
@@ -27,26 +27,23 @@ with 29 checks passed under signoff 1.6d (run engine_release_1,
 
 The top is **not signed off**. Its RTL registers every engine scan chain
 in each column it passes and sends the far engines' tile bus and results
-through a mid-strip station. Run top_route_8 (flow of commit 4416603)
+through a mid-strip station. Run top_route_9 (`runs/top_route_9.rst`)
 built its ECO, trim and finish stages again by make on the route of run
-top_route_7 (commit 7c56778, whose route stage is unchanged). The ECO
-stage now buffers the clocks of port registers clocked early, puts
-repeaters on nets over 170 um, takes 243 surplus hold buffers off the
-input paths (most of them in the crowded south-west corner, where they
-had caused signal shorts) and pads the engines' minimum port budgets, and
-its route left 24 markers, all between a signal wire and a grid pad. The
-trim stage takes those pads out, puts single-cut grid stacks back where
-the ECO stage took grid cuts out, and swaps threshold voltages for the
-`clk_cfg` offset, hold and setup. Its sign-off run top_signoff_7 passes
-27 checks (SIGNOFF OPEN), among them setup and hold at every corner, routing, LVS, DRC,
-static IR drop (VDD 2.14%, VSS 1.71%) and gate-level simulation, and
-leaves two open under their pending rows: `electrical` (6 pins over the
-320 ps slew limit on two nets of about 190 um, worst 518.4 ps) and
-`clocks` (clock slew 70.2 ps against 60 ps at the typical corner on one
-scan stage). Flat timing across both levels is met in both modes at both
-corners, and the engine port budget holds at every copy but two maxima
-(see the table). Release 1.0 goes out from this layout without sign-off
-of the top, with every miss listed below and in `signoff/pending`.
+top_route_7, whose route stage is unchanged. Its attempt b (flow of commit
+2f8e6d1) is judged by sign-off run top_signoff_8: SIGNOFF OPEN with 28
+checks passed, among them setup (+6.8 ps) and hold (+0.08 ps) at every
+corner, routing, LVS, DRC, static IR drop (VDD 1.75%, VSS 1.72%), clocks
+(clock slew 49.3 ps, port skew 25.2 ps) and gate-level simulation. One
+check is open under its pending row: `electrical`, one pin over the
+320 ps slew limit (443.6 ps at `wire13910/A`, a BUFx2 driving a net of
+163.5 um). Flat timing across both levels is met in both modes at both
+corners, and the engine port budget holds at every copy but two maxima:
+engine 5's `tile_data[234]` input (308.2 ps) and engine 1's `vox_valid`
+output (329.2 ps). Attempt c, with repeaters on long nets from weak
+drivers and SLVT drivers on slow engine inputs (commits 9080abd and
+a53c9af), had not finished when these figures were written. Release 1.0
+is still the layout of run top_route_8 (commit 4416603), whose hand-off
+views are built, with every miss listed below and in `signoff/pending`.
 
 ## Status
 
@@ -66,35 +63,35 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_6, f02ad7b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off, every check | PASS | SIGNOFF OPEN: 27 checks passed; `electrical` and `clocks` open under their pending rows | top_signoff_7, 4416603 | open |
-| Top setup, sign-off | >= 0 | +9.3 ps at the slow corner (-58.0 ps in top_signoff_4, -8.3 ps in top_signoff_6 before the trim stage's setup step) | top_signoff_7, 4416603 | met |
-| Top hold, sign-off | >= 0 | +0.2 ps at the fast corner, met at every corner | top_signoff_7, 4416603 | met |
+| Top sign-off, every check | PASS | SIGNOFF OPEN: 28 checks passed; `electrical` open under its pending row | top_signoff_8, 2f8e6d1 | open |
+| Top setup, sign-off | >= 0 | +6.8 ps at the slow corner (-58.0 ps in top_signoff_4, +9.3 ps in top_signoff_7) | top_signoff_8, 2f8e6d1 | met |
+| Top hold, sign-off | >= 0 | +0.08 ps at the fast corner, met at every corner | top_signoff_8, 2f8e6d1 | met |
 | Top setup, slow corner, global route | >= 0 | -10.9 ps before repair, +10.1 ps after it, -4.0 ps at 1 endpoint after the hold mend (-310.2 and -233.3 ps in top_route_3) | top_route_7, 2195403 | open |
 | Top hold, global route | >= 0 | fast -47.4 ps before the mend, -4.7 ps after it; slow -43.4 and -19.3 ps; 136 endpoints with under 100 ps of setup left to the ECO stage | top_route_7, 2195403 | open |
 | Top global route overflow | 0 | 0 gcells, with the west block at 47.2% after the mend | top_route_7, 2195403 | met |
-| Top detailed routing | 0 violations | sign-off routing check clean; the ECO stage's route left 24 router markers, all between a signal wire and a grid pad (43, with 6 signal shorts, before the surplus hold buffers came off the input paths), and the trim stage took out those pads | top_signoff_7, 4416603 | met |
-| Top electrical (slew, capacitance) | within limits | 6 slew pins at the slow corner on two nets of about 190 um (worst 518.4 ps against 320 at `wire13990/A`), 5 typical, 5 fast; no capacitance miss | top_signoff_7, 4416603 | open |
-| Top DRC (deck, sampled windows) | clean | pass on 440 of 2,200 windows | top_signoff_7, 4416603 | met |
-| Top LVS and routing check | clean | pass: no short, no open net, no routing rule broken | top_signoff_7, 4416603 | met |
-| Top static IR drop | 2.25% | VDD 2.14%, VSS 1.71%, with single-cut stacks back where the ECO stage took grid cuts out | top_signoff_7, 4416603 | met |
-| Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 24.3 ps; clock slew 70.2 ps on 1 pin, a scan stage under engine 3 93 um from its leaf buffer | top_signoff_7, 4416603 | open |
-| Top clock insertion, slow corner | under a period | 1,027.5 ps mean, 1,058.9 ps at most (`reports/7_finish.balance`) | top_route_8, 4416603 | open |
-| Top `clk_cfg` against the west block | 30 ps, slow and fast | +4.4 and +37.0 ps after the trim stage (+18.1 and +41.3 ps after the ECO stage's route); hold met on both sides | top_route_8, 4416603 | open |
+| Top detailed routing | 0 violations | sign-off routing check clean; the ECO stage's route left 23 router markers, 22 between a signal or clock wire and a grid pad and one `Recheck` marker, and the trim stage took out those pads | top_signoff_8, 2f8e6d1 | met |
+| Top electrical (slew, capacitance) | within limits | 1 slew pin at every corner, `wire13910/A` at 443.6 ps at the slow corner (6 pins, 518.4 ps in top_signoff_7); no capacitance miss | top_signoff_8, 2f8e6d1 | open |
+| Top DRC (deck, sampled windows) | clean | pass | top_signoff_8, 2f8e6d1 | met |
+| Top LVS and routing check | clean | pass: no short, no open net, no routing rule broken | top_signoff_8, 2f8e6d1 | met |
+| Top static IR drop | 2.25% | VDD 1.75%, VSS 1.72% | top_signoff_8, 2f8e6d1 | met |
+| Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 25.2 ps; clock slew 49.3 ps, since the ECO stage moved the scan stage 93 um from its leaf buffer to a sibling leaf net | top_signoff_8, 2f8e6d1 | met |
+| Top clock insertion, slow corner | under a period | 1,026.5 ps mean, 1,056.9 ps at most (`reports/7_finish.balance`) | top_route_9 attempt b, 2f8e6d1 | open |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | +1.9 and +35.5 ps after the trim stage; hold met on both sides | top_route_9 attempt b, 2f8e6d1 | open |
 | Top cells (synthesis) | <= 42,000 | 41,881 | top_route_4, 0c78e49 | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
 | Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
-| Flat timing, both levels | >= 0 | met: func setup +9.3 ps slow, +239.4 ps fast; hold +4.9 ps slow, +0.2 ps fast, in both modes; shift setup +878.4 ps | `check-flat-timing`, engine_release_1 and top_signoff_7 | met |
-| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | minima met at every copy (worst +5.9 ps); maxima met but engine 5's `tile_data` inputs (359.1 ps, 8 of 276 pins, the long nets of the slew misses) and engine 1's `vox_valid` output (310.4 ps) | `check-flat-timing`, engine_release_1 and top_signoff_7 | open |
+| Flat timing, both levels | >= 0 | met: func setup +6.8 ps slow, +239.5 ps fast; hold +6.0 ps slow, +0.1 ps fast, in both modes; shift setup +877.0 ps | `check-flat-timing`, engine_release_1 and top_signoff_8 | met |
+| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | minima met at every copy (worst +6.7 ps); maxima met but engine 5's `tile_data[234]` input (308.2 ps, 1 of 276 pins; 8 up to 359.1 ps in top_signoff_7) and engine 1's `vox_valid` output (329.2 ps) | `check-flat-timing`, engine_release_1 and top_signoff_8 | open |
 | Scan chains flushed | every chain | engine 4 of 4; top 32 of 32 through the column stages | `check-scan-shift`, `check-scan-shift-top` on the top_route_4 placement | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
 | Bench on RTL | every run passes | top: 10 of 10 runs; engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, f02ad7b; engine_signoff_6 | met |
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (four survivors); engine 100%, 95% (one survivor) | `make ci`, a033b9a; engine_signoff_6 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 496 s (CI PASS) on a clean checkout of 9d9f508 with an empty HOME and the machine otherwise idle (1,031 s at 1c1864b beside the engine's detailed route) | `.ci/run`, 9d9f508 | met |
+| CI time | about 20 minutes | 654 s (CI PASS) on a clean checkout of 2f8e6d1 with an empty HOME, beside the top's ECO stage (496 s at 9d9f508 with the machine otherwise idle) | `.ci/run`, 2f8e6d1 | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_release_1), and
-that of the whole strip 460.3 mW (run top_signoff_7, with each engine
+that of the whole strip 460.2 mW (run top_signoff_8, with each engine
 counted at its own run's 73.02 mW). Both come from the activity of the
 testbench's runs without cell delays, so glitch power is left out. The
 SRAMs' power is only what their typical-only view and the specification's
@@ -124,6 +121,10 @@ not signed off**: it goes out with these misses, each in
 - the `clk_cfg` registers clocked 37.0 ps after the west block's at the
   fast corner against the floorplan's 30 ps (hold is met on both sides).
 
+The later top of run top_route_9 attempt b (sign-off run top_signoff_8)
+closes the clock slew and all but one slew pin, but its hand-off views
+have not been built, so it is not the release.
+
 ## What is closed and what is open
 
 Closed: the specification, interface and design review tables (`doc/`), the
@@ -142,13 +143,15 @@ placement, functional and scan pins apart (`checks/`), each shown to fail
 on a bad input under `tests/cases/`.
 
 Open, each listed with its figure and cause in `signoff/pending`: the top
-of run top_route_8 fails its sign-off on slew at two long nets and on
-clock slew at one scan stage (run top_signoff_7), and the engine port
-budget misses its maximum at engine 5's tile inputs (the same long nets)
-and at engine 1's `vox_valid` output. The long nets come from the ECO
-stage's setup repair, which runs after its repeater step for nets over
-170 um; moving the step after the repair needs the ECO stage's route
-again and was not run (`runs/top_route_8.rst`, sections 7 and 10). The
+of run top_route_9 attempt b fails its sign-off on slew at one net (run
+top_signoff_8), a BUFx2 driving 163.5 um, under the ECO stage's 170 um
+reach for repeaters; the stage now gives nets from drivers of x2 or less
+a repeater from 140 um on (commit 9080abd). The engine port budget misses
+its maximum at engine 5's `tile_data[234]` (308.2 ps; the trim stage now
+makes the drivers of slow engine inputs SLVT, commit a53c9af) and at
+engine 1's `vox_valid` output (329.2 ps), which the ECO stage's buffer
+midway made worse under flat timing's measure; that buffer is to come out
+(`runs/top_route_9.rst`, section 5). The
 clock insertion is about 1,030 ps at the slow corner in every region, set
 by the corridor trunk's delay to engine 5, and shortening the trunk has
 not been
