@@ -192,5 +192,8 @@ Commit 9080abd gives a net from a driver of x2 or less a repeater from
 inputs driven slowly. ``make top-finish THREADS=14`` builds the ECO, trim
 and finish stages again from them.
 
-The run was in its ECO stage's detailed route when sections 1 to 5 were
-written.
+The first run of attempt c was ended by the kernel's out-of-memory killer
+29 minutes into its detailed route's first pass (30.7 GB resident), while
+flat timing of section 5 and a test of the trim stage's new step ran
+beside it on the 47 GB machine. It was started again alone, and was in
+its ECO stage when sections 1 to 5 were written.
