@@ -197,3 +197,22 @@ The first run of attempt c was ended by the kernel's out-of-memory killer
 flat timing of section 5 and a test of the trim stage's new step ran
 beside it on the 47 GB machine. It was started again alone, and was in
 its ECO stage when sections 1 to 5 were written.
+
+7. Next
+=======
+
+- Attempt c is to be finished and judged: a partial sign-off of
+  ``electrical`` first, then the whole sign-off run and flat timing.
+- The ECO stage's buffer midway on engine outputs is to come out, since
+  flat timing measures an output's maximum from the engine's last driver
+  (section 5). Engine 1's ``vox_valid`` then needs the tap's result clock
+  gate and its OR2 placed near the pin (about 110 um east of where the
+  placer put them), which is a change at placement.
+- The ECO stage's measure of the engine port maxima is to read the
+  engines' inner pins as flat timing does, or keep a wider reserve than
+  30 ps: it missed engine 5's ``tile_data[234]``.
+- Fast-corner hold is +0.08 ps at sign-off: the trim stage's hold step
+  leaves no margin.
+- The ``clk_cfg`` offset is +35.5 ps at the fast corner against the
+  floorplan's 30 ps (hold met on both sides), and the clock insertion is
+  about 1,027 ps at the slow corner.
