@@ -195,13 +195,16 @@ and finish stages again from them.
 The first run of attempt c was ended by the kernel's out-of-memory killer
 29 minutes into its detailed route's first pass (30.7 GB resident), while
 flat timing of section 5 and a test of the trim stage's new step ran
-beside it on the 47 GB machine. It was started again alone, and was in
-its ECO stage when sections 1 to 5 were written.
+beside it on the 47 GB machine. It was started again alone; its ECO
+stage put 53 repeaters on long nets, changed 1,071 cells and 2,125 nets,
+and its detailed route reached 28,915 violations after the first pass and
+4,201 after the second, where the run was stopped unfinished at the end
+of the session. Its stages are to be run again by make.
 
 7. Next
 =======
 
-- Attempt c is to be finished and judged: a partial sign-off of
+- Attempt c is to be run again and judged: a partial sign-off of
   ``electrical`` first, then the whole sign-off run and flat timing.
 - The ECO stage's buffer midway on engine outputs is to come out, since
   flat timing measures an output's maximum from the engine's last driver

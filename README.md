@@ -41,7 +41,7 @@ corners, and the engine port budget holds at every copy but two maxima:
 engine 5's `tile_data[234]` input (308.2 ps) and engine 1's `vox_valid`
 output (329.2 ps). Attempt c, with repeaters on long nets from weak
 drivers and SLVT drivers on slow engine inputs (commits 9080abd and
-a53c9af), had not finished when these figures were written. Release 1.0
+a53c9af), was stopped unfinished in its ECO stage's detailed route. Release 1.0
 is still the layout of run top_route_8 (commit 4416603), whose hand-off
 views are built, with every miss listed below and in `signoff/pending`.
 
