@@ -664,20 +664,151 @@ close $budget_report
 # (266.5 ps of slew, 108.1 ps), and engine 1's vox_valid drives its two
 # loads 111 um away through 24.9 fF (166.7 ps of slew at the pin), with
 # 300 ps of setup slack on both, so repair_timing leaves them. A pin with
-# less than 30 ps of its maximum left at the slow corner gets, for an
-# input, its driver resized to the x4 and then the x8 inverter or buffer of
-# its flavour, and, for an output whose farthest load lies more than 60 um
-# away, a buffer midway to it ahead of its loads. Two rounds are run.
-# Tried on the finished database of run top_route_8 with the stage's own
-# measure, which read engine 1's vox_valid 17 ps worse than flat timing:
-# the resized drivers took engine 5's tile_data[236] from -17.6 to 53.7 ps
-# left; a buffer beside each output pin took engine 1's vox_valid from
-# -27.6 to 0.7 ps but cost the outputs whose loads lie within 47 um 2 to
-# 14 ps, and a second round of it cost every one more; the buffer midway
-# gives engine 1 the same 0.7 ps and leaves the others as they are.
+# less than 30 ps of its maximum left at the slow corner, or an input with
+# over 200 ps of slew at the pin, gets, for an input, its driver resized to
+# the x4 and then the x8 inverter or buffer of its flavour. Two rounds are
+# run. Tried on the finished database of run top_route_8, the resized
+# drivers took engine 5's tile_data[236] from -17.6 to 53.7 ps left. The
+# slew criterion is new: in run top_route_9 attempt b this stage's measure,
+# taken on the engine's timing model, left engine 5's tile_data[234] over
+# 30 ps, where flat timing, which sees the slow slew at the engine's first
+# gate inside, found it 8.2 ps over (259.8 ps of slew at the pin).
+#
+# An output got a buffer midway to a load more than 60 um away in run
+# top_route_9: flat timing found engine 1's vox_valid 18.8 ps worse for it
+# (329.2 ps), since the buffer's gain lay in the engine's own
+# clock-to-output, which flat timing does not count against the budget, and
+# its delay lay outside. The path there runs from the pin (x 363.8 um) 111
+# um west to an OR2 beside the collector's registers and then 55 um back
+# east to the tap's result clock gate, whose clock is about 230 ps earlier
+# than the engine's mean. Now a one-output gate that loads such a pin and
+# stands more than 30 um farther from the pin than the loads of its own
+# output moves to those loads, where its other inputs keep 100 ps of setup
+# slack; the pin's other loads more than 60 um away then get a buffer
+# beside the pin, so that the engine drives only the short nets. Tried on
+# the finished database of run top_route_8 with placement parasitics, the
+# OR2 moved 56 um and a BUFx6f took the collector's buffer 112 um away:
+# engine 1's vox_valid went from 9.7 ps left to over 60 ps, its path from
+# the pin to the clock gate's enable from 100.2 to 47.0 ps, and the OR2's
+# other input kept 507 ps of setup slack.
 set max_keep     30.0
+set max_slew     200.0
 set max_buffer   BUFx6f_ASAP7_75t_L
 set max_far      60.0
+set pull_gain    30.0
+set pull_reserve 100.0
+set max_pulled   0
+
+# Centre of the cell loads of a one-output gate's output net, or "" for a
+# flop, clock gate, macro, or a gate with more than four loads
+proc pull_target {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_flop $inst] || [string match ICG* [$master getName]]} {
+        return ""
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend outputs $iterm
+        }
+    }
+    if {[llength $outputs] != 1} {
+        return ""
+    }
+    set net [[lindex $outputs 0] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        return ""
+    }
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        if {[[[$load getInst] getMaster] isBlock]} {
+            return ""
+        }
+        lassign [inst_center [$load getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs] || [llength $xs] > 4} {
+        return ""
+    }
+    return [list [mean $xs] [mean $ys]]
+}
+
+# Worst setup slack at the gate's inputs other than the given one, in ps
+proc other_input_slack {inst skip} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $skip || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set slack [get_property [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Moves the loads of an engine output toward the loads they drive, and
+# buffers the far rest at the pin; returns what was done
+proc pull_loads {iterm name} {
+    global pull_gain pull_reserve max_far max_buffer max_buffered max_pulled masters moved_nets
+    set box [$iterm getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set net     [$iterm getNet]
+    set actions {}
+    set rest    {}
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || $inst eq [$iterm getInst]} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        set reach  [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set target [pull_target $inst]
+        if {$target ne ""} {
+            lassign $target to_x to_y
+            set gain  [expr {$reach - (abs($to_x - $pin_x) + abs($to_y - $pin_y))}]
+            set other [other_input_slack $inst $load]
+            if {$gain > $pull_gain && $other > $pull_reserve} {
+                set dbu [[ord::get_db_block] getDefUnits]
+                set width  [[$inst getMaster] getWidth]
+                set height [[$inst getMaster] getHeight]
+                $inst setLocation [expr {round($to_x * $dbu) - $width / 2}] [expr {round($to_y * $dbu) - $height / 2}]
+                $inst setPlacementStatus PLACED
+                dict unset masters [$inst getName]
+                foreach moved [$inst getITerms] {
+                    if {[$moved getNet] ne "NULL" && [[$moved getNet] getSigType] ni {POWER GROUND}} {
+                        dict set moved_nets [[$moved getNet] getName] 1
+                    }
+                }
+                lappend actions [format "%s %s moved %.0f um nearer (%.1f %.1f), other inputs %.1f ps" \
+                    [[$inst getMaster] getName] [$inst getName] $gain $to_x $to_y $other]
+                incr max_pulled
+                continue
+            }
+        }
+        if {$reach > $max_far} {
+            lappend rest [get_pins [string map {\\ ""} [$inst getName]]/[[$load getMTerm] getName]]
+        }
+    }
+    if {[llength $actions] && [llength $rest]} {
+        insert_buffer -buffer_cell $max_buffer -load_pins $rest -location [list $pin_x $pin_y] \
+            -buffer_name budget_max_eco_$max_buffered -net_name budget_max_eco_net_$max_buffered
+        lappend actions "$max_buffer beside the pin ahead of [llength $rest] far loads"
+        incr max_buffered
+    }
+    if {![llength $actions]} {
+        return "none"
+    }
+    return [join $actions "; "]
+}
+
 set max_report   [open $report_dir/6_eco.budget_max w]
 set max_resized  0
 set max_buffered 0
@@ -695,12 +826,13 @@ for {set round 0} {$round < 2} {incr round} {
             set name      $engine_name/[[$iterm getMTerm] getName]
             set direction [expr {[$iterm isInputSignal] ? "input" : "output"}]
             set left      [budget_max_left $name $direction [dict get $means $engine_name] $slow_corner]
-            if {$left < $max_keep} {
+            set slow_pin  [expr {$direction eq "input" && [get_property [get_pins $name] slew_max] > $max_slew}]
+            if {$left < $max_keep || $slow_pin} {
                 lappend plan [list $iterm $name $direction $left]
             }
         }
     }
-    puts "engine maximum budgets, round $round: [llength $plan] pins with under $max_keep ps left"
+    puts "engine maximum budgets, round $round: [llength $plan] pins with under $max_keep ps left or inputs over $max_slew ps of slew"
     if {![llength $plan]} {
         break
     }
@@ -720,37 +852,13 @@ for {set round 0} {$round < 2} {incr round} {
                 }
             }
         } else {
-            set box [$iterm getBBox]
-            set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-            set loads {}
-            set far 0.0
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [$load getInst] ne [$iterm getInst]} {
-                    lappend loads [get_pins [string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]]
-                    lassign [inst_center [$load getInst]] x y
-                    set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                    if {$reach > $far} {
-                        set far   $reach
-                        set far_x $x
-                        set far_y $y
-                    }
-                }
-            }
-            if {$far > $max_far} {
-                set x [expr {($pin_x + $far_x) / 2.0}]
-                set y [expr {($pin_y + $far_y) / 2.0}]
-                set action "$max_buffer at [format {%.1f %.1f} $x $y] ahead of [llength $loads] loads, the farthest [format %.0f $far] um away"
-                insert_buffer -buffer_cell $max_buffer -load_pins $loads -location [list $x $y] \
-                    -buffer_name budget_max_eco_$max_buffered -net_name budget_max_eco_net_$max_buffered
-                incr max_buffered
-            }
+            set action [pull_loads $iterm $name]
         }
         puts $max_report [format "round %d  %-50s %-6s maximum left %7.1f ps  %s" $round $name $direction $left $action]
     }
 }
 close $max_report
-puts "engine maximum budgets: $max_resized drivers resized, $max_buffered output buffers"
+puts "engine maximum budgets: $max_resized drivers resized, $max_pulled output loads moved, $max_buffered output buffers"
 
 # ----------------------------------------------------------------------------
 # Legalization and long nets
