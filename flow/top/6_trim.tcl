@@ -12,7 +12,8 @@
 # making the drivers of the nets over the limit SLVT: 6 drivers took the
 # pins over 95% of the limit from 12 to 11 and left the worst (371 ps on
 # a tile-bus net to engine 5) as it was, since wire resistance sets it; a
-# repeater, and so a routed change, is what those nets need.
+# repeater, and so a routed change, is what those nets need. A pin just
+# over the limit is still taken here (section on slew below).
 
 source flow/top/top_common.tcl
 source flow/top/top_reports.tcl
@@ -404,6 +405,76 @@ puts $setup_report [format "end: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow
 close $setup_report
 puts [format "trim: %d cells one flavour faster for setup; setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast)" \
     $setup_swaps $setup_slow $setup_fast $hold_slow $hold_fast]
+
+# ----------------------------------------------------------------------------
+# Slew near the limit by threshold voltage
+# ----------------------------------------------------------------------------
+
+# The ECO stage repairs slew with a 25% margin on the route stage's
+# parasitics and then routes every net again. In attempt d of run
+# top_route_9 that route left one pin 1.5 ps over the 320 ps limit at the
+# slow corner (_41117_/A, 321.5 ps, sign-off run top_partial_9d), an INVx1
+# of the collector driven by a BUFx3. The driver of every pin over 300 ps
+# here goes one flavour faster (RVT to LVT, LVT to SLVT), which keeps its
+# footprint and its wires and lowers the slew that the driver's own
+# resistance makes; a net whose slew the wire sets needs a repeater
+# instead, as the header of this file says. Each driver's swap is undone
+# if hold or setup at either corner falls below zero or below where it was.
+set slew_floor 300.0
+proc slow_drivers {floor} {
+    set drivers [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || [[$driver getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin  [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            set slew [get_property [get_pins $pin] slew_max]
+            if {$slew ne "" && $slew > $floor} {
+                if {![dict exists $drivers [$driver getName]] || $slew > [lindex [dict get $drivers [$driver getName]] 1]} {
+                    dict set drivers [$driver getName] [list $driver $slew $pin]
+                }
+            }
+        }
+    }
+    return $drivers
+}
+
+set slew_report [open $report_dir/6_trim.slew w]
+set slew_swaps 0
+dict for {name entry} [slow_drivers $slew_floor] {
+    lassign $entry inst slew pin
+    set vt [flavour $inst]
+    if {$vt ni {R L} || [string match clk* $name] || [string match clock_* $name]} {
+        puts $slew_report [format "%-50s slew %6.1f ps  %s %s left" $pin $slew $name [[$inst getMaster] getName]]
+        continue
+    }
+    lassign [trim_slacks] hold_slow0 setup_slow0 hold_fast0 setup_fast0
+    set_flavour $inst [faster $vt]
+    lassign [trim_slacks] hold_slow setup_slow hold_fast setup_fast
+    set new_slew [get_property [get_pins $pin] slew_max]
+    if {$hold_slow < min(0.0, $hold_slow0) || $hold_fast < min(0.0, $hold_fast0) ||
+        $setup_slow < min(0.0, $setup_slow0) || $setup_fast < min(0.0, $setup_fast0)} {
+        set_flavour $inst $vt
+        puts $slew_report [format "%-50s slew %6.1f ps  %s %s: undone, hold %.1f / %.1f ps, setup %.1f / %.1f ps (slow / fast)" \
+            $pin $slew $name [[$inst getMaster] getName] $hold_slow $hold_fast $setup_slow $setup_fast]
+        continue
+    }
+    puts $slew_report [format "%-50s slew %6.1f to %6.1f ps  %s to %s" $pin $slew $new_slew $name [[$inst getMaster] getName]]
+    incr slew_swaps
+}
+set left [dict size [slow_drivers $slew_floor]]
+puts $slew_report "end: $slew_swaps drivers one flavour faster, $left drivers with a pin over $slew_floor ps"
+close $slew_report
+puts [format "trim: %d drivers of pins over %.0f ps of slew one flavour faster, %d such drivers left; hold %.1f / %.1f ps, setup %.1f / %.1f ps (slow / fast)" \
+    $slew_swaps $slew_floor $left {*}[lmap {hold setup} [trim_slacks] {expr {$hold}}] {*}[lmap {hold setup} [trim_slacks] {expr {$setup}}]]
 
 # ----------------------------------------------------------------------------
 # Grid via stacks under the route's M3 supply markers
