@@ -75,6 +75,10 @@ top_route_9 ECO a      bp_top     7_finish     +10.6       0          0.0      n
 top_partial_9 (part)   bp_top     sign-off     n/a         n/a        n/a      n/a       n/a    n/a     cbc046b
 top_route_9 ECO b      bp_top     7_finish     +6.8        0          0.0      n/a       23     n/a     2f8e6d1
 top_signoff_8          bp_top     sign-off     +6.8        0          +0.08    n/a       0      n/a     2f8e6d1
+top_route_9 ECO d      bp_top     7_finish     +5.6        0          0.0      n/a       25     n/a     1209121
+top_partial_9d (part)  bp_top     sign-off     n/a         n/a        n/a      n/a       n/a    n/a     1209121
+top_route_9 trim d     bp_top     7_finish     +5.6        0          0.0      n/a       25     n/a     dd639db
+top_signoff_9          bp_top     sign-off     +5.6        0          +0.04    n/a       0      n/a     dd639db
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
@@ -107,7 +111,9 @@ top_signoff_3 and top_signoff_4, and the engine's release run
 engine_release_1) and ``top_route_8.rst`` (the trim stage's grid repair
 and the ECO stage's attempts on the route of run top_route_7) and
 ``top_route_9.rst`` (the ECO stage's far clock sinks, engine port maxima
-and long nets after legalization, with sign-off run top_signoff_8). The
+and long nets after legalization, the moved load gate of an engine
+output and the trim stage's slew step, with sign-off runs top_signoff_8
+and top_signoff_9, SIGNOFF PASS, and the top's release run). The
 excerpts of reports that the records cite are in
 ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

@@ -199,23 +199,147 @@ beside it on the 47 GB machine. It was started again alone; its ECO
 stage put 53 repeaters on long nets, changed 1,071 cells and 2,125 nets,
 and its detailed route reached 28,915 violations after the first pass and
 4,201 after the second, where the run was stopped unfinished at the end
-of the session. Its stages are to be run again by make.
+of the session. It was not run again: attempt d (section 7) carries its
+changes with those that flat timing of attempt b asked for.
 
-7. Next
-=======
+7. Attempt d
+============
 
-- Attempt c is to be run again and judged: a partial sign-off of
-  ``electrical`` first, then the whole sign-off run and flat timing.
-- The ECO stage's buffer midway on engine outputs is to come out, since
-  flat timing measures an output's maximum from the engine's last driver
-  (section 5). Engine 1's ``vox_valid`` then needs the tap's result clock
-  gate and its OR2 placed near the pin (about 110 um east of where the
-  placer put them), which is a change at placement.
-- The ECO stage's measure of the engine port maxima is to read the
-  engines' inner pins as flat timing does, or keep a wider reserve than
-  30 ps: it missed engine 5's ``tile_data[234]``.
-- Fast-corner hold is +0.08 ps at sign-off: the trim stage's hold step
-  leaves no margin.
-- The ``clk_cfg`` offset is +35.5 ps at the fast corner against the
+Flat timing of attempt b read the two maxima as changes at their causes
+(section 5), and commit 1209121 made them in the ECO stage:
+
+- The buffer midway on an engine output is gone. In its place, a
+  one-output gate that loads an output pin with under 30 ps of its maximum
+  left, and stands more than 30 um farther from the pin than the loads of
+  its own output, moves to those loads where its other inputs keep 100 ps
+  of setup slack; the pin's other loads over 60 um away then get a BUFx6f
+  beside the pin. Tried first on the finished database of run top_route_8
+  with placement parasitics, engine 1's OR2 ``_63100_`` moved 56 um east
+  to beside the result clock gate, a BUFx6f took the collector's buffer
+  112 um west, and the path from ``vox_valid`` to the clock gate's enable
+  went from 100.2 to 47.0 ps (the pin from 9.7 ps of its maximum left to
+  over 60 ps); the OR2's other input kept 507 ps of setup slack.
+- An engine input with over 200 ps of slew at the pin has its driver
+  resized as one under 30 ps of its maximum is, since the stage's measure,
+  taken on the engine's timing model, does not see the slow slew at the
+  engine's first gate that flat timing sees.
+
+``make top-finish THREADS=14`` built the ECO, trim and finish stages
+again on the unchanged route of run top_route_7; nothing else ran beside
+the ECO stage (7,283 s). The stage moved the one far scan stage, buffered
+the clocks of two port registers, put 17 and then 1 delay buffers on hold
+endpoints, took 243 surplus hold buffers off the input paths, and put 158
+delay buffers at the engines' pins for their minima. For the maxima it
+found 61 pins in its first round and 8 in its second, resized 59 drivers,
+moved engine 1's OR2 56 um with 483.2 ps of setup slack at its other
+input, and put one BUFx6f beside that pin (``reports/6_eco.budget_max``);
+no other output's load qualified. Its last step put 53 repeaters on long
+nets, with none left over its reach. It changed 1,072 cells and 2,127
+nets, and its route ended at 25 markers, all on M3 at grid pads:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      28,922
+1      4,472
+2      3,369
+3      243
+4      33
+5      26
+6      25
+=====  ==========
+
+The trim stage (flow of commit 1209121) made 2 ``clk_cfg`` delay buffers
+SLVT, the drivers of 4 of engine 5's tile inputs SLVT (``tile_data``
+134, 200, 234 and 240, 204.7 to 259.8 ps of slew at the pin), 156 cells
+one flavour slower for hold and 4 one flavour faster for setup (hold +5.8
+and 0.0 ps, setup +5.6 ps at the slow corner), took 50 grid vias out
+under the 25 markers and put 677 single cuts at 311 of 325 stacks. The
+``clk_cfg`` offset against the west block is -2.2 ps at the slow corner
+and +36.5 ps at the fast one (``reports/6_trim.balance``), and the clock
+insertion is 1,028.0 ps mean and 1,058.6 ps at most at the slow corner.
+
+A partial sign-off run, top_partial_9d (``signoff run signoff/bp_top.toml
+--only electrical -j 14 --out build/signoff/top_partial_9d``), left one
+pin 1.5 ps over the 320 ps slew limit at the slow corner: ``_41117_/A``
+at 321.5 ps, an INVx1 of collector lane 5 driven by the BUFx3
+``place11602``; the ECO stage's estimate, made on the route stage's
+parasitics before its route, had it within its 25% margin. Commit dd639db
+adds a step to the trim stage: the driver of every pin over 300 ps of
+slew goes one flavour faster, which keeps its footprint and wires, each
+swap undone if hold or setup falls. ``make top-finish`` then built the
+trim and finish stages again (299 and 230 s): ``place11602`` went to
+SLVT and ``_41117_/A`` from 321.5 to 306.8 ps, and ``_53314_`` (an INVx4)
+took ``place9939/A`` from 303.1 to 293.8 ps; two pins of 304.3 and
+308.2 ps whose drivers are SLVT already were left (``reports/6_trim.slew``).
+Hold, setup and the other trims came out as before.
+
+8. Sign-off of attempt d
+========================
+
+Run top_signoff_9 (``signoff run signoff/bp_top.toml -j 14 --record``,
+``excerpts/bp_top_signoff_9.txt``, 34 minutes) judged the finished top
+of attempt d with the pending row of ``electrical`` taken out. It is
+**SIGNOFF PASS** with 29 checks passed and five not applicable (frozen,
+antenna, rebuilt, faults, record).
+
+=====================  ==========================  ==========================
+Check                  top_signoff_8               top_signoff_9
+=====================  ==========================  ==========================
+Setup                  +6.8 ps                     +5.6 ps (collector lane 1's
+                                                   ``beat_valid`` to the
+                                                   ``m_axi_wdata[100]``
+                                                   register)
+Hold                   +0.08 ps at the fast corner +0.04 ps at the fast corner
+                                                   (``reset_control.state[1]``
+                                                   to the scan input of
+                                                   ``regfile.main_busy_seen``;
+                                                   +5.8 ps slow)
+IR, VDD and VSS        1.75% and 1.72%             1.75% and 1.72%
+Routing, LVS, DRC      pass                        pass
+Clocks                 pass: clock slew 49.3 ps,   pass: clock slew 49.1 ps,
+                       port skew 25.2 ps           port skew 25.7 ps
+Slew                   1 pin, 443.6 ps             none over; worst 308.2 ps
+                                                   at the slow corner (engine
+                                                   5's ``tile_data[23]``
+                                                   register)
+Power                  460.2 mW                    460.3 mW
+=====================  ==========================  ==========================
+
+The hold margin at the fast corner is 0.04 ps: the trim stage's hold step
+stops at zero (section 7), so the margin is what its last swap left.
+
+9. Flat timing of attempt d
+===========================
+
+``make check-flat-timing FLAT_ENGINE=build/signoff/engine_release_1`` on
+runs engine_release_1 and top_signoff_9 (``excerpts/bp_top_flat_timing_9.txt``)
+passes: setup and hold are met at both corners in both modes (func setup
++5.6 ps slow and +230.2 ps fast, hold +5.8 ps slow and 0.0 ps fast;
+shift setup +876.6 ps slow and +906.7 ps fast), and the engine port
+budget holds at every copy for all 7,176 functional and 216 scan pin
+figures. The two maxima of attempt b are met:
+
+- engine 1's ``vox_valid`` output at 229.5 ps (329.2 ps in attempt b,
+  310.4 ps in run top_route_8), from the moved OR2 and the buffer beside
+  the pin;
+- engine 5's ``tile_data[234]`` input at 292.0 ps (308.2 ps), with its
+  driver SLVT from the trim stage.
+
+The largest maxima left are engine 1's ``rst_n`` input at 292.5 ps
+(under 224.2 ps for every input of engine 1 in attempt b), engine 5's
+``tile_data[234]`` at 292.0 ps and engine 3's ``tile_data[11]`` at
+290.0 ps. The ECO stage did not touch engine 1's ``rst_n`` driver; the
+cause of its 68 ps rise has not been read. The smallest minimum is
++6.7 ps (engine 5's scan inputs at the fast corner).
+
+10. Next
+========
+
+- The fast-corner hold margin at sign-off is 0.04 ps; the trim stage's
+  hold step could keep a target above zero.
+- Engine 1's ``rst_n`` maximum rose to 292.5 ps of 300 ps for a reason not
+  yet read.
+- The ``clk_cfg`` offset is +36.5 ps at the fast corner against the
   floorplan's 30 ps (hold met on both sides), and the clock insertion is
-  about 1,027 ps at the slow corner.
+  1,028 ps mean at the slow corner.
