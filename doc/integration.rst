@@ -57,10 +57,12 @@ constraints can therefore differ from the sign-off command's by the offset
 between the two registers, which was 3.3 ps at the slow corner on the top
 of run top_route_3. Paths between registers are unchanged.
 
-The views have been built from the top of run top_route_3 and the engine
-of run engine_route_3, and read back in OpenROAD and OpenSTA. The engine's
-views were built again by make from run engine_route_4; the top's wait
-for the finished top of run top_route_4. No chip-level tool has read them.
+The views of release 1.0 are built by ``make handoff`` from the engine of
+run engine_route_5 and the top of run top_route_9 attempt d (commit
+dd639db). Views of the same scripts built from the top of run
+top_route_3 and the engine of run engine_route_3 were read back in
+OpenROAD and OpenSTA; those of release 1.0 have not been read back apart
+from what their own build reads. No chip-level tool has read them.
 
 3. Clocks and resets
 ====================
@@ -160,30 +162,36 @@ from.
 .. begin flat timing figures
 
 The figures below come from ``make check-flat-timing`` on sign-off runs
-engine_release_1 and top_signoff_7 (commit 4416603), whose output is in
-``runs/excerpts/bp_top_flat_timing_7.txt``. Arrivals count from the
+engine_release_1 and top_signoff_9 (the top of run top_route_9, attempt d,
+flow of commit dd639db), whose output is in
+``runs/excerpts/bp_top_flat_timing_9.txt``. Arrivals count from the
 engine's mean clock arrival, as the budgets do.
 
 =====================================  ======  ======  ==================================================
 Budget                                 Mode    Corner  Measured
 =====================================  ======  ======  ==================================================
-Engine inputs, worst of six copies     func    slow    359.1 ps at engine 5 (``tile_data``, 8 of 276
-                                                       pins over) against 300 ps; 287.5 ps at worst in
-                                                       the other five
-Engine outputs, worst of six copies    func    slow    310.4 ps at engine 1's ``vox_valid`` against
-                                                       300 ps; 275.4 ps at worst in the other five
-Engine inputs and outputs, minimum     func    fast    +5.9 ps at engine 3's inputs against 0 ps: met
-                                                       at every copy in both modes
+Engine inputs, worst of six copies     func    slow    292.5 ps at engine 1's ``rst_n`` against 300 ps;
+                                                       292.0 ps at engine 5's ``tile_data[234]``: met
+Engine outputs, worst of six copies    func    slow    274.8 ps at engine 4's ``vox_valid`` against
+                                                       300 ps; 229.5 ps at engine 1's: met
+Engine scan ports, worst of six        shift   slow    220.3 ps in, 154.1 ps out (engine 0) against
+                                                       2.5 ns: met
+Engine inputs and outputs, minimum     func    fast    +6.7 ps at engine 5's ``scan_in[0]`` against
+                                                       0 ps: met at every copy in both modes
 Top ports, setup                       func    slow    met
-Whole strip, setup and hold            func    slow    setup +9.3 ps, hold +4.9 ps: met
-Whole strip, setup and hold            func    fast    setup +239.4 ps, hold +0.2 ps: met
-Whole strip, setup and hold            shift   slow    setup +878.4 ps, hold +4.9 ps: met
+Whole strip, setup and hold            func    slow    setup +5.6 ps, hold +5.8 ps: met
+Whole strip, setup and hold            func    fast    setup +230.2 ps, hold 0.0 ps: met
+Whole strip, setup and hold            shift   slow    setup +876.6 ps, hold +5.8 ps: met
+Whole strip, setup and hold            shift   fast    setup +906.7 ps, hold 0.0 ps: met
 =====================================  ======  ======  ==================================================
 
 The top's ECO stage puts delay buffers on its side of the engine pins
 whose minimum budget it finds short, counted from the engine's mean clock
 arrival as here, which met every minimum (run top_signoff_4 had them down
-to -83.0 ps at engine 0's ``scan_out``).
+to -83.0 ps at engine 0's ``scan_out``). For the maxima it resizes the
+drivers of slow inputs, and moves a one-output gate that loads an engine
+output toward the loads it drives (engine 1's ``vox_valid``: 310.4 ps in
+run top_signoff_7, 229.5 ps here).
 
 .. end flat timing figures
 

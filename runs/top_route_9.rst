@@ -333,7 +333,21 @@ The largest maxima left are engine 1's ``rst_n`` input at 292.5 ps
 cause of its 68 ps rise has not been read. The smallest minimum is
 +6.7 ps (engine 5's scan inputs at the fast corner).
 
-10. Next
+10. Release run and hand-off views
+==================================
+
+Run top_release_1 (``signoff run signoff/bp_top.toml --release -j 12
+--out build/signoff/top_release_1``, ``excerpts/bp_top_release.txt``, 47
+minutes beside other runs) judged the same finished top with nothing in
+``signoff/pending``: **SIGNOFF PASS** with 30 checks passed (the 29 of
+run top_signoff_9 and ``record``, whose 17 figures matched
+``signoff.csv``) and frozen, antenna, rebuilt and faults not applicable.
+Coverage and mutants passed as in run top_signoff_9, with the same four
+mutant survivors (1, 11, 107 and 109). ``make handoff`` then built the hand-off views of both
+levels from the engine of run engine_route_5 and this top; the engine's
+views were up to date and only the top's were written again.
+
+11. Next
 ========
 
 - The fast-corner hold margin at sign-off is 0.04 ps; the trim stage's

@@ -16,7 +16,7 @@ all) in a row along a strip of 997.8 by 211.4 um.
 
 ![Routed bp_engine, run engine_route_4](runs/bp_engine_final.png)
 
-![Finished bp_top with its six engines as abstracts, run top_route_9 attempt b (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
+![Finished bp_top with its six engines as abstracts, run top_route_9 attempt d (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
 
 The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
 engine_signoff_6 of commit f02ad7b, on the engine rebuilt by make in run
@@ -25,25 +25,20 @@ layout, rebuilt exactly by make in run engine_route_5, is SIGNOFF PASS
 with 29 checks passed under signoff 1.6d (run engine_release_1,
 `runs/excerpts/bp_engine_release.txt`).
 
-The top is **not signed off**. Its RTL registers every engine scan chain
-in each column it passes and sends the far engines' tile bus and results
-through a mid-strip station. Run top_route_9 (`runs/top_route_9.rst`)
-built its ECO, trim and finish stages again by make on the route of run
-top_route_7, whose route stage is unchanged. Its attempt b (flow of commit
-2f8e6d1) is judged by sign-off run top_signoff_8: SIGNOFF OPEN with 28
-checks passed, among them setup (+6.8 ps) and hold (+0.08 ps) at every
-corner, routing, LVS, DRC, static IR drop (VDD 1.75%, VSS 1.72%), clocks
-(clock slew 49.3 ps, port skew 25.2 ps) and gate-level simulation. One
-check is open under its pending row: `electrical`, one pin over the
-320 ps slew limit (443.6 ps at `wire13910/A`, a BUFx2 driving a net of
-163.5 um). Flat timing across both levels is met in both modes at both
-corners, and the engine port budget holds at every copy but two maxima:
-engine 5's `tile_data[234]` input (308.2 ps) and engine 1's `vox_valid`
-output (329.2 ps). Attempt c, with repeaters on long nets from weak
-drivers and SLVT drivers on slow engine inputs (commits 9080abd and
-a53c9af), was stopped unfinished in its ECO stage's detailed route. Release 1.0
-is still the layout of run top_route_8 (commit 4416603), whose hand-off
-views are built, with every miss listed below and in `signoff/pending`.
+The top is **signed off**: its whole sign-off run top_signoff_9
+(`signoff run signoff/bp_top.toml --record`, commit dd639db) is SIGNOFF
+PASS with 29 checks passed, on the top that make built in run
+top_route_9 attempt d (`runs/top_route_9.rst`), and its release run
+top_release_1 (`signoff run --release`) on the same layout is SIGNOFF
+PASS too (`runs/excerpts/bp_top_release.txt`). Its RTL registers every
+engine scan chain in each column it passes and sends the far engines'
+tile bus and results through a mid-strip station. Setup is met by
++5.6 ps and hold by +0.04 ps at the worst corners, with no slew pin over
+the limit, static IR drop of 1.75% (VDD) and 1.72% (VSS), clean routing,
+LVS and DRC, and 460.3 mW. Flat timing across both levels is met in both
+modes at both corners, and the engine port budget holds at every copy
+(`runs/excerpts/bp_top_flat_timing_9.txt`). Release 1.0 is this layout
+(section Release 1.0 below).
 
 ## Status
 
@@ -63,25 +58,25 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_6, f02ad7b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off, every check | PASS | SIGNOFF OPEN: 28 checks passed; `electrical` open under its pending row | top_signoff_8, 2f8e6d1 | open |
-| Top setup, sign-off | >= 0 | +6.8 ps at the slow corner (-58.0 ps in top_signoff_4, +9.3 ps in top_signoff_7) | top_signoff_8, 2f8e6d1 | met |
-| Top hold, sign-off | >= 0 | +0.08 ps at the fast corner, met at every corner | top_signoff_8, 2f8e6d1 | met |
+| Top sign-off, every check | PASS | SIGNOFF PASS, 29 passed; release run SIGNOFF PASS | top_signoff_9 and top_release_1, dd639db | met |
+| Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_9, dd639db | met |
+| Top hold, sign-off | >= 0 | +0.04 ps at the fast corner, +5.8 ps at the slow one | top_signoff_9, dd639db | met |
 | Top setup, slow corner, global route | >= 0 | -10.9 ps before repair, +10.1 ps after it, -4.0 ps at 1 endpoint after the hold mend (-310.2 and -233.3 ps in top_route_3) | top_route_7, 2195403 | open |
 | Top hold, global route | >= 0 | fast -47.4 ps before the mend, -4.7 ps after it; slow -43.4 and -19.3 ps; 136 endpoints with under 100 ps of setup left to the ECO stage | top_route_7, 2195403 | open |
 | Top global route overflow | 0 | 0 gcells, with the west block at 47.2% after the mend | top_route_7, 2195403 | met |
-| Top detailed routing | 0 violations | sign-off routing check clean; the ECO stage's route left 23 router markers, 22 between a signal or clock wire and a grid pad and one `Recheck` marker, and the trim stage took out those pads | top_signoff_8, 2f8e6d1 | met |
-| Top electrical (slew, capacitance) | within limits | 1 slew pin at every corner, `wire13910/A` at 443.6 ps at the slow corner (6 pins, 518.4 ps in top_signoff_7); no capacitance miss | top_signoff_8, 2f8e6d1 | open |
-| Top DRC (deck, sampled windows) | clean | pass | top_signoff_8, 2f8e6d1 | met |
-| Top LVS and routing check | clean | pass: no short, no open net, no routing rule broken | top_signoff_8, 2f8e6d1 | met |
-| Top static IR drop | 2.25% | VDD 1.75%, VSS 1.72% | top_signoff_8, 2f8e6d1 | met |
-| Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 25.2 ps; clock slew 49.3 ps, since the ECO stage moved the scan stage 93 um from its leaf buffer to a sibling leaf net | top_signoff_8, 2f8e6d1 | met |
-| Top clock insertion, slow corner | under a period | 1,026.5 ps mean, 1,056.9 ps at most (`reports/7_finish.balance`) | top_route_9 attempt b, 2f8e6d1 | open |
-| Top `clk_cfg` against the west block | 30 ps, slow and fast | +1.9 and +35.5 ps after the trim stage; hold met on both sides | top_route_9 attempt b, 2f8e6d1 | open |
+| Top detailed routing | 0 violations | sign-off routing check clean; the ECO stage's route left 25 router markers, all on M3 between a signal or clock wire and a grid pad, and the trim stage took out those pads | top_signoff_9, dd639db | met |
+| Top electrical (slew, capacitance) | within limits | no pin over; worst slew 308.2 ps at the slow corner (1 pin at 443.6 ps in top_signoff_8); no capacitance miss | top_signoff_9, dd639db | met |
+| Top DRC (deck, sampled windows) | clean | pass | top_signoff_9, dd639db | met |
+| Top LVS and routing check | clean | pass: no short, no open net, no routing rule broken | top_signoff_9, dd639db | met |
+| Top static IR drop | 2.25% | VDD 1.75%, VSS 1.72% | top_signoff_9, dd639db | met |
+| Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 25.7 ps; clock slew 49.1 ps | top_signoff_9, dd639db | met |
+| Top clock insertion, slow corner | under a period | 1,028.0 ps mean, 1,058.6 ps at most (`reports/6_trim.balance`) | top_route_9 attempt d, dd639db | open |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | -2.2 and +36.5 ps after the trim stage; hold met on both sides | top_route_9 attempt d, dd639db | open |
 | Top cells (synthesis) | <= 42,000 | 41,881 | top_route_4, 0c78e49 | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
 | Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
-| Flat timing, both levels | >= 0 | met: func setup +6.8 ps slow, +239.5 ps fast; hold +6.0 ps slow, +0.1 ps fast, in both modes; shift setup +877.0 ps | `check-flat-timing`, engine_release_1 and top_signoff_8 | met |
-| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | minima met at every copy (worst +6.7 ps); maxima met but engine 5's `tile_data[234]` input (308.2 ps, 1 of 276 pins; 8 up to 359.1 ps in top_signoff_7) and engine 1's `vox_valid` output (329.2 ps) | `check-flat-timing`, engine_release_1 and top_signoff_8 | open |
+| Flat timing, both levels | >= 0 | met: func setup +5.6 ps slow, +230.2 ps fast; hold +5.8 ps slow, 0.0 ps fast, in both modes; shift setup +876.6 ps | `check-flat-timing`, engine_release_1 and top_signoff_9 | met |
+| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | met at every copy: inputs up to 292.5 ps (engine 1's `rst_n`), outputs up to 274.8 ps (engine 4's `vox_valid`; engine 1's 329.2 ps in top_signoff_8 now 229.5 ps), minima +6.7 ps at worst | `check-flat-timing`, engine_release_1 and top_signoff_9 | met |
 | Scan chains flushed | every chain | engine 4 of 4; top 32 of 32 through the column stages | `check-scan-shift`, `check-scan-shift-top` on the top_route_4 placement | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
 | Bench on RTL | every run passes | top: 10 of 10 runs; engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, f02ad7b; engine_signoff_6 | met |
@@ -91,7 +86,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | CI time | about 20 minutes | 654 s (CI PASS) on a clean checkout of 2f8e6d1 with an empty HOME, beside the top's ECO stage (496 s at 9d9f508 with the machine otherwise idle) | `.ci/run`, 2f8e6d1 | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_release_1), and
-that of the whole strip 460.2 mW (run top_signoff_8, with each engine
+that of the whole strip 460.3 mW (run top_signoff_9, with each engine
 counted at its own run's 73.02 mW). Both come from the activity of the
 testbench's runs without cell delays, so glitch power is left out. The
 SRAMs' power is only what their typical-only view and the specification's
@@ -99,31 +94,30 @@ SRAMs' power is only what their typical-only view and the specification's
 
 ## Release 1.0
 
-Release 1.0 is the layout that commit 4416603 builds by make: the engine
+Release 1.0 is the layout that commit dd639db builds by make: the engine
 of run engine_route_5 (the signed-off engine_route_4 layout, repeated
-exactly) and the top of run top_route_8, with the hand-off views that
-`make handoff` writes from them (GDS, LEF, Liberty of each corner, each
-from a session with that corner alone, netlist, SPEF and the SDC of each
-mode, for both levels, and the west-edge pin table; built again from
-this layout). Its sign-off runs are engine_release_1 (`signoff run
---release`, SIGNOFF PASS) and top_signoff_7 (SIGNOFF OPEN). **The top is
-not signed off**: it goes out with these misses, each in
-`signoff/pending` with its cause:
+exactly) and the top of run top_route_9 attempt d, with the hand-off
+views that `make handoff` writes from them (GDS, LEF, Liberty of each
+corner, each from a session with that corner alone, netlist, SPEF and the
+SDC of each mode, for both levels, and the west-edge pin table), built
+from this layout. Its release runs are engine_release_1 and top_release_1
+(`signoff run --release` on each level), both SIGNOFF PASS
+(`runs/excerpts/bp_engine_release.txt`, `runs/excerpts/bp_top_release.txt`).
+Nothing stands in `signoff/pending`.
 
-- 6 pins over the 320 ps slew limit at the slow corner on two nets of
-  about 190 um between the west block and the corridor (worst 518.4 ps),
-  and engine 5's tile inputs arriving up to 359.1 ps after its clock
-  against the 300 ps engine budget on 8 of its 276 tile pins;
-- engine 1's `vox_valid` output taking 310.4 ps of the 300 ps engine
-  budget on the top's side;
-- clock slew 70.2 ps against 60 ps at the typical corner on one scan
-  stage under engine 3;
-- the `clk_cfg` registers clocked 37.0 ps after the west block's at the
-  fast corner against the floorplan's 30 ps (hold is met on both sides).
+An earlier release 1.0 was named in this file from the layout of commit
+4416603 (top of run top_route_8, sign-off run top_signoff_7, SIGNOFF
+OPEN), sent out with its misses listed because the top was not signed
+off then; the layout above replaces it.
 
-The later top of run top_route_9 attempt b (sign-off run top_signoff_8)
-closes the clock slew and all but one slew pin, but its hand-off views
-have not been built, so it is not the release.
+Release note: the strip is 997.8 by 211.4 um with six engines and 54
+SRAMs, 41,881 top cells at synthesis, setup met by +5.6 ps at 1.0667 GHz
+at the slow corner, 460.3 mW estimated (SRAM power from their
+typical-only view), IR drop 1.75% and 1.72%. Open items that do not fail
+a limit: the fast-corner hold margin is 0.04 ps; the `clk_cfg` registers
+are clocked 36.5 ps after the west block's at the fast corner against
+the floorplan's own 30 ps target (hold met on both sides); the clock
+insertion is about 1,028 ps at the slow corner, more than a period.
 
 ## What is closed and what is open
 
@@ -142,17 +136,13 @@ the SLVT share, and flat timing with the engine port budget at every
 placement, functional and scan pins apart (`checks/`), each shown to fail
 on a bad input under `tests/cases/`.
 
-Open, each listed with its figure and cause in `signoff/pending`: the top
-of run top_route_9 attempt b fails its sign-off on slew at one net (run
-top_signoff_8), a BUFx2 driving 163.5 um, under the ECO stage's 170 um
-reach for repeaters; the stage now gives nets from drivers of x2 or less
-a repeater from 140 um on (commit 9080abd). The engine port budget misses
-its maximum at engine 5's `tile_data[234]` (308.2 ps; the trim stage now
-makes the drivers of slow engine inputs SLVT, commit a53c9af) and at
-engine 1's `vox_valid` output (329.2 ps), which the ECO stage's buffer
-midway made worse under flat timing's measure; that buffer is to come out
-(`runs/top_route_9.rst`, section 5). The
-clock insertion is about 1,030 ps at the slow corner in every region, set
+Open: nothing stands in `signoff/pending`. Left as they are, since no
+limit fails: the fast-corner hold margin at sign-off is 0.04 ps (the
+trim stage's hold step stops at zero); engine 1's `rst_n` input takes
+292.5 ps of its 300 ps maximum, up from under 224.2 ps in run
+top_route_9 attempt b for a cause not yet read; the `clk_cfg` offset is
++36.5 ps at the fast corner against the floorplan's 30 ps; and the
+clock insertion is about 1,028 ps at the slow corner in every region, set
 by the corridor trunk's delay to engine 5, and shortening the trunk has
 not been
 tried. Four top mutants and one engine mutant survive (run
@@ -174,7 +164,7 @@ The top holds the engine's reset for at least 15 cycles
 earlier draw (18, a return stage of an engine chain stuck at 1) is caught
 by the bench since commit f02ad7b (`make ci` of commit a033b9a). The
 hand-off views of both levels were built by `make handoff` from the
-layouts of runs engine_route_5 and top_route_8.
+layouts of runs engine_route_5 and top_route_9 attempt d.
 
 Known weaknesses of the tests:
 
@@ -208,7 +198,7 @@ library runs the reference model, and `tclsh` the flat timing summary.
 | `make signoff` | Both levels from the sources to GDS, the sign-off command on each, and every own check with its bad input (hours) |
 | `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/`, ECO stage included |
 | `make engine-abstract` | Engine LEF and a timing model per corner from the finished engine |
-| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO and trim stages included (runs top_route_4 to top_route_8 with `THREADS=14` from the clock tree or the ECO stage on); a rerun restarts the detailed route from the saved global route when that stage's inputs are unchanged |
+| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO and trim stages included (runs top_route_4 to top_route_9 with `THREADS=14` from the clock tree or the ECO stage on); a rerun restarts the detailed route from the saved global route when that stage's inputs are unchanged |
 | `make handoff` | Hand-off views of both levels from their finished databases |
 | `make check-latency` | Latency monitor on every bench run and on five bad RTL copies |
 | `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
