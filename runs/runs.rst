@@ -79,6 +79,8 @@ top_route_9 ECO d      bp_top     7_finish     +5.6        0          0.0      n
 top_partial_9d (part)  bp_top     sign-off     n/a         n/a        n/a      n/a       n/a    n/a     1209121
 top_route_9 trim d     bp_top     7_finish     +5.6        0          0.0      n/a       25     n/a     dd639db
 top_signoff_9          bp_top     sign-off     +5.6        0          +0.04    n/a       0      n/a     dd639db
+top_release_1          bp_top     release      +5.6        0          +0.04    n/a       0      n/a     dd639db
+make_signoff_1         both       sign-off     +5.6        0          +0.04    n/a       0      n/a     764c110
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks

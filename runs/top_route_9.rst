@@ -347,7 +347,22 @@ mutant survivors (1, 11, 107 and 109). ``make handoff`` then built the hand-off 
 levels from the engine of run engine_route_5 and this top; the engine's
 views were up to date and only the top's were written again.
 
-11. Next
+11. make signoff from a clean checkout
+======================================
+
+``make signoff`` ran on a clean checkout of commit 764c110 (``git
+clone``, with ``build/`` linked to the build folder of this run, so that
+every stage found its inputs' hashes unchanged and none was redone;
+``excerpts/make_signoff_1.txt``, about 2 h beside the release run and CI). Both levels are
+**SIGNOFF PASS**: ``bp_engine`` with 28 checks passed and ``bp_top`` with
+29, lock not applicable in a checkout without the locked limits beside
+it. Every own check passed (four-state reset, latency on the ten bench
+runs, floorplan and scan of both levels, SLVT share 6.8% and 6.6%, and
+flat timing with the engine port budget, now on the engine of this run's
+own sign-off, with the same figures as section 9), and each of the 35 bad
+cases was caught. No line of the make run reports an error.
+
+12. Next
 ========
 
 - The fast-corner hold margin at sign-off is 0.04 ps; the trim stage's

@@ -38,7 +38,11 @@ the limit, static IR drop of 1.75% (VDD) and 1.72% (VSS), clean routing,
 LVS and DRC, and 460.3 mW. Flat timing across both levels is met in both
 modes at both corners, and the engine port budget holds at every copy
 (`runs/excerpts/bp_top_flat_timing_9.txt`). Release 1.0 is this layout
-(section Release 1.0 below).
+(section Release 1.0 below). `make signoff` on a clean checkout of
+commit 764c110 gives SIGNOFF PASS for both levels and passes every own
+check with each bad input caught (`runs/excerpts/make_signoff_1.txt`;
+the checkout's `build/` was linked to the existing build folder, so no
+stage was redone).
 
 ## Status
 
