@@ -150,3 +150,26 @@ top-clean:
 
 $(ENGINE_DIR)/7_finish.gds: $(ENGINE_DIR)/7_finish.odb
 	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Clock study
+# ----------------------------------------------------------------------------
+
+# Read-only studies of the clock tree stage's and the finished database,
+# and of the flat layout that the sign-off runs leave (FLAT_ENGINE and FLAT_TOP, as for
+# check-flat-timing); neither is a stage or a check, and neither writes a
+# database. runs/top_route_9.rst, section 13, gives their findings.
+STUDY_DIR := $(TOP_DIR)/study
+
+.PHONY: top-clock-study
+top-clock-study: $(TOP_DIR)/5_cts.odb $(TOP_DIR)/7_finish.odb $(ENGINE_LIB_SLOW)
+	@mkdir -p $(STUDY_DIR)
+	BUILD_DIR=$(TOP_DIR) $(OPENROAD) -no_init -no_splash -exit flow/top/study/reset_loads.tcl \
+	  > $(STUDY_DIR)/reset_loads.log 2>&1
+	LEVEL=bp_top BUILD_DIR=$(TOP_DIR) $(OPENROAD) -no_init -no_splash -exit flow/top/study/trunk_whatif.tcl \
+	  > $(STUDY_DIR)/trunk_whatif.log 2>&1
+	MODE=func CORNER=slow FLAT_OUT=$(STUDY_DIR)/flat SDC_DIR=constraints \
+	  ENGINE_NETLIST=$(FLAT_ENGINE)/layout/final.v ENGINE_SPEF=$(FLAT_ENGINE)/parasitics/SS.spef \
+	  TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/SS.spef \
+	  sta -no_splash -exit flow/top/study/rst_n_path.tcl > $(STUDY_DIR)/rst_n_path.log 2>&1
+	@grep -A30 "^== " $(STUDY_DIR)/trunk_whatif.log | grep -E "^==|trunk_5 |branch_5 |clk pin" 

@@ -115,7 +115,8 @@ and the ECO stage's attempts on the route of run top_route_7) and
 ``top_route_9.rst`` (the ECO stage's far clock sinks, engine port maxima
 and long nets after legalization, the moved load gate of an engine
 output and the trim stage's slew step, with sign-off runs top_signoff_8
-and top_signoff_9, SIGNOFF PASS, and the top's release run). The
+and top_signoff_9, SIGNOFF PASS, the top's release run, and a read-only
+clock study of the trunk and the engine reset paths). The
 excerpts of reports that the records cite are in
 ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

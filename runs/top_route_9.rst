@@ -367,8 +367,76 @@ cases was caught. No line of the make run reports an error.
 
 - The fast-corner hold margin at sign-off is 0.04 ps; the trim stage's
   hold step could keep a target above zero.
-- Engine 1's ``rst_n`` maximum rose to 292.5 ps of 300 ps for a reason not
-  yet read.
+- Engine 1's ``rst_n`` maximum (292.5 ps of 300 ps) comes from one load
+  of its reset register placed 52.2 um away (section 13); an ECO that
+  moves that gate beside the register, or buffers the net, would bring it
+  to the other columns' figures.
 - The ``clk_cfg`` offset is +36.5 ps at the fast corner against the
   floorplan's 30 ps (hold met on both sides), and the clock insertion is
-  1,028 ps mean at the slow corner.
+  1,028 ps mean at the slow corner; section 13 reads where the insertion
+  costs slack and what a faster trunk would give.
+
+13. Clock study of attempt d
+============================
+
+``make top-clock-study FLAT_ENGINE=build/signoff/engine_release_1`` runs
+three read-only scripts (``flow/top/study/``) on the databases of attempt
+d and on the layouts of runs engine_release_1 and top_signoff_9; with the
+path reports of run top_signoff_9 they give the following
+(``runs/excerpts/bp_top_clock_study.txt``). Nothing was rebuilt.
+
+Where the insertion costs slack. Sign-off derates cells and nets by 5%
+early and late, and credits back the part of the two clock paths that is
+common. The worst setup path (+5.6 ps, ``collector.lane[1]`` to
+``m_axi_wdata[100]``, both in the west block) has its launch clock at
+1,028.2 ps and its capture clock at 903.6 ps; both pass the clock port,
+the west root and the 22 padding buffers up to ``clock_pad_4414037``,
+so 78.4 ps come back as reconvergence credit, and only the last 297.2
+and 251.1 ps (about 27 ps of derate) are uncommon. A shorter trunk or
+less padding would not move this path. Paths between regions are
+different: the west block's root and the corridor trunk part at the
+clock port, so nothing of their clocks is common. The fifth worst setup
+path, ``collector.vox_hold`` to ``engine_column[5].engine_vox_hold``
+(+12.4 ps), launches at 1,024.9 ps and captures at 878.7 ps with no
+credit, about 95 ps of derate, and the worst hold path at the fast
+corner (+0.04 ps, ``reset_control.state[1]`` to
+``regfile.main_busy_seen``, ``clk`` to ``clk_cfg``) launches at 539.5 ps
+and captures at 635.5 ps, two ports with no common clock, about 59 ps of
+derate carried by six hold buffers. On such paths every picosecond of
+insertion taken off both sides gives back about 0.1 ps.
+
+The trunk as built. At the slow corner the trunk's BUFx12 stages, one
+under each engine and one half a pitch before it, take about 50 ps each,
+101 ps a pitch of 152 um (placement estimates, clock wires on M5): the
+west corner buffer at 133.9 ps, engine 0's trunk buffer at 187.3 ps and
+engine 5's at 695.7 ps. Engine 5's clock pin, at 734.8 ps, and the
+engine's own insertion of 311.6 ps set the region target of about
+1,048 ps, to which every other region is padded.
+
+A faster trunk, tried in memory only on the clock tree stage's database:
+with the half-pitch buffers bypassed and the remaining trunk buffers made
+BUFx24, engine 5's trunk buffer comes at 624.9 ps with the clock wires
+estimated on M5 and at 512.7 ps estimated on M7 (unpadded engine pins
+664.3 and 550.5 ps). The region target would fall by about 70 or 185 ps,
+and with it the padding of every region and of the ``clk_cfg`` chain.
+On the paths between regions that gives back about 7 to 18 ps at the
+slow corner, and about 0.6 of that at the fast one, where the insertion
+is about 0.6 of the slow corner's. The route stage routes clock nets
+on M4 to M7 and holds no net to one layer, so the gain would lie
+between the two figures. It needs the tree, route, ECO stage and
+sign-off of the whole top again, which was not run. A second way to the
+same paths is a clock whose padding the regions share: the west block's
+22 padding buffers are all uncommon against the columns, and fed from
+the trunk's far end, for example, they would become common path.
+
+Engine 1's ``rst_n``. Its flat maximum of 292.5 ps (section 9) comes
+from the column's ``engine_rst_n`` register, an SDFHx1 that drives its
+five loads with no buffer: four lie within 3.6 um, but the OR2x2
+``_63100_`` stands at x 307.37 um, 52.2 um east of the register at
+255.15 um. The net carries 18.8 fF, against 4.6 to 5.3 fF in columns 2
+to 5, whose matching OR2x2 stands within 1.4 um, so the register's
+output slew is 244.7 ps (69.0 ps in column 2), its clock-to-output
+157.5 ps (92.3 ps) and the INVx1 to the engine pin 60.4 ps (36.2 ps).
+The slew is under the 320 ps limit and the path keeps 121.7 ps of setup
+slack, so no repair step touched it. Why the gate lies there in attempt d
+and not in attempt b, where the pin took at most 224.2 ps, was not read.

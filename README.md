@@ -74,7 +74,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Top LVS and routing check | clean | pass: no short, no open net, no routing rule broken | top_signoff_9, dd639db | met |
 | Top static IR drop | 2.25% | VDD 1.75%, VSS 1.72% | top_signoff_9, dd639db | met |
 | Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 25.7 ps; clock slew 49.1 ps | top_signoff_9, dd639db | met |
-| Top clock insertion, slow corner | under a period | 1,028.0 ps mean, 1,058.6 ps at most (`reports/6_trim.balance`) | top_route_9 attempt d, dd639db | open |
+| Top clock insertion, slow corner | under a period | 1,028.0 ps mean, 1,058.6 ps at most (`reports/6_trim.balance`); its cost on the worst paths and a faster trunk's effect read in the clock study, trunk not rebuilt | top_route_9 attempt d, dd639db | open |
 | Top `clk_cfg` against the west block | 30 ps, slow and fast | -2.2 and +36.5 ps after the trim stage; hold met on both sides | top_route_9 attempt d, dd639db | open |
 | Top cells (synthesis) | <= 42,000 | 41,881 | top_route_4, 0c78e49 | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
@@ -143,13 +143,22 @@ on a bad input under `tests/cases/`.
 Open: nothing stands in `signoff/pending`. Left as they are, since no
 limit fails: the fast-corner hold margin at sign-off is 0.04 ps (the
 trim stage's hold step stops at zero); engine 1's `rst_n` input takes
-292.5 ps of its 300 ps maximum, up from under 224.2 ps in run
-top_route_9 attempt b for a cause not yet read; the `clk_cfg` offset is
+292.5 ps of its 300 ps maximum (under 224.2 ps in run top_route_9
+attempt b), because one of the five loads of that column's reset
+register stands 52.2 um from it, where the other columns' stand within
+3.6 um; the `clk_cfg` offset is
 +36.5 ps at the fast corner against the floorplan's 30 ps; and the
 clock insertion is about 1,028 ps at the slow corner in every region, set
-by the corridor trunk's delay to engine 5, and shortening the trunk has
-not been
-tried. Four top mutants and one engine mutant survive (run
+by the corridor trunk's delay to engine 5. The clock study of
+`runs/top_route_9.rst`, section 13 (`make top-clock-study`, nothing
+rebuilt), reads what that costs: the worst setup path lies in the west
+block, whose trunk and padding are common clock path and come back as
+credit, while paths between regions share no clock path and carry about
+95 ps (the fifth worst setup path, +12.4 ps) and 59 ps (the worst hold
+path, `clk` to `clk_cfg`) of derate. A trunk without its half-pitch
+buffers and with BUFx24 would lower every region's target by about 70 to
+185 ps (placement estimates) and give those paths back about 7 to 18 ps;
+it needs the whole top built and signed off again and was not run. Four top mutants and one engine mutant survive (run
 engine_signoff_6). The engine's release run engine_release_1 drew three
 survivors, 90, 91 and 105, because at a release only the design's own
 bench counts, and for the engine that is the top's bench, which reaches
@@ -207,6 +216,7 @@ library runs the reference model, and `tclsh` the flat timing summary.
 | `make check-latency` | Latency monitor on every bench run and on five bad RTL copies |
 | `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
 | `make check-flat-timing` | Flat timing of both levels from their sign-off runs |
+| `make top-clock-study` | Read-only study of the top's clock trunk and of each engine's reset path, from the tree stage's and the finished database and the sign-off runs' layouts (`runs/top_route_9.rst`, section 13) |
 
 `THREADS` (default 8) sets the thread count of every OpenROAD run. `build/` is
 the build folder; stages rerun when the content of their inputs changes.
