@@ -81,6 +81,7 @@ top_route_9 trim d     bp_top     7_finish     +5.6        0          0.0      n
 top_signoff_9          bp_top     sign-off     +5.6        0          +0.04    n/a       0      n/a     dd639db
 top_release_1          bp_top     release      +5.6        0          +0.04    n/a       0      n/a     dd639db
 make_signoff_1         both       sign-off     +5.6        0          +0.04    n/a       0      n/a     764c110
+top_clock_study_1      bp_top     study        n/a         n/a        n/a      n/a       n/a    n/a     0f66639
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks

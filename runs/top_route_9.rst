@@ -379,7 +379,8 @@ cases was caught. No line of the make run reports an error.
 13. Clock study of attempt d
 ============================
 
-``make top-clock-study FLAT_ENGINE=build/signoff/engine_release_1`` runs
+Run top_clock_study_1, ``make top-clock-study
+FLAT_ENGINE=build/signoff/engine_release_1`` at commit 0f66639, runs
 three read-only scripts (``flow/top/study/``) on the databases of attempt
 d and on the layouts of runs engine_release_1 and top_signoff_9; with the
 path reports of run top_signoff_9 they give the following

@@ -150,7 +150,7 @@ register stands 52.2 um from it, where the other columns' stand within
 +36.5 ps at the fast corner against the floorplan's 30 ps; and the
 clock insertion is about 1,028 ps at the slow corner in every region, set
 by the corridor trunk's delay to engine 5. The clock study of
-`runs/top_route_9.rst`, section 13 (`make top-clock-study`, nothing
+`runs/top_route_9.rst`, section 13 (run top_clock_study_1, nothing
 rebuilt), reads what that costs: the worst setup path lies in the west
 block, whose trunk and padding are common clock path and come back as
 credit, while paths between regions share no clock path and carry about
@@ -216,7 +216,7 @@ library runs the reference model, and `tclsh` the flat timing summary.
 | `make check-latency` | Latency monitor on every bench run and on five bad RTL copies |
 | `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
 | `make check-flat-timing` | Flat timing of both levels from their sign-off runs |
-| `make top-clock-study` | Read-only study of the top's clock trunk and of each engine's reset path, from the tree stage's and the finished database and the sign-off runs' layouts (`runs/top_route_9.rst`, section 13) |
+| `make top-clock-study` | Read-only study of the top's clock trunk and of each engine's reset path, from the tree stage's and the finished database and the sign-off runs' layouts (run top_clock_study_1, `runs/top_route_9.rst`, section 13) |
 
 `THREADS` (default 8) sets the thread count of every OpenROAD run. `build/` is
 the build folder; stages rerun when the content of their inputs changes.
