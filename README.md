@@ -146,9 +146,8 @@ trim stage's hold step stops at zero); engine 1's `rst_n` input takes
 292.5 ps of its 300 ps maximum (under 224.2 ps in run top_route_9
 attempt b), because one of the five loads of that column's reset
 register stands 52.2 um from it, where the other columns' stand within
-3.6 um; the `clk_cfg` offset is
-+36.5 ps at the fast corner against the floorplan's 30 ps; and the
-clock insertion is about 1,028 ps at the slow corner in every region, set
+3.6 um; the `clk_cfg` offset is +36.5 ps at the fast corner against the
+floorplan's 30 ps; and the clock insertion is about 1,028 ps at the slow corner in every region, set
 by the corridor trunk's delay to engine 5. The clock study of
 `runs/top_route_9.rst`, section 13 (run top_clock_study_1, nothing
 rebuilt), reads what that costs: the worst setup path lies in the west
@@ -158,15 +157,19 @@ credit, while paths between regions share no clock path and carry about
 path, `clk` to `clk_cfg`) of derate. A trunk without its half-pitch
 buffers and with BUFx24 would lower every region's target by about 70 to
 185 ps (placement estimates) and give those paths back about 7 to 18 ps;
-it needs the whole top built and signed off again and was not run. Four top mutants and one engine mutant survive (run
-engine_signoff_6). The engine's release run engine_release_1 drew three
+it needs the whole top built and signed off again and was not run.
+
+Four top mutants and one engine mutant survive (run engine_signoff_6). The engine's release run engine_release_1 drew three
 survivors, 90, 91 and 105, because at a release only the design's own
 bench counts, and for the engine that is the top's bench, which reaches
 the engine only through its taps. The engine bench catches 90 (test
 `bus`) and 105 (test `write`) in the same draw (run engine_mutants_1,
-`runs/excerpts/bp_engine_mutants_1.txt`). For the top's the
-record names why no input at the top reaches a difference
-(`runs/excerpts/bp_top_mutants.txt`). The engine's 91 (`reset_n_pin`
+`runs/excerpts/bp_engine_mutants_1.txt`). For the four top
+survivors (1, 11, 107 and 109), `runs/excerpts/bp_top_mutants.txt`
+gives, from the RTL, why no input at the top's ports reaches a
+difference: each changes the design only in cycles or registers that no
+output reads afterwards, so no test at the ports can catch it and none
+was added; no formal proof of that was run. The engine's 91 (`reset_n_pin`
 stuck at 1 in `!reset_n_pin`; Yosys names the engine's one reset net
 after view lane 0's reset input) reaches only the row control's post-stage
 enable and its load flag, and differs from the design only in a reset
