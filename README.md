@@ -87,7 +87,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (four survivors); engine 100%, 95% (one survivor) | `make ci`, a033b9a; engine_signoff_6 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 1,503 s (CI PASS) on a clean checkout of 9c2bf9b with an empty HOME, beside the engine and top sign-off runs of `make signoff` (654 s at 2f8e6d1 beside the top's ECO stage, 496 s at 9d9f508 with the machine otherwise idle) | `.ci/run`, 9c2bf9b | met at 496 s idle; 1,503 s under load |
+| CI time | about 20 minutes | 916 s (CI PASS) on a clean checkout of 8efdae7 with an empty HOME and the machine otherwise idle (1,503 s at 9c2bf9b beside the sign-off runs of `make signoff`, 496 s at 9d9f508 idle) | `.ci/run`, 8efdae7 | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_release_1), and
 that of the whole strip 460.3 mW (run top_signoff_9, with each engine
