@@ -189,8 +189,13 @@ puts [format "trim: %d engine input drivers to SLVT; hold %.1f / %.1f ps, setup 
 # cells, other than clock cells and those whose setup slack is under the
 # reserve, go one flavour slower (SLVT to LVT, LVT to RVT), two cells a
 # path and a round, for up to eight rounds. A round whose setup is worse
-# than before it at either corner is undone, and the rounds stop.
+# than before it at either corner is undone, and the rounds stop. Paths
+# under 3 ps of hold count as failing: with a target of zero, attempt d of
+# run top_route_9 signed off with 0.04 ps of hold at the fast corner, on a
+# clk-to-clk_cfg path whose two clocks share no buffer (about 59 ps of
+# derate, runs/top_route_9.rst, section 13).
 set hold_setup_reserve 40.0
+set hold_target        3.0
 proc slower {vt} {
     return [dict get {SL L L R} $vt]
 }
@@ -200,8 +205,9 @@ proc slower {vt} {
 # PathExpanded in the first run of this stage).
 proc hold_candidates {corner reserve done} {
     set path_pins {}
+    global hold_target
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max 0.0] {
+                      -endpoint_path_count 1 -slack_max $hold_target] {
         set pins {}
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -251,7 +257,7 @@ for {set round 0} {$round < 8} {incr round} {
     lassign [trim_slacks] hold_slow setup_slow hold_fast setup_fast
     puts $hold_report [format "round %d: hold %.1f / %.1f ps, setup %.1f / %.1f ps (slow / fast)" \
         $round $hold_slow $hold_fast $setup_slow $setup_fast]
-    if {$hold_slow >= 0 && $hold_fast >= 0} {
+    if {$hold_slow >= $hold_target && $hold_fast >= $hold_target} {
         break
     }
     set chosen [dict create]
