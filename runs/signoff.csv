@@ -20,10 +20,10 @@ bp_top,core_area_um2,208340
 bp_top,die_area_um2,210947
 bp_top,excepted_endpoints,8
 bp_top,exceptions,6
-bp_top,hold_slack_ns,4.4e-05
+bp_top,hold_slack_ns,0.003067
 bp_top,max_delays_ns,0.9375
 bp_top,period_ns,0.9375
-bp_top,power_mw,460.273
+bp_top,power_mw,460.272
 bp_top,setup_slack_ns,0.005632
 bp_top,synth_cells,41881
 bp_top,timed_endpoints,57692
