@@ -161,10 +161,12 @@ from.
 
 .. begin flat timing figures
 
-The figures below come from ``make check-flat-timing`` on sign-off runs
-engine_release_1 and top_signoff_9 (the top of run top_route_9, attempt d,
-flow of commit dd639db), whose output is in
-``runs/excerpts/bp_top_flat_timing_9.txt``. Arrivals count from the
+The figures below come from ``make check-flat-timing`` inside run
+make_signoff_3 (``make signoff`` on a clean checkout of commit 1467a17),
+on that run's sign-off runs of the engine (the layout of run
+engine_route_5) and of the top (run top_route_9, attempt e, flow of
+commit 9db73bb), whose output is in
+``runs/excerpts/bp_top_flat_timing_10.txt``. Arrivals count from the
 engine's mean clock arrival, as the budgets do.
 
 =====================================  ======  ======  ==================================================
@@ -180,9 +182,9 @@ Engine inputs and outputs, minimum     func    fast    +6.7 ps at engine 5's ``s
                                                        0 ps: met at every copy in both modes
 Top ports, setup                       func    slow    met
 Whole strip, setup and hold            func    slow    setup +5.6 ps, hold +5.8 ps: met
-Whole strip, setup and hold            func    fast    setup +230.2 ps, hold 0.0 ps: met
+Whole strip, setup and hold            func    fast    setup +230.8 ps, hold +3.1 ps: met
 Whole strip, setup and hold            shift   slow    setup +876.6 ps, hold +5.8 ps: met
-Whole strip, setup and hold            shift   fast    setup +906.7 ps, hold 0.0 ps: met
+Whole strip, setup and hold            shift   fast    setup +906.7 ps, hold +3.1 ps: met
 =====================================  ======  ======  ==================================================
 
 The top's ECO stage puts delay buffers on its side of the engine pins

@@ -82,10 +82,17 @@ top_signoff_9          bp_top     sign-off     +5.6        0          +0.04    n
 top_release_1          bp_top     release      +5.6        0          +0.04    n/a       0      n/a     dd639db
 make_signoff_1         both       sign-off     +5.6        0          +0.04    n/a       0      n/a     764c110
 top_clock_study_1      bp_top     study        n/a         n/a        n/a      n/a       n/a    n/a     0f66639
+top_route_9 trim e     bp_top     7_finish     +5.6        0          +3.1     n/a       25     n/a     9db73bb
+top_signoff_10         bp_top     sign-off     +5.6        0          +3.07    n/a       0      n/a     9db73bb
+make_signoff_2 (fail)  both       sign-off     +5.6        0          +3.07    n/a       0      n/a     9db73bb
+make_signoff_3         both       sign-off     +5.6        0          +3.07    n/a       0      n/a     1467a17
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
 had finished, so it has no verdict (``top_route_6.rst``, section 5).
+Run make_signoff_2 failed only because the kernel ended one session of
+the top's routing check for want of memory, beside other sign-off runs
+(``top_route_9.rst``, section 15); make_signoff_3 repeated it alone.
 The utilization column is placed cells, taps and macros over the core.
 For the top it is not a single figure: the west block and the corridor are
 given in each record.
@@ -116,8 +123,10 @@ and the ECO stage's attempts on the route of run top_route_7) and
 ``top_route_9.rst`` (the ECO stage's far clock sinks, engine port maxima
 and long nets after legalization, the moved load gate of an engine
 output and the trim stage's slew step, with sign-off runs top_signoff_8
-and top_signoff_9, SIGNOFF PASS, the top's release run, and a read-only
-clock study of the trunk and the engine reset paths). The
+and top_signoff_9, SIGNOFF PASS, the top's release run, a read-only
+clock study of the trunk and the engine reset paths, and attempt e, the
+trim stage's hold target, with sign-off runs top_signoff_10 and
+make_signoff_3). The
 excerpts of reports that the records cite are in
 ``excerpts/``, and ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.

@@ -367,10 +367,12 @@ cases was caught. No line of the make run reports an error.
 
 - The fast-corner hold margin at sign-off is 0.04 ps; the trim stage's
   hold step could keep a target above zero.
-- Engine 1's ``rst_n`` maximum (292.5 ps of 300 ps) comes from one load
-  of its reset register placed 52.2 um away (section 13); an ECO that
-  moves that gate beside the register, or buffers the net, would bring it
-  to the other columns' figures.
+- Engine 1's ``rst_n`` maximum (292.5 ps of 300 ps) comes from the OR2
+  that the ECO stage moved to the ``vox_valid`` loads, 52.2 um from the
+  column's reset register, which drives its other input (section 13); a
+  buffer on that branch of the reset net, or a move step that also
+  weighs the engine pins on the moved gate's input nets, would bring it
+  back to the other columns' figures.
 - The ``clk_cfg`` offset is +36.5 ps at the fast corner against the
   floorplan's 30 ps (hold met on both sides), and the clock insertion is
   1,028 ps mean at the slow corner; section 13 reads where the insertion
@@ -439,5 +441,65 @@ to 5, whose matching OR2x2 stands within 1.4 um, so the register's
 output slew is 244.7 ps (69.0 ps in column 2), its clock-to-output
 157.5 ps (92.3 ps) and the INVx1 to the engine pin 60.4 ps (36.2 ps).
 The slew is under the 320 ps limit and the path keeps 121.7 ps of setup
-slack, so no repair step touched it. Why the gate lies there in attempt d
-and not in attempt b, where the pin took at most 224.2 ps, was not read.
+slack, so no repair step touched it. The gate is the OR2 of engine 1's
+``vox_valid`` that the ECO stage of attempt d moved 56 um east to its
+loads beside the result clock gate (section 7): the step checked the
+setup slack of the gate's other input (483.2 ps), which is this reset
+net, but not the engine's ``rst_n`` pin, which the same register drives
+through the INVx1. In attempt b, before the move, the pin took at most
+224.2 ps.
+
+14. Attempt e: a hold target in the trim stage
+=============================================
+
+Attempt d signed off with 0.04 ps of hold at the fast corner, on a
+``clk``-to-``clk_cfg`` path that carries about 59 ps of derate (section
+13). Commit 9db73bb lets the trim stage's hold step take every path under
+3 ps of hold at either corner, not only those under zero, and stop once
+both corners reach 3 ps; the rest of the step (two cells a path and a
+round, no clock cell, no cell under the 40 ps setup reserve, a round
+undone if setup falls) is as before. ``make top-finish THREADS=14`` built
+the trim and finish stages again on the ECO database of attempt d, whose
+inputs are unchanged. The hold step made 289 cells one flavour slower in
+four rounds (156 in attempt d), which took the stage's own fast-corner
+hold from 0.0 to +3.1 ps; its other steps came out as in attempt d (2
+``clk_cfg`` delay buffers and 4 engine input drivers SLVT, 4 cells faster
+for setup, setup +5.6 ps at the slow corner, the same 2 slew drivers,
+50 grid vias out and 677 single cuts). Only cell flavours changed, with
+footprints, wires and the layout picture as in attempt d.
+
+15. Sign-off of attempt e
+=========================
+
+Run top_signoff_10 (``signoff run signoff/bp_top.toml -j 8 --record
+--out build/signoff/top_signoff_10``, commit 9db73bb;
+``excerpts/bp_top_signoff_10.txt``) is **SIGNOFF PASS** with 29 checks
+passed, lock among them. Hold is +3.07 ps at the fast corner (+0.04 ps in
+attempt d) and +5.8 ps at the slow one; setup (+5.6 ps), slew (worst
+308.2 ps), clock slew (49.1 ps), port skew (25.7 ps), IR drop (1.75% and
+1.72%) and power (460.27 mW) are as in attempt d. Its figures are the
+record in ``signoff.csv`` (commit 1467a17).
+
+A first ``make signoff`` on a clean checkout of commit 9db73bb (run
+make_signoff_2) ran beside run top_signoff_10 and the engine's sign-off
+run, and the kernel ended one of the top's routing-check sessions for
+want of memory as it exited (``openroad exited with -9``): SIGNOFF PASS
+for ``bp_engine`` (28 passed) and SIGNOFF FAIL for ``bp_top`` on that
+check alone (28 passed). Its own checks were stopped part way, since they
+share ``build/`` with the repeat: ``make signoff`` alone on a clean
+checkout of commit 1467a17 (run make_signoff_3, below).
+
+``make signoff`` alone on a clean checkout of commit 1467a17 (run
+make_signoff_3; ``build/`` linked to this run's build folder, so no stage
+was redone; 6,406 s; ``excerpts/make_signoff_3.txt``) gives **SIGNOFF
+PASS** for both levels: ``bp_engine`` with 28 checks passed and
+``bp_top`` with 29, its ``record`` check within 2% of the record of run
+top_signoff_10. Every own check passed: four-state reset, latency on the
+ten bench runs, floorplan and scan of both levels, SLVT share 6.8% and
+6.6% (the top now with 287 RVT cells, 154 in attempt d), and flat timing
+(``excerpts/bp_top_flat_timing_10.txt``): hold +3.1 ps at the fast
+corner in both modes (0.0 ps in attempt d), +5.8 ps at the slow one,
+setup +5.6 ps slow and +230.8 ps fast in ``func``, and the engine port
+budget of every copy with the same figures as in section 9. Each of the
+35 bad cases was caught. ``make handoff`` then built the hand-off views
+of both levels again from this layout.

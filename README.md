@@ -16,7 +16,7 @@ all) in a row along a strip of 997.8 by 211.4 um.
 
 ![Routed bp_engine, run engine_route_4](runs/bp_engine_final.png)
 
-![Finished bp_top with its six engines as abstracts, run top_route_9 attempt d (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
+![Finished bp_top with its six engines as abstracts, run top_route_9 attempt e, the same picture as attempt d, whose cells differ only in flavour (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
 
 The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
 engine_signoff_6 of commit f02ad7b, on the engine rebuilt by make in run
@@ -25,24 +25,26 @@ layout, rebuilt exactly by make in run engine_route_5, is SIGNOFF PASS
 with 29 checks passed under signoff 1.6d (run engine_release_1,
 `runs/excerpts/bp_engine_release.txt`).
 
-The top is **signed off**: its whole sign-off run top_signoff_9
-(`signoff run signoff/bp_top.toml --record`, commit dd639db) is SIGNOFF
+The top is **signed off**: its whole sign-off run top_signoff_10
+(`signoff run signoff/bp_top.toml --record`, commit 9db73bb) is SIGNOFF
 PASS with 29 checks passed, on the top that make built in run
-top_route_9 attempt d (`runs/top_route_9.rst`), and its release run
-top_release_1 (`signoff run --release`) on the same layout is SIGNOFF
-PASS too (`runs/excerpts/bp_top_release.txt`). Its RTL registers every
-engine scan chain in each column it passes and sends the far engines'
-tile bus and results through a mid-strip station. Setup is met by
-+5.6 ps and hold by +0.04 ps at the worst corners, with no slew pin over
-the limit, static IR drop of 1.75% (VDD) and 1.72% (VSS), clean routing,
-LVS and DRC, and 460.3 mW. Flat timing across both levels is met in both
-modes at both corners, and the engine port budget holds at every copy
-(`runs/excerpts/bp_top_flat_timing_9.txt`). Release 1.0 is this layout
-(section Release 1.0 below). `make signoff` on a clean checkout of
-commit 764c110 gives SIGNOFF PASS for both levels and passes every own
-check with each bad input caught (`runs/excerpts/make_signoff_1.txt`;
-the checkout's `build/` was linked to the existing build folder, so no
-stage was redone).
+top_route_9 attempt e (`runs/top_route_9.rst`, sections 14 and 15). Its
+RTL registers every engine scan chain in each column it passes and sends
+the far engines' tile bus and results through a mid-strip station. Setup
+is met by +5.6 ps and hold by +3.07 ps at the worst corners, with no
+slew pin over the limit, static IR drop of 1.75% (VDD) and 1.72% (VSS),
+clean routing, LVS and DRC, and 460.3 mW. `make signoff` on a clean
+checkout of commit 1467a17 gives SIGNOFF PASS for both levels and passes
+every own check with each bad input caught (run make_signoff_3,
+`runs/excerpts/make_signoff_3.txt`; the checkout's `build/` was linked
+to the existing build folder, so no stage was redone). Flat timing
+across both levels is met in both modes at both corners, and the engine
+port budget holds at every copy (`runs/excerpts/bp_top_flat_timing_10.txt`).
+Attempt e differs from attempt d, the layout of release 1.0, only in
+cell flavours: the trim stage's hold step now keeps 3 ps at both corners,
+where attempt d signed off with 0.04 ps at the fast corner (run
+top_signoff_9, release run top_release_1, `make signoff` run
+make_signoff_1 on commit 764c110).
 
 ## Status
 
@@ -62,25 +64,25 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_6, f02ad7b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off, every check | PASS | SIGNOFF PASS, 29 passed; release run SIGNOFF PASS | top_signoff_9 and top_release_1, dd639db | met |
-| Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_9, dd639db | met |
-| Top hold, sign-off | >= 0 | +0.04 ps at the fast corner, +5.8 ps at the slow one | top_signoff_9, dd639db | met |
+| Top sign-off, every check | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout | top_signoff_10, 9db73bb; make_signoff_3, 1467a17 | met |
+| Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
+| Top hold, sign-off | >= 0 | +3.07 ps at the fast corner (+0.04 ps in top_signoff_9), +5.8 ps at the slow one | top_signoff_10, 9db73bb | met |
 | Top setup, slow corner, global route | >= 0 | -10.9 ps before repair, +10.1 ps after it, -4.0 ps at 1 endpoint after the hold mend (-310.2 and -233.3 ps in top_route_3) | top_route_7, 2195403 | open |
 | Top hold, global route | >= 0 | fast -47.4 ps before the mend, -4.7 ps after it; slow -43.4 and -19.3 ps; 136 endpoints with under 100 ps of setup left to the ECO stage | top_route_7, 2195403 | open |
 | Top global route overflow | 0 | 0 gcells, with the west block at 47.2% after the mend | top_route_7, 2195403 | met |
-| Top detailed routing | 0 violations | sign-off routing check clean; the ECO stage's route left 25 router markers, all on M3 between a signal or clock wire and a grid pad, and the trim stage took out those pads | top_signoff_9, dd639db | met |
-| Top electrical (slew, capacitance) | within limits | no pin over; worst slew 308.2 ps at the slow corner (1 pin at 443.6 ps in top_signoff_8); no capacitance miss | top_signoff_9, dd639db | met |
-| Top DRC (deck, sampled windows) | clean | pass | top_signoff_9, dd639db | met |
-| Top LVS and routing check | clean | pass: no short, no open net, no routing rule broken | top_signoff_9, dd639db | met |
-| Top static IR drop | 2.25% | VDD 1.75%, VSS 1.72% | top_signoff_9, dd639db | met |
-| Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 25.7 ps; clock slew 49.1 ps | top_signoff_9, dd639db | met |
-| Top clock insertion, slow corner | under a period | 1,028.0 ps mean, 1,058.6 ps at most (`reports/6_trim.balance`); its cost on the worst paths and a faster trunk's effect read in the clock study, trunk not rebuilt | top_route_9 attempt d, dd639db | open |
-| Top `clk_cfg` against the west block | 30 ps, slow and fast | -2.2 and +36.5 ps after the trim stage; hold met on both sides | top_route_9 attempt d, dd639db | open |
+| Top detailed routing | 0 violations | sign-off routing check clean; the ECO stage's route left 25 router markers, all on M3 between a signal or clock wire and a grid pad, and the trim stage took out those pads | top_signoff_10, 9db73bb | met |
+| Top electrical (slew, capacitance) | within limits | no pin over; worst slew 308.2 ps at the slow corner (1 pin at 443.6 ps in top_signoff_8); no capacitance miss | top_signoff_10, 9db73bb | met |
+| Top DRC (deck, sampled windows) | clean | pass | top_signoff_10, 9db73bb | met |
+| Top LVS and routing check | clean | pass: no short, no open net, no routing rule broken | top_signoff_10, 9db73bb | met |
+| Top static IR drop | 2.25% | VDD 1.75%, VSS 1.72% | top_signoff_10, 9db73bb | met |
+| Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 25.7 ps; clock slew 49.1 ps | top_signoff_10, 9db73bb | met |
+| Top clock insertion, slow corner | under a period | 1,028.0 ps mean, 1,058.6 ps at most (`reports/6_trim.balance`); its cost on the worst paths and a faster trunk's effect read in the clock study, trunk not rebuilt | top_route_9 attempts d and e, 9db73bb; top_clock_study_1 | open |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | -2.2 and +36.5 ps after the trim stage; hold met on both sides | top_route_9 attempt e, 9db73bb | open |
 | Top cells (synthesis) | <= 42,000 | 41,881 | top_route_4, 0c78e49 | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
 | Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
-| Flat timing, both levels | >= 0 | met: func setup +5.6 ps slow, +230.2 ps fast; hold +5.8 ps slow, 0.0 ps fast, in both modes; shift setup +876.6 ps | `check-flat-timing`, engine_release_1 and top_signoff_9 | met |
-| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | met at every copy: inputs up to 292.5 ps (engine 1's `rst_n`), outputs up to 274.8 ps (engine 4's `vox_valid`; engine 1's 329.2 ps in top_signoff_8 now 229.5 ps), minima +6.7 ps at worst | `check-flat-timing`, engine_release_1 and top_signoff_9 | met |
+| Flat timing, both levels | >= 0 | met: func setup +5.6 ps slow, +230.8 ps fast; hold +5.8 ps slow, +3.1 ps fast (0.0 ps in attempt d), in both modes; shift setup +876.6 ps | `check-flat-timing` in make_signoff_3, 1467a17 | met |
+| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | met at every copy: inputs up to 292.5 ps (engine 1's `rst_n`), outputs up to 274.8 ps (engine 4's `vox_valid`; engine 1's 329.2 ps in top_signoff_8 now 229.5 ps), minima +6.7 ps at worst | `check-flat-timing` in make_signoff_3, 1467a17 | met |
 | Scan chains flushed | every chain | engine 4 of 4; top 32 of 32 through the column stages | `check-scan-shift`, `check-scan-shift-top` on the top_route_4 placement | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
 | Bench on RTL | every run passes | top: 10 of 10 runs; engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, f02ad7b; engine_signoff_6 | met |
@@ -90,7 +92,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | CI time | about 20 minutes | 916 s (CI PASS) on a clean checkout of 8efdae7 with an empty HOME and the machine otherwise idle (1,503 s at 9c2bf9b beside the sign-off runs of `make signoff`, 496 s at 9d9f508 idle) | `.ci/run`, 8efdae7 | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_release_1), and
-that of the whole strip 460.3 mW (run top_signoff_9, with each engine
+that of the whole strip 460.3 mW (run top_signoff_10, with each engine
 counted at its own run's 73.02 mW). Both come from the activity of the
 testbench's runs without cell delays, so glitch power is left out. The
 SRAMs' power is only what their typical-only view and the specification's
@@ -141,12 +143,12 @@ placement, functional and scan pins apart (`checks/`), each shown to fail
 on a bad input under `tests/cases/`.
 
 Open: nothing stands in `signoff/pending`. Left as they are, since no
-limit fails: the fast-corner hold margin at sign-off is 0.04 ps (the
-trim stage's hold step stops at zero); engine 1's `rst_n` input takes
+limit fails: the fast-corner hold margin at sign-off is 3.07 ps, the
+trim stage's target (0.04 ps in attempt d); engine 1's `rst_n` input takes
 292.5 ps of its 300 ps maximum (under 224.2 ps in run top_route_9
-attempt b), because one of the five loads of that column's reset
-register stands 52.2 um from it, where the other columns' stand within
-3.6 um; the `clk_cfg` offset is +36.5 ps at the fast corner against the
+attempt b), because the ECO stage of attempt d moved an OR2 of engine
+1's `vox_valid` to its loads, 52.2 um from the column's reset register,
+which drives the gate's other input as well as the engine's `rst_n`; the `clk_cfg` offset is +36.5 ps at the fast corner against the
 floorplan's 30 ps; and the clock insertion is about 1,028 ps at the slow corner in every region, set
 by the corridor trunk's delay to engine 5. The clock study of
 `runs/top_route_9.rst`, section 13 (run top_clock_study_1, nothing
@@ -180,7 +182,8 @@ The top holds the engine's reset for at least 15 cycles
 earlier draw (18, a return stage of an engine chain stuck at 1) is caught
 by the bench since commit f02ad7b (`make ci` of commit a033b9a). The
 hand-off views of both levels were built by `make handoff` from the
-layouts of runs engine_route_5 and top_route_9 attempt d.
+layouts of runs engine_route_5 and top_route_9 attempt e (and those of
+release 1.0 from attempt d).
 
 Known weaknesses of the tests:
 
