@@ -365,8 +365,8 @@ cases was caught. No line of the make run reports an error.
 12. Next
 ========
 
-- The fast-corner hold margin at sign-off is 0.04 ps; the trim stage's
-  hold step could keep a target above zero.
+- The fast-corner hold margin at sign-off was 0.04 ps; the trim stage's
+  hold step now keeps a target of 3 ps (attempt e, section 14).
 - Engine 1's ``rst_n`` maximum (292.5 ps of 300 ps) comes from the OR2
   that the ECO stage moved to the ``vox_valid`` loads, 52.2 um from the
   column's reset register, which drives its other input (section 13); a
