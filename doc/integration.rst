@@ -57,12 +57,13 @@ constraints can therefore differ from the sign-off command's by the offset
 between the two registers, which was 3.3 ps at the slow corner on the top
 of run top_route_3. Paths between registers are unchanged.
 
-The views of release 1.0 are built by ``make handoff`` from the engine of
-run engine_route_5 and the top of run top_route_9 attempt d (commit
-dd639db). Views of the same scripts built from the top of run
+The views of release 1.1 are built by ``make handoff`` from the engine of
+run engine_route_5 and the top of run top_route_9 attempt e (commit
+9db73bb), and those of release 1.0 from the same engine and attempt d
+(commit dd639db), whose top differs only in cell flavours. Views of the same scripts built from the top of run
 top_route_3 and the engine of run engine_route_3 were read back in
-OpenROAD and OpenSTA; those of release 1.0 have not been read back apart
-from what their own build reads. No chip-level tool has read them.
+OpenROAD and OpenSTA; those of releases 1.0 and 1.1 have not been read
+back apart from what their own build reads. No chip-level tool has read them.
 
 3. Clocks and resets
 ====================

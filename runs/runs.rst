@@ -86,6 +86,7 @@ top_route_9 trim e     bp_top     7_finish     +5.6        0          +3.1     n
 top_signoff_10         bp_top     sign-off     +5.6        0          +3.07    n/a       0      n/a     9db73bb
 make_signoff_2 (fail)  both       sign-off     +5.6        0          +3.07    n/a       0      n/a     9db73bb
 make_signoff_3         both       sign-off     +5.6        0          +3.07    n/a       0      n/a     1467a17
+top_release_2          bp_top     release      +5.6        0          +3.07    n/a       0      n/a     9db73bb
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks

@@ -503,3 +503,10 @@ setup +5.6 ps slow and +230.8 ps fast in ``func``, and the engine port
 budget of every copy with the same figures as in section 9. Each of the
 35 bad cases was caught. ``make handoff`` then built the hand-off views
 of both levels again from this layout.
+
+The top's release run top_release_2 (``signoff run signoff/bp_top.toml
+--release -j 14 --out build/signoff/top_release_2``, flow of commit
+9db73bb with the record of commit 1467a17, 2,349 s;
+``excerpts/bp_top_release_2.txt``) is **SIGNOFF PASS** with 30 checks
+passed, with the same figures as run top_signoff_10. This layout is
+release 1.1.

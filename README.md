@@ -40,9 +40,11 @@ every own check with each bad input caught (run make_signoff_3,
 to the existing build folder, so no stage was redone). Flat timing
 across both levels is met in both modes at both corners, and the engine
 port budget holds at every copy (`runs/excerpts/bp_top_flat_timing_10.txt`).
-Attempt e differs from attempt d, the layout of release 1.0, only in
-cell flavours: the trim stage's hold step now keeps 3 ps at both corners,
-where attempt d signed off with 0.04 ps at the fast corner (run
+Its release run top_release_2 (`signoff run --release`) is SIGNOFF PASS
+with 30 checks passed, and this layout is release 1.1 (section Release
+1.1 below). Attempt e differs from attempt d, the layout of release 1.0,
+only in cell flavours: the trim stage's hold step now keeps 3 ps at both
+corners, where attempt d signed off with 0.04 ps at the fast corner (run
 top_signoff_9, release run top_release_1, `make signoff` run
 make_signoff_1 on commit 764c110).
 
@@ -64,7 +66,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_6, f02ad7b | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off, every check | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout | top_signoff_10, 9db73bb; make_signoff_3, 1467a17 | met |
+| Top sign-off, every check | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
 | Top hold, sign-off | >= 0 | +3.07 ps at the fast corner (+0.04 ps in top_signoff_9), +5.8 ps at the slow one | top_signoff_10, 9db73bb | met |
 | Top setup, slow corner, global route | >= 0 | -10.9 ps before repair, +10.1 ps after it, -4.0 ps at 1 endpoint after the hold mend (-310.2 and -233.3 ps in top_route_3) | top_route_7, 2195403 | open |
@@ -97,6 +99,24 @@ counted at its own run's 73.02 mW). Both come from the activity of the
 testbench's runs without cell delays, so glitch power is left out. The
 SRAMs' power is only what their typical-only view and the specification's
 3 mW state, so power and IR drop are estimates.
+
+## Release 1.1
+
+Release 1.1 is the layout that commit 9db73bb builds by make: the engine
+of run engine_route_5, as in release 1.0, and the top of run top_route_9
+attempt e, which differs from release 1.0's only in cell flavours (the
+trim stage's hold step made 289 cells one flavour slower, 156 in 1.0),
+with the hand-off
+views that `make handoff` writes from them. Its top release run is
+top_release_2 (`signoff run --release`), SIGNOFF PASS
+(`runs/excerpts/bp_top_release_2.txt`); the engine's is engine_release_1,
+on the same engine. `make signoff` on a clean checkout of commit 1467a17,
+which adds only records, gives SIGNOFF PASS for both levels (run
+make_signoff_3).
+
+Release note for 1.1: as for 1.0 below, with hold met by +3.07 ps at the
+fast corner (+0.04 ps in 1.0) and flat timing's fast-corner hold +3.1 ps
+(0.0 ps in 1.0); setup, slew, IR drop, clocks and power are unchanged.
 
 ## Release 1.0
 
