@@ -91,7 +91,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (four survivors); engine 100%, 95% (one survivor) | `make ci`, a033b9a; engine_signoff_6 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 916 s (CI PASS) on a clean checkout of 8efdae7 with an empty HOME and the machine otherwise idle (1,503 s at 9c2bf9b beside the sign-off runs of `make signoff`, 496 s at 9d9f508 idle) | `.ci/run`, 8efdae7 | met |
+| CI time | about 20 minutes | 814 s (CI PASS) on a clean checkout of 095632e with an empty HOME and the machine otherwise idle (916 s at 8efdae7, 1,503 s at 9c2bf9b beside the sign-off runs of `make signoff`) | `.ci/run`, 095632e | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_release_1), and
 that of the whole strip 460.3 mW (run top_signoff_10, with each engine
@@ -106,8 +106,7 @@ Release 1.1 is the layout that commit 9db73bb builds by make: the engine
 of run engine_route_5, as in release 1.0, and the top of run top_route_9
 attempt e, which differs from release 1.0's only in cell flavours (the
 trim stage's hold step made 289 cells one flavour slower, 156 in 1.0),
-with the hand-off
-views that `make handoff` writes from them. Its top release run is
+with the hand-off views that `make handoff` writes from them. Its top release run is
 top_release_2 (`signoff run --release`), SIGNOFF PASS
 (`runs/excerpts/bp_top_release_2.txt`); the engine's is engine_release_1,
 on the same engine. `make signoff` on a clean checkout of commit 1467a17,
