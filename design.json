@@ -72,7 +72,8 @@
       "+test=reset_main +seed=6",
       "+test=reset_cfg +seed=7",
       "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset_sweep +seed=9"
+      "+test=reset_sweep +seed=9",
+      "+test=status_poll +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

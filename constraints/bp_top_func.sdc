@@ -11,6 +11,13 @@ create_clock -name clk_cfg -period 1875  [get_ports clk_cfg]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The chip makes clk_cfg from clk, and its rising edge may reach the port
+# from 20 ps before to 20 ps after that of clk, at either corner (Baroque-BP
+# Integration Notes, section 3). Every transfer between the two clocks is
+# timed across that range.
+set_clock_latency -source -early -20 [get_clocks clk_cfg]
+set_clock_latency -source -late   20 [get_clocks clk_cfg]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

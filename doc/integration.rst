@@ -77,10 +77,10 @@ Port            Requirement
 ==============  ==============================================================
 ``clk``         937.5 ps (1.0667 GHz) in ``func``, 10 ns in ``shift``. Runs
                 during reset.
-``clk_cfg``     ``clk`` divided by two (1,875 ps) in ``func``, with its rising
-                edges on alternate rising edges of ``clk`` at the ports.
-                10 ns in ``shift``, with edges aligned to ``clk``. Runs during
-                reset.
+``clk_cfg``     ``clk`` divided by two (1,875 ps) in ``func``, with each
+                rising edge within the offset range below of a rising edge
+                of ``clk`` at the ports. 10 ns in ``shift``, with the same
+                range. Runs during reset.
 ``rst_n``       Active low, asserted asynchronously, released at any time.
                 At least 16 ``clk`` cycles (15 ns). Shared with the NoC
                 bridge.
@@ -91,11 +91,29 @@ Port            Requirement
 
 Either reset may be asserted alone or with the other, and the outcome of
 each is given in the Baroque-BP Specification, section 6.2. Each reset is
-released through a two-stage synchronizer in its own domain. Transfers
-between ``clk`` and ``clk_cfg`` are timed inside the block, so an offset
-between their edges at the ports adds to the skew of those transfers. The
+released through a two-stage synchronizer in its own domain. The
 constraints of both modes take 28 ps of setup and 8 ps of hold
 uncertainty and 5% of on-chip variation on cells and wires.
+
+Transfers between ``clk`` and ``clk_cfg`` are timed inside the block and
+have no synchronizer. They are met for the offsets of the ``clk_cfg``
+port edge against the ``clk`` port edge in the following table, where a
+positive offset is a later ``clk_cfg`` edge. Both mode SDCs give the range
+as the early and late source latency of ``clk_cfg``.
+
+=======  ========================================
+Corner   Offset of ``clk_cfg`` against ``clk``
+=======  ========================================
+Slow     -20 ps to +20 ps
+Fast     -20 ps to +20 ps
+=======  ========================================
+
+A divide-by-two register on ``clk`` delivers ``clk_cfg`` one
+clock-to-output delay late, so the chip's clock tree must take that delay
+out at both corners, for example by balancing the two clocks as one tree
+to the block's ports. An offset outside the range can miss hold on a
+transfer into the register file, which can then miss an event such as
+``DONE``.
 
 4. Port budgets
 ===============
@@ -225,6 +243,10 @@ The views leave out the following.
 - The timing models cover ``func`` only, and hold the port arcs alone,
   with no path inside the block and no power. ``shift`` is timed on the
   netlist with its parasitics and constraints.
+- The transfers between ``clk`` and ``clk_cfg`` inside the block are not
+  in the timing models, which are written without the offset range of
+  section 3. The chip's timing therefore does not see them, and the chip
+  must hold the offset to that range.
 - The kit's extraction rules hold one corner, so the three SPEF files of a
   level are one extraction. The top's SPEF holds the top's nets only, and
   each engine copy takes the engine's SPEF (``read_spef -path``).

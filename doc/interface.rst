@@ -41,8 +41,9 @@ Parameter          Default  Meaning
 ---------------------------
 
 The clock, reset and scan ports of ``bp_top`` are listed in the following
-table. ``clk_cfg`` is ``clk`` divided by two, with rising edges aligned at
-the ports.
+table. ``clk_cfg`` is ``clk`` divided by two, and its rising edges reach
+the ports within the range of the Baroque-BP Integration Notes, section 3,
+of those of ``clk``.
 
 ==================================  =====  ================================
 Port                                Dir    Description

@@ -375,7 +375,9 @@ its last beat.
 ----------
 
 The clocks are listed in the following table. Both enter at the west
-edge, and their rising edges are aligned at the ports.
+edge, and each rising edge of ``clk_cfg`` reaches its port within the
+range of the Baroque-BP Integration Notes, section 3, of a rising edge of
+``clk``.
 
 ===========  ================  =================  ===========================
 Clock        Period, ``func``  Period, ``shift``  Domain
@@ -386,7 +388,8 @@ Clock        Period, ``func``  Period, ``shift``  Domain
 ===========  ================  =================  ===========================
 
 ``clk_cfg`` is ``clk`` divided by two outside the block and is synchronous
-to it, so transfers between the two are timed and need no synchronizer.
+to it, so transfers between the two are timed across that range and need
+no synchronizer.
 The tree of ``clk_cfg`` is built to the insertion delay of ``clk`` at the
 west-block registers, within 30 ps at the slow and fast corners. A
 ``clk`` tree that reaches engine 7 is several hundred picoseconds deep at
@@ -396,7 +399,11 @@ read by the main domain would need as much hold delay.
 ``START`` crosses from ``clk_cfg`` to ``clk`` as a toggle, which the main
 domain echoes back. Events, ``MAIN_BUSY`` and the echo cross from ``clk``
 to ``clk_cfg`` as levels, since a toggle could change twice between two
-``clk_cfg`` edges. The configuration registers are read by the main
+``clk_cfg`` edges. The register file takes every status bit of one
+main-domain change at the same ``clk_cfg`` edge, so ``DONE`` is set at
+the edge at which ``RUNNING`` and ``MAIN_BUSY`` clear. A write is refused
+on the ``RUNNING`` and ``MAIN_BUSY`` levels that a read of ``STATUS`` in
+its cycle returns. The configuration registers are read by the main
 domain as static values, and the start write itself marks the job as
 running.
 
@@ -561,10 +568,10 @@ is longer than an engine pitch. The stages are not scan flops and are not
 on the top's own chains. They have no reset and shift in every cycle, so in
 a capture cycle they pass the chain data on as in shift. Chain lengths and
 depths are given in the Baroque-BP Interface, section 3. In ``shift`` mode
-``scan_en`` is 1 and both clocks run at 100 MHz with aligned edges. Every
-clock gate (``ICGx1``) takes ``scan_en`` on its test enable. Clock gates,
-SRAMs and synchronizers are instantiated through the wrappers
-``bp_clock_gate``, ``bp_view_ram`` and ``bp_sync``.
+``scan_en`` is 1 and both clocks run at 100 MHz, with their edges as in
+section 6.1. Every clock gate (``ICGx1``) takes ``scan_en`` on its test
+enable. Clock gates, SRAMs and synchronizers are instantiated through the
+wrappers ``bp_clock_gate``, ``bp_view_ram`` and ``bp_sync``.
 
 8. Floorplan
 ============
@@ -760,14 +767,17 @@ outside delay.
 
 The RTL of both levels was frozen at the sources of commit 5599ea2. Later
 RTL changes need a reason from a report, a review finding or a failing
-test. The engine's RTL has not changed since. The top's RTL changed once,
-for the sign-off run top_signoff_1 and the flat timing report of both
-levels: the engine scan ports ran unregistered along the whole strip
+test. The engine's RTL has not changed since. The top's RTL changed
+twice. For the sign-off run top_signoff_1 and the flat timing report of
+both levels, the engine scan ports ran unregistered along the whole strip
 (setup -289.3 ps at ``scan_out[21]``, and the engine port budget of
 section 8.5 broken in both modes), and the single hop of the tile bus to
 the far engines missed setup. The scan stages of section 7 and the station
 of section 3.2 were then added, after a review of the change (Baroque-BP
-Design Review, section 3).
+Design Review, section 3). The register file changed for testbench run
+``status_poll``, in which a read of ``STATUS`` returned ``DONE`` with
+``RUNNING``, and now takes its status bits and refusals from one sample of
+the main domain (section 6.1).
 
 At freeze the engine synthesizes to 49,384 cells, and at 53% utilization
 the outline follows as derived in section 8.1. The outlines at freeze are
@@ -911,6 +921,10 @@ seed 8                ``test_reset_both``    their minimum length with their rel
 seed 9                                       transfer, of the end of a job and of the
                                              crossings of ``CMD_ERR``, ``DONE``, ``RD_ERR``
                                              and ``WR_ERR``
+``status_poll``,      ``test_status_poll``   32 jobs of one row header on resident tiles,
+seed 10                                      each polled by back-to-back reads of
+                                             ``STATUS`` until ``DONE``, where no read may
+                                             show ``DONE`` with ``RUNNING``
 ====================  =====================  ==================================================
 
 12.2 Reset coverage

@@ -81,6 +81,7 @@ module bp_regfile #(
   logic [3:0]  sticky;
   logic        running;
   logic        main_busy_seen;
+  logic        main_busy_level;
   logic        acknowledge_seen;
   logic [3:0]  flags_seen;
   logic [3:0]  flag_events;
@@ -158,13 +159,14 @@ module bp_regfile #(
 
   // START is a write of 1 to CTRL bit 0 with its byte enabled.
   assign write_start   = (write_offset == OFFSET_CTRL) && write_strobe[0] && write_data[0];
-  assign write_refused = !write_known
-                      || (write_config && (running || main_busy_seen))
-                      || (write_start && (running || main_busy_seen || !main_reset_n));
+  // A write is refused on the same levels that a read of STATUS in its cycle
+  // returns as RUNNING and MAIN_BUSY.
+  assign main_busy_level = main_busy_seen || !main_reset_n;
+  assign write_refused   = !write_known
+                        || (write_config && (running || main_busy_level))
+                        || (write_start && (running || main_busy_level));
 
-  // Only START looks at the main reset, which is launched on the main clock
-  // and has half a register cycle, so the configuration enables leave it out.
-  assign config_enable = write_perform && write_config && !running && !main_busy_seen;
+  assign config_enable = write_perform && write_config && !running && !main_busy_level;
 
   always_ff @(posedge clk_cfg) begin
     if (!cfg_reset_n)
@@ -234,6 +236,10 @@ module bp_regfile #(
   // Start and status
   // ---------------------------------------------------------------------------
 
+  // RUNNING clears at the edge that samples the main domain's busy level low,
+  // the edge at which main_busy_seen falls and the sticky DONE is set, so no
+  // read returns DONE with RUNNING.
+
   always_ff @(posedge clk_cfg) begin
     if (!cfg_reset_n) begin
       start_toggle <= 1'b0;
@@ -241,7 +247,7 @@ module bp_regfile #(
     end else if (write_perform && write_start && !write_refused) begin
       start_toggle <= !start_toggle;
       running      <= 1'b1;
-    end else if (running && acknowledge_seen == start_toggle && !main_busy_seen)
+    end else if (running && acknowledge_seen == start_toggle && !main_busy)
       running <= 1'b0;
   end
 
@@ -275,7 +281,7 @@ module bp_regfile #(
       OFFSET_ID:          read_value = ID_VALUE;
       OFFSET_HWCFG:       read_value = 32'(NUM_ENGINES);
       OFFSET_CTRL:        read_value = '0;
-      OFFSET_STATUS:      read_value = {20'd0, sticky, 6'd0, main_busy_seen || !main_reset_n, running};
+      OFFSET_STATUS:      read_value = {20'd0, sticky, 6'd0, main_busy_level, running};
       OFFSET_IRQ_EN:      read_value = {20'd0, irq_enable, 8'd0};
       OFFSET_CMD_BASE_LO: read_value = {base_low, 5'd0};
       OFFSET_CMD_BASE_HI: read_value = {24'd0, base_high};

@@ -6,9 +6,10 @@ include  = "signoff/bp_top.limits.toml"
 design   = "design.json"
 patience = 4
 
-# clk_cfg is clk divided by two outside the block, with rising edges
-# aligned (doc/specification.rst, section 6.1): transfers between the two
-# are timed and need no synchronizer.
+# clk_cfg is clk divided by two outside the block, with its rising edges
+# within the offset range of doc/integration.rst, section 3, which both
+# mode SDCs give as its source latency: transfers between the two are
+# timed and need no synchronizer.
 related_clocks = [["clk", "clk_cfg"]]
 
 [vars]

@@ -54,6 +54,12 @@ module bp_axil_master (
   int     response_stall  = 0;
   int     stalled_seen    = 0;
 
+  // While this is set, a read queued at the falling edge of clk_cfg that ends
+  // the previous transfer is presented at that edge and not one register
+  // cycle later, so back-to-back reads are taken every second register cycle.
+  bit      back_to_back = 1'b0;
+  realtime transfer_end = -1.0;
+
   // Request queue and results
   request_t    requests[$];
   int          issued    = 0;
@@ -223,7 +229,8 @@ module bp_axil_master (
     bit response_seen;
     response = LOST;
     data = '0;
-    @(negedge clk_cfg);
+    if (!back_to_back || $realtime != transfer_end)
+      @(negedge clk_cfg);
     araddr = address;
     arvalid = 1'b1;
     do begin
@@ -288,6 +295,7 @@ module bp_axil_master (
       read(request.address, data, response);
     else
       write(request.address, request.data, request.strobes, response);
+    transfer_end = $realtime;
     judge(completed, request, response, data);
     void'(requests.pop_front());
     completed++;

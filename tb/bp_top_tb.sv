@@ -4,7 +4,13 @@
 
 module bp_top_tb;
 
+  // A netlist has no parameter, so the sign-off runs take the design at its
+  // own engine count. Defining BENCH_ENGINES builds both for another count.
+`ifdef BENCH_ENGINES
+  localparam int          NUM_ENGINES   = `BENCH_ENGINES;
+`else
   localparam int          NUM_ENGINES   = 6;
+`endif
   localparam int          SCAN_CHAINS   = NUM_ENGINES * 4 + 8;
   localparam int          NUM_VIEWS     = 9;
   localparam int          TILE_WORDS    = 2304;
@@ -134,7 +140,13 @@ module bp_top_tb;
   logic [31:0]  write_strobes;
   logic [255:0] write_data;
 
+`ifdef BENCH_ENGINES
+  bp_top #(
+    .NUM_ENGINES (NUM_ENGINES)
+  ) dut (
+`else
   bp_top dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .clk_cfg        (clk_cfg),
@@ -1561,6 +1573,62 @@ module bp_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // STATUS polled back to back at the end of each job
+  // --------------------------------------------------------------------------
+
+  // Each read is taken two register cycles after the one before, the fastest
+  // that the slave answers. Rows of random length on random engines move the
+  // end of the job against the polls, so both phases are met many times.
+  localparam int POLL_JOBS = 32;
+
+  task automatic test_status_poll();
+    int reads;
+    int most_polls;
+    tiles_job(30, 0);
+    reads = 0;
+    most_polls = 0;
+    for (int job = 0; job < POLL_JOBS; job++) begin
+      logic [31:0] status;
+      longint      previous_accept;
+      int          polls;
+      int          done_reads;
+      rows_job(urange(0, 40), urange(0, 3), 1, 30, 1 << urange(0, NUM_ENGINES - 1));
+      launch_job();
+
+      // Polls until DONE and two reads more
+      lite.back_to_back = 1'b1;
+      polls = 0;
+      done_reads = 0;
+      previous_accept = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        if (polls == 0 && (status & (RUNNING | DONE)) != RUNNING)
+          fail($sformatf("job %0d: first read of STATUS after START returned 0x%h", job, status));
+        if (polls > 0 && lite.accept_cycle != previous_accept + 2)
+          fail($sformatf("job %0d: read %0d of STATUS taken %0d register cycles after the one before",
+                         job, polls, lite.accept_cycle - previous_accept));
+        if ((status & (RUNNING | DONE)) == (RUNNING | DONE))
+          fail($sformatf("job %0d: read %0d of STATUS returned 0x%h, DONE with RUNNING", job, polls, status));
+        if ((status & DONE) != 0)
+          done_reads++;
+        else if (done_reads > 0)
+          fail($sformatf("job %0d: read %0d of STATUS returned 0x%h, DONE lost", job, polls, status));
+        previous_accept = lite.accept_cycle;
+        polls++;
+      end while (done_reads < 3 && polls < 2000);
+      lite.back_to_back = 1'b0;
+      reads += polls;
+      if (polls > most_polls)
+        most_polls = polls;
+      if ((status & (RUNNING | DONE)) != DONE)
+        fail($sformatf("job %0d: polls ended with STATUS 0x%h after %0d reads", job, status, polls));
+
+      finish_job_now();
+    end
+    $display("status_poll: %0d jobs, %0d reads of STATUS, at most %0d in one job", POLL_JOBS, reads, most_polls);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Head of the command queue
   // --------------------------------------------------------------------------
 
@@ -2411,6 +2479,7 @@ module bp_top_tb;
       "reset_sweep": test_reset_sweep();
       "reset_start": test_reset_start();
       "queue":       test_queue();
+      "status_poll": test_status_poll();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

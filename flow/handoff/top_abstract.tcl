@@ -24,13 +24,15 @@ foreach file [concat [cell_liberty $corner $flow_vts] [list $::env(ENGINE_LIB)]]
 read_db $::env(TOP_DB)
 
 # The model is written from the constraints without their driving cell,
-# which would otherwise count into every arc.
+# which would otherwise count into every arc, and without the source
+# latency of clk_cfg, which is the chip's own offset between the clocks.
 set source_file [open $design_sdc]
 file mkdir $build_dir/work
 set model_sdc   $build_dir/work/${design_name}_model_$corner.sdc
 set model_file  [open $model_sdc w]
 foreach line [split [read $source_file] "\n"] {
-    if {![string match set_driving_cell* [string trim $line]]} {
+    set command [string trim $line]
+    if {![string match set_driving_cell* $command] && ![string match "set_clock_latency -source*" $command]} {
         puts $model_file $line
     }
 }

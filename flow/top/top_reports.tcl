@@ -2,11 +2,37 @@
 # top_reports.tcl    Clock balance and timing reports of the top
 # ============================================================================
 
-# Late rising clock arrival at every register clock pin, in ps, as a list of
-# {instance master clock arrival x y} at one corner, with database names
+# Late rising arrival of a clock at its own port, in ps, at one corner. It is
+# the clock's source latency, the chip's share of any offset between the
+# clocks, and the balance below counts from it.
+proc port_arrival {clock corner} {
+    set vertex [lindex [[sta::get_port_pin [get_ports $clock]] vertices] 0]
+    set worst  ""
+    set paths  [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> path_corner path_clock]
+            && $path_corner eq $corner && $path_clock eq $clock} {
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$worst eq "" || $time > $worst} {
+                set worst $time
+            }
+        }
+    }
+    $paths finish
+    if {$worst eq ""} {
+        error "no arrival of $clock at its port at corner $corner"
+    }
+    return $worst
+}
+
+# Late rising clock arrival at every register clock pin, in ps from the
+# clock's port edge, as a list of {instance master clock arrival x y} at one
+# corner, with database names
 proc register_arrivals {corner} {
     # Arrivals are found only once timing is up to date.
     sta::worst_slack_cmd max
+    set sources [dict create clk [port_arrival clk $corner] clk_cfg [port_arrival clk_cfg $corner]]
     set arrivals {}
     foreach pin [sta::all_registers -clock_pins] {
         set inst   [$pin instance]
@@ -21,7 +47,7 @@ proc register_arrivals {corner} {
             if {$path_corner ne $corner} {
                 continue
             }
-            set time [sta::time_sta_ui [$path arrival]]
+            set time [expr {[sta::time_sta_ui [$path arrival]] - [dict get $sources $clock]}]
             if {![dict exists $found $clock] || $time > [dict get $found $clock]} {
                 dict set found $clock $time
             }
@@ -164,10 +190,13 @@ proc balance_pins {corner} {
 }
 
 # Mean late arrival at the clk_cfg registers less that at the west block's
-# clk registers; arrivals are updated incrementally, so this is quick
-# after a few buffers change.
+# clk registers, each from its port edge; arrivals are updated
+# incrementally, so this is quick after a few buffers change.
 proc pin_offset {config west} {
     set sums {}
+    foreach clock {clk_cfg clk} {
+        lappend sources [get_property [sta::get_port_pin [get_ports $clock]] arrival_max_rise]
+    }
     foreach pins [list $config $west] {
         set total 0.0
         foreach pin $pins {
@@ -175,11 +204,11 @@ proc pin_offset {config west} {
         }
         lappend sums [expr {$total / max(1, [llength $pins])}]
     }
-    return [expr {[lindex $sums 0] - [lindex $sums 1]}]
+    return [expr {[lindex $sums 0] - [lindex $sources 0] - [lindex $sums 1] + [lindex $sources 1]}]
 }
 
 # Mean late arrival at the clk_cfg registers less that at a sample of the
-# west block's clk registers, at one corner
+# west block's clk registers, each from its port edge, at one corner
 proc corner_offset {config west corner} {
     set means {}
     foreach pins [list $config $west] {
@@ -201,7 +230,8 @@ proc corner_offset {config west corner} {
         }
         lappend means [expr {$total / max(1, [llength $pins])}]
     }
-    return [expr {[lindex $means 0] - [lindex $means 1]}]
+    set source [expr {[port_arrival clk_cfg $corner] - [port_arrival clk $corner]}]
+    return [expr {[lindex $means 0] - [lindex $means 1] - $source}]
 }
 
 proc report_stage {stage corners} {
