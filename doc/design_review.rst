@@ -176,7 +176,7 @@ following table in the same form.
        three engines completing beats in one cycle).
      - Serious
      - A voxel FIFO of 16 entries for each engine ahead of the packing
-       register, with ``vox_hold`` from its occupancy (threshold 8).
+       register, with ``vox_hold`` from its occupancy (threshold 7).
      - ``+test=stress +seed=3`` (rows of 17, W held low), ``+test=inphase``
    * - B
      - A ``START`` written after a ``clk_cfg`` reset reaches a main domain

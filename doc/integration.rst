@@ -85,7 +85,8 @@ Port            Requirement
                 At least 16 ``clk`` cycles (15 ns). Shared with the NoC
                 bridge.
 ``rst_cfg_n``   Active low, asserted asynchronously, released at any time.
-                At least 8 ``clk_cfg`` cycles (15 ns).
+                At least 8 ``clk_cfg`` cycles (15 ns). Shared with the
+                AXI4-Lite master of the control fabric.
 ``scan_en``     0 in ``func``, 1 in ``shift``
 ==============  ==============================================================
 
@@ -168,7 +169,14 @@ registered AXI4 data at the west edge (Baroque-BP Specification, section
 The block issues reads of at most 16 beats that never cross 512 bytes, at
 most 4 reads outstanding, and single-beat writes with at most 32
 outstanding. It keeps ``m_axi_rready`` and ``m_axi_bready`` high whenever
-it is out of reset.
+it is out of reset. It makes one voxel per engine a cycle only while the
+bridge returns the first beat of each read at most
+``8 * L / NUM_ENGINES - 7`` cycles after the AR handshake, with the beats
+of a read one a cycle, and each write response at most
+``32 * L / (B * NUM_ENGINES) - 2`` cycles after the W handshake, for rows
+of ``L`` voxels written in ``B`` beats (Baroque-BP Specification, section
+4.3). With six engines these bounds are 14 and 83 cycles for rows of 16
+voxels, and 163 and 83 cycles for rows of 128 voxels.
 
 4.3 Measured against the budgets
 --------------------------------

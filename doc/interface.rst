@@ -240,7 +240,8 @@ All configuration registers reset to 0. Unused bits read 0.
 
 The bits of ``STATUS`` are listed in the following table. Bits 8 to 11 are
 sticky and cleared by writing 1. An interrupt is raised while any sticky
-bit and its enable in ``IRQ_EN`` are both 1.
+bit and its enable in ``IRQ_EN`` are both 1. ``irq`` is registered and
+follows the sticky bits and ``IRQ_EN`` one ``clk_cfg`` cycle later.
 
 =====  =============  =========================================================
 Bit    Name           Meaning

@@ -175,7 +175,8 @@ steps beat and one weights beat to all engines. It then reads the command
 list, ``CMD_COUNT`` beats from ``CMD_BASE``, into a command queue of 8
 entries. A command read is issued only when the queue has room for every
 beat of it, and at most 4 reads are outstanding. A malformed command is
-found as it arrives and is skipped at the head of the queue.
+found as it arrives and is skipped at the head of the queue, where
+``CMD_ERR`` is set.
 
 A row header is sent as one header beat. A tile command is taken into
 the tile slot, which holds one tile command at a time, and its payload is
@@ -300,11 +301,29 @@ them whatever the row length.
 --------------
 
 Each engine issues one voxel a cycle while its tiles are resident, its
-rows are 16 voxels or longer and the W channel takes a beat every cycle.
-Rows of fewer than 10 voxels can wait for the header credit (section
-3.3), and rows of fewer than about 10 voxels for the row address queue.
-Eight engines with rows of 17 voxels fill 16 beats in 17 cycles, which the
-W channel takes at one beat a cycle.
+rows are 16 voxels or longer, the W channel takes a beat every cycle, the
+read latency is at most ``8 * L / NUM_ENGINES - 7`` cycles and the
+write-response latency is at most ``32 * L / (B * NUM_ENGINES) - 2``
+cycles, for rows of ``L`` voxels written in ``B`` beats. The read latency
+is counted from the AR handshake to the first R handshake of a read whose
+beats return one a cycle, and the write-response latency from the W
+handshake to the B handshake. Rows of fewer than 10 voxels can wait for
+the header credit (section 3.3), and rows of fewer than about 10 voxels
+for the row address queue. Eight engines with rows of 17 voxels fill 16
+beats in 17 cycles, which the W channel takes at one beat a cycle.
+
+The latency bounds follow from the command queue and the write limit. A
+command read is issued once 4 of the 8 queue entries are free, counting
+the reads in flight. An entry takes 3 cycles from its pop to the AR
+handshake of its refill and 1 cycle from the R handshake back to the
+head, and a read of 4 beats ends 3 cycles after its first beat, so 8
+headers pass the queue in every read latency plus 7 cycles, while the
+engines take ``NUM_ENGINES / L`` headers a cycle. Each of the 32
+outstanding writes is held from the load of the W data register for the
+write-response latency plus 2 cycles, while the engines make
+``B * NUM_ENGINES / L`` writes a cycle. With six engines the bounds are 14
+and 83 cycles for rows of 16 voxels, and 163 and 83 cycles for rows of
+128 voxels.
 
 5. Jobs, errors and limits
 ==========================
@@ -435,11 +454,13 @@ Reset                    Outcome
                          held low, and the engines return to idle. The NoC
                          bridge shares ``rst_n``, so no response of an
                          abandoned transaction arrives after it. The engines
-                         leave reset one cycle after the main domain, and
-                         ``MAIN_BUSY`` stays 1 for 4 cycles more while that
-                         release passes the taps. The register file keeps
-                         its configuration and clears ``RUNNING`` once
-                         ``MAIN_BUSY`` is 0.
+                         leave reset one cycle after the main domain. The
+                         main domain's busy level stays 1 while that release
+                         passes the taps and falls at the seventh ``clk``
+                         edge after ``rst_n`` rises, and ``MAIN_BUSY`` reads
+                         0 from the next ``clk_cfg`` edge. The register file
+                         keeps its configuration, and ``RUNNING`` clears at
+                         that edge with ``MAIN_BUSY``.
 ``rst_cfg_n`` alone      The registers return to their reset values and
                          ``irq`` falls. The main domain aborts the job. It
                          issues no new transfer, completes every outstanding
@@ -457,6 +478,9 @@ Both together            Both domains return to reset values. The domain
                          with nothing outstanding once ``rst_cfg_n`` is
                          released.
 =======================  =====================================================
+
+A tile whose payload was in flight when either reset came must be loaded
+again.
 
 While ``MAIN_BUSY`` is 1 the register file answers ``START`` and every
 configuration write with SLVERR. A ``START`` written after a ``clk_cfg``
@@ -820,12 +844,14 @@ each rail's bumps at most 50 um apart.
 The levels are ``bp_engine`` and ``bp_top``, each configured in its own
 sign-off file that includes its locked limits. The modes are ``func`` and
 ``shift``, and the clocks are named ``clk`` and ``clk_cfg`` in every
-constraint file. The workload run of the top testbench prints ``FIGURE
-voxels_per_engine_kcycle N``, the voxels written for each engine in 1,000
-cycles while every tile is resident, and at least 995 are required. The
-engine's port budget, the crossings, utilization, channel widths, the
-SLVT share, the latencies and flat timing are checked by the project's own
-configuration and scripts.
+constraint file. The throughput is the voxels written for each engine
+while every tile is resident, counted from beat to beat of each engine
+over at least 1,000 cycles and scaled to 1,000 cycles. At least 995 are
+required. The workload run of the top testbench prints its measure as
+``FIGURE voxels_per_engine_kcycle N`` (section 12.1). The engine's port
+budget, the crossings, utilization, channel widths, the SLVT share, the
+latencies and flat timing are checked by the project's own configuration
+and scripts.
 
 11. Estimates
 =============
@@ -884,8 +910,10 @@ voxels_per_engine_kcycle`` (section 10).
 Run                   Tests                  Content
 ====================  =====================  ==================================================
 ``workload``          ``test_workload``      Rows of 128 voxels on every engine with resident
-                                             tiles, and the voxels written in a window of
-                                             1,000 cycles with the W channel never stalled
+                                             tiles, and the voxels of all engines written in
+                                             a fixed window of 1,000 cycles with the W channel
+                                             never stalled, divided by ``NUM_ENGINES``. This
+                                             is not the beat-to-beat count of section 10
 ``stress``, seed 3    ``test_stress``        Random stalls on every channel with late
                                              responses, W held low for 1,500 cycles, short W
                                              stalls that freeze and release the engines, and
@@ -1002,14 +1030,11 @@ In each cycle of the crossing of            ``test_reset_sweep``          Each k
 In the sweeps of ``RD_ERR`` and ``WR_ERR``, ``rst_n`` alone may lose or
 keep the bit, but the bit is kept only when the error response was taken
 at the port, and once kept at one offset of a series it must be kept at
-every later one. Each sweep must see the bit both lost and kept. A read
-error passes the loader's input register before it is recorded, so
-``RD_ERR`` can be lost after its response was taken (run ``reset_sweep``,
-seed 9, at the first offset and the shorter latency). A write error is
-recorded at the edge of its B handshake, so ``WR_ERR`` is lost only when
-the reset comes before the response is taken, which the first offsets of
-its sweep cover. After ``rst_n`` alone the following job runs on the
-configuration that the register file kept, without new writes.
+every later one. Each sweep must see the bit both lost and kept. An
+error response taken after ``rst_n`` falls may be lost. One taken before
+``rst_n`` falls is always recorded. After ``rst_n`` alone the following
+job runs on the configuration that the register file kept, without new
+writes.
 
 The other RTL runs start from the simulator's zero state. The sign-off's
 gate-level simulation repeats every run from random and all-ones starts.
