@@ -948,7 +948,8 @@ seed 8                ``test_reset_both``    their minimum length with their rel
 ``reset_sweep``,      ``test_reset_sweep``   Each kind of reset in every cycle of the start
 seed 9                                       transfer, of the end of a job and of the
                                              crossings of ``CMD_ERR``, ``DONE``, ``RD_ERR``
-                                             and ``WR_ERR``
+                                             and ``WR_ERR``, and ``rst_n`` alone in every
+                                             cycle of back-to-back configuration writes
 ``status_poll``,      ``test_status_poll``   32 jobs of one row header on resident tiles,
 seed 10                                      each polled by back-to-back reads of
                                              ``STATUS`` until ``DONE``, where no read may
@@ -1022,6 +1023,13 @@ In each cycle of the crossing of            ``test_reset_sweep``          Each k
                                                                           response is driven 1 or 2 cycles later.
                                                                           ``STATUS`` is then 0, or ``WR_ERR`` after
                                                                           ``rst_n`` alone (see below).
+In each cycle of the entry of ``rst_n``     ``test_reset_sweep``          ``rst_n`` alone in each of 6 ``clk`` cycles of
+(``MAIN_BUSY`` and refused writes)                                        ``ROW_LEN`` writes 3 register cycles apart, each
+                                                                          with a ``STATUS`` read taken as it is performed.
+                                                                          The write gets SLVERR exactly when that read
+                                                                          shows ``RUNNING`` or ``MAIN_BUSY``, which reads
+                                                                          1 from the fourth ``clk`` edge after the fall.
+                                                                          ``ROW_LEN`` keeps the last accepted value.
 ``rst_n`` at the edge of a tile beat        ``test_reset_main``           A beat whose R handshake is at the first ``clk``
                                                                           edge after ``rst_n`` falls is not written to a far
                                                                           engine.

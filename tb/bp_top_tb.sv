@@ -2163,6 +2163,167 @@ module bp_top_tb;
       fail($sformatf("the resets around the error response missed the crossing of %s", name));
   endtask
 
+  // A configuration write and a STATUS read taken at the edge that performs
+  // it return their responses at the same rising edge of clk_cfg, where the
+  // monitor pairs them. It samples before each edge, as the master does.
+  typedef struct packed {
+    longint      perform_cycle;
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic        paired;
+    logic [31:0] status;
+    logic [1:0]  status_response;
+  } paired_write_t;
+
+  bit            pairing_on      = 1'b0;
+  logic [31:0]   pairing_value   = '0;
+  paired_write_t paired_writes[$];
+  int            unpaired_reads  = 0;
+  longint        main_fall_cycle = 0;
+
+  always @(negedge rst_n)
+    main_fall_cycle = cycle;
+
+  always @(negedge clk) begin
+    if (pairing_on && !clk_cfg) begin
+      paired_write_t entry;
+      if (s_axil_bvalid && s_axil_bready) begin
+        entry.perform_cycle = cycle - 1;
+        entry.value = pairing_value;
+        entry.response = s_axil_bresp;
+        entry.paired = s_axil_rvalid && s_axil_rready;
+        entry.status = s_axil_rdata;
+        entry.status_response = s_axil_rresp;
+        paired_writes.push_back(entry);
+      end else if (s_axil_rvalid && s_axil_rready) begin
+        unpaired_reads++;
+      end
+      if (s_axil_wvalid && s_axil_wready)
+        pairing_value = s_axil_wdata;
+    end
+  end
+
+  // ROW_LEN writes three register cycles apart, the fastest that the slave
+  // takes them. Each STATUS read is presented in the register cycle after a
+  // write's address and data are taken, so it is taken as the write is
+  // performed. The master's tasks are called directly because its queue
+  // serves one transfer at a time.
+  int stream_transfers = 0;
+
+  task automatic write_stream(input int count, input logic [31:0] first_value);
+    stream_transfers = 0;
+    for (int i = 0; i < count; i++) begin
+      fork
+        automatic logic [31:0] value = first_value + 32'(i);
+        begin
+          logic [1:0] response;
+          lite.write(REG_ROW_LEN, value, 4'hF, response);
+          stream_transfers++;
+        end
+      join_none
+      do
+        @(negedge clk);
+      while (!(!clk_cfg && s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready));
+      fork
+        begin
+          logic [31:0] status;
+          logic [1:0]  response;
+          lite.read(REG_STATUS, status, response);
+          stream_transfers++;
+        end
+      join_none
+
+      // The next write waits until this one's valid has dropped
+      repeat (2) @(negedge clk);
+    end
+    wait (stream_transfers == 2 * count);
+  endtask
+
+  // rst_n alone in each of the 6 clk cycles of the write period. Edge 1 is
+  // the first rising edge of clk after the fall, and the first write is
+  // performed at edge -3 to 2. The synchronizer asserts the main reset 2 or
+  // 3 edges after the fall, so MAIN_BUSY reads 0 up to edge 2 and 1 from
+  // edge 4. A write is refused exactly when the STATUS read in its cycle
+  // shows RUNNING or MAIN_BUSY.
+  localparam int ENTRY_OFFSETS = 6;
+  localparam int ENTRY_WRITES  = 4;
+  localparam int ENTRY_FIRST   = -3;
+  localparam int ENTRY_LAST    = 15;
+
+  task automatic sweep_main_entry();
+    logic [31:0] kept;
+    logic [31:0] value;
+    bit          covered [ENTRY_LAST - ENTRY_FIRST + 1];
+    int          first_busy [2];
+    int          writes;
+    int          refused;
+    first_busy[0] = -1;
+    first_busy[1] = -1;
+    writes = 0;
+    refused = 0;
+    for (int offset = 0; offset < ENTRY_OFFSETS; offset++) begin
+      reg_read(REG_ROW_LEN, kept);
+      paired_writes.delete();
+      unpaired_reads = 0;
+      pairing_on = 1'b1;
+      fork
+        write_stream(ENTRY_WRITES, 32'h100 * (offset + 1));
+        begin
+          do
+            @(negedge clk);
+          while (!(!clk_cfg && s_axil_awvalid && s_axil_awready));
+          repeat (offset) @(negedge clk);
+          main_reset(16, 1'b0);
+        end
+      join
+      pairing_on = 1'b0;
+      act(WAIT_IDLE, 4000);
+
+      // Each write against the STATUS read in its cycle
+      if (paired_writes.size() != ENTRY_WRITES || unpaired_reads != 0)
+        fail($sformatf("offset %0d of the rst_n entry sweep: %0d write responses and %0d unpaired reads",
+                       offset, paired_writes.size(), unpaired_reads));
+      foreach (paired_writes[i]) begin
+        paired_write_t entry;
+        int            position;
+        logic [1:0]    want;
+        entry = paired_writes[i];
+        position = int'(entry.perform_cycle - main_fall_cycle);
+        writes++;
+        if (!entry.paired || entry.status_response != OKAY) begin
+          fail($sformatf("offset %0d: write %0d, performed at clk edge %0d after rst_n fell, has no STATUS read",
+                         offset, i, position));
+          continue;
+        end
+        want = (entry.status & (RUNNING | MAIN_BUSY)) != 0 ? SLVERR : OKAY;
+        if (entry.response != want)
+          fail($sformatf("offset %0d: write %0d of 0x%h at clk edge %0d after rst_n fell answered %0d, STATUS 0x%h",
+                         offset, i, entry.value, position, entry.response, entry.status));
+        if ((position <= 2 && entry.status != 32'h0) || (position >= 4 && entry.status != MAIN_BUSY))
+          fail($sformatf("offset %0d: STATUS 0x%h at clk edge %0d after rst_n fell", offset, entry.status, position));
+        if (entry.response == OKAY)
+          kept = entry.value;
+        else
+          refused++;
+        if (position >= ENTRY_FIRST && position <= ENTRY_LAST)
+          covered[position - ENTRY_FIRST] = 1'b1;
+        if ((entry.status & MAIN_BUSY) != 0 && (first_busy[position & 1] > position || first_busy[position & 1] < 0))
+          first_busy[position & 1] = position;
+      end
+
+      // A refused write leaves the register as the last accepted one set it
+      reg_read(REG_ROW_LEN, value);
+      expect_equal($sformatf("ROW_LEN after offset %0d of the rst_n entry sweep", offset), value, kept & 32'hFFFF);
+      rows_job(15, 0, 1, 24, 1 << (offset % NUM_ENGINES));
+      run_job();
+    end
+    for (int position = ENTRY_FIRST; position <= ENTRY_LAST; position++)
+      if (!covered[position - ENTRY_FIRST])
+        fail($sformatf("no configuration write performed at clk edge %0d after rst_n fell", position));
+    $display("reset_sweep: %0d ROW_LEN writes around the fall of rst_n, %0d refused, MAIN_BUSY from clk edge %0d or %0d",
+             writes, refused, first_busy[1], first_busy[0]);
+  endtask
+
   // A reset in every cycle of the start toggle, the end-of-job levels and the
   // error levels
   task automatic test_reset_sweep();
@@ -2272,6 +2433,7 @@ module bp_top_tb;
 
     sweep_error_crossing(1'b0);
     sweep_error_crossing(1'b1);
+    sweep_main_entry();
     rows_job(15, 0, 1, 24);
     run_job();
   endtask
