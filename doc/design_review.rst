@@ -78,8 +78,9 @@ sign-off runs.
      - The engine's tile write cycle cannot divide a flat word index by 9
        within 937.5 ps.
      - Serious
-     - The loader sends address and view on ``tile_index``. The mid-strip
-       station is dropped, so each path takes 4 cycles with one spare.
+     - The loader sends address and view on ``tile_index``. The far
+       engines' tile bus and results pass the mid-strip station (section
+       3), so their paths take 5 cycles and the near engines' 4.
      - Sign-off setup timing of ``bp_engine`` (run engine_signoff_1,
        +42.5 ps), and the latency assertions of the RTL in every run
    * - 9
@@ -138,8 +139,9 @@ sign-off runs.
    * - 17
      - An engine sized at 53% at synthesis grows to 56 to 59% when placed.
      - Minor
-     - Engines of about 118 um, a strip of about 1,100 by 212 um and a top
-       of about 17,000 cells.
+     - Engines of 142.45 by 179.28 um at 53% (Baroque-BP Specification,
+       section 8.6), a strip of 997.8 by 211.4 um and a top of about 41,500
+       cells at synthesis.
      - Utilization of the engine floorplan (53.0%) and placement (53.5%)
        in the CI floorplan check; 56.7% routed (run engine_route_1)
    * - 18
