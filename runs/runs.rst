@@ -87,6 +87,10 @@ top_signoff_10         bp_top     sign-off     +5.6        0          +3.07    n
 make_signoff_2 (fail)  both       sign-off     +5.6        0          +3.07    n/a       0      n/a     9db73bb
 make_signoff_3         both       sign-off     +5.6        0          +3.07    n/a       0      n/a     1467a17
 top_release_2          bp_top     release      +5.6        0          +3.07    n/a       0      n/a     9db73bb
+engine_route_6         bp_engine  7_finish     0 (+29.8)   0          +8.7     0         0      56.7%   2f414bb
+engine_signoff_7       bp_engine  sign-off     0 (+20.9)   0          +12.2    0         0      56.7%   69d9535
+top_route_10 place     bp_top     4_place      0 (+55.3)   0          n/a      n/a       n/a    n/a     2f414bb
+top_route_10 tree      bp_top     5_cts        0 (+9.7)    0          +2.2     n/a       n/a    n/a     2f414bb
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
@@ -127,7 +131,9 @@ output and the trim stage's slew step, with sign-off runs top_signoff_8
 and top_signoff_9, SIGNOFF PASS, the top's release run, a read-only
 clock study of the trunk and the engine reset paths, and attempt e, the
 trim stage's hold target, with sign-off runs top_signoff_10 and
-make_signoff_3). The
-excerpts of reports that the records cite are in
-``excerpts/``, and ``signoff.csv`` holds the
-figures of the last recorded sign-off run of each level.
+make_signoff_3) and ``top_route_10.rst`` (both levels rebuilt for the
+register file's ``STATUS`` mend and the ``clk_cfg`` offset range, with
+the engine's sign-off run engine_signoff_7 on its new route). The
+excerpts of reports that the records cite are in ``excerpts/``, and
+``signoff.csv`` holds the figures of the last recorded sign-off run of
+each level.

@@ -1,0 +1,119 @@
+.. ===========================================================================
+.. top_route_10.rst    Both levels rebuilt for the STATUS mend and the
+..                     clk_cfg offset range
+.. ===========================================================================
+
+=====================================================
+Run top_route_10: Top with the STATUS mend and offset
+=====================================================
+
+1. Run
+======
+
+The build folder of the earlier runs was lost with its machine, and the
+sources of commit 2f414bb change the top twice. The register file clears
+``RUNNING`` at the edge that samples the main domain's busy level low,
+and refuses writes on the levels that ``STATUS`` returns. Both mode SDCs
+give ``clk_cfg`` a source latency of -20 ps early and +20 ps late, the
+offset range of the integration notes, section 3. Both levels were built
+again by make:
+
+- ``make engine-finish engine-abstract THREADS=8`` (run engine_route_6,
+  engine sources and flow unchanged since run engine_route_4);
+- ``make engine-abstract-placed top-place THREADS=6`` with the placed
+  engine's views, while the engine routed, as in run top_route_7;
+- ``make top-finish THREADS=14`` from the tree on, with the finished
+  engine's views.
+
+2. Register file and testbench
+==============================
+
+Testbench run ``status_poll`` (seed 10) polls ``STATUS`` back to back at
+the end of 32 jobs of one row header and fails on any read with ``DONE``
+and ``RUNNING``. Built with Verilator against the register file of commit
+afc6552 in a scratch copy, it failed at both engine counts:
+
+.. code-block:: text
+
+   6 engines: ERROR: job 0: read 17 of STATUS returned 0x00000101, DONE with RUNNING (cycle 723)
+              BENCH FAIL 15 errors
+   8 engines: ERROR: job 1: read 20 of STATUS returned 0x00000101, DONE with RUNNING (cycle 1099)
+              BENCH FAIL 17 errors
+
+Seeds 1 to 5 failed too, in 11 to 20 of the 32 jobs. On the register file
+of commit 2f414bb it passes at both counts (653 and 618 reads of
+``STATUS``), and ``signoff run signoff/bp_top.toml --only
+lock,design,bench,coverage,mutants`` passes: 11 bench runs, coverage, and
+mutants at 93.3% and 90% with the same four survivors (1, 11, 107, 109).
+
+Synthesis of the new sources gives 41,455 cells, against 41,887 for the
+sources of commit afc6552 on the same machine. The change is a few gates
+of the register file; the rest is ABC mapping the flat netlist anew.
+
+The early sign-off run of the synthesized netlist with the new SDCs
+(``signoff run signoff/bp_top.toml -D engine=build/bp_engine/abstract_place
+--early build/bp_top/1_synth.v``) is SIGNOFF PARTIAL with ``sdc`` (21
+items), ``constrained`` (19) and ``exceptions`` (3) passed.
+
+3. Engine
+=========
+
+Up to global routing, run engine_route_6 repeated run engine_route_4
+exactly (tree stage setup +28.6 ps and hold +6.4 ps, insertion 349.2 ps;
+global route +16.1 and +3.1 ps, insertion 358.0 ps). Detailed routing
+did not, at the same thread count. Its passes left 10,793, 1,480, 945, 21
+and 0 violations (11,035, 1,372, 934, 20 and 0 in run engine_route_4),
+and the ECO stage found nothing within its slew margin, where run
+engine_route_4's found two nets. The routed engine is therefore a new
+layout, and is better in every figure of the following table
+(``reports/7_finish.corners``, extracted).
+
+=========================  ================  ================
+Figure                     engine_route_4    engine_route_6
+=========================  ================  ================
+Setup, slow corner         +20.8 ps          +29.8 ps
+Hold, fast corner          +4.7 ps           +8.7 ps
+Insertion, slow corner     323.7 ps          322.2 ps
+Standard cells             57,805            57,800
+SLVT share                 6.8%              6.8%
+=========================  ================  ================
+
+The stage times were 75 s for synthesis, 21 s for the floorplan, 89 s for
+the grid, 794 s for placement, 432 s for the tree, 4,170 s for routing,
+171 s for the ECO stage and 230 s for the finish, beside the top's
+placement and testbench builds. The engine's sign-off of run
+engine_signoff_6 does not cover this layout, so it is signed off again in
+run engine_signoff_7.
+
+4. Top placement
+================
+
+The placement (``reports/4_place.summary``, 1,655 s) has 48,673
+instances, 13,214 scan flops on the top's own 8 chains, and setup met
+with +55.3 ps at the slow corner with ideal clocks. The west block holds
+36,316 cells at 37.9% and the corridor 12,351 at 6.9%.
+
+5. Clock tree
+=============
+
+The tree stage (2,524 s, beside the engine's sign-off run and a CI run)
+padded every region to 1,046.3 ps at the slow corner and put 17 delay
+buffers and 3 wire steps on ``clk_cfg``, which left it +14.9 ps after
+the west block at the slow corner and +46.2 ps at the fast one, counted
+from each clock's port edge (the ECO stage trims it again on extracted
+parasitics). Its repair found 6,807 hold endpoints, the worst -175.5 ps at
+``regfile.write_offset[3]``, and inserted 4,831 hold buffers. On
+placement estimates (``reports/5_cts.summary``, 67,907 instances) the
+stage ended with the following slacks, the ``clk_cfg`` offset range
+included.
+
+======  ==========  ==========
+Corner  Setup WNS   Hold WNS
+======  ==========  ==========
+Slow    +9.7 ps     +4.1 ps
+Fast    +241.5 ps   +2.2 ps
+======  ==========  ==========
+
+TNS is 0 at both corners. The worst hold path at the fast corner,
+``collector.lane[1].collector_lane.vox_data[6]`` to ``input_data[6]``
+(+3.0 ps), lies inside ``clk``.

@@ -14,18 +14,33 @@ the AXI4-Lite register file and the tap registers of the tile bus, and places
 `NUM_ENGINES` = 6 hardened engines `bp_engine` (nine 256x64 SRAMs each, 54 in
 all) in a row along a strip of 997.8 by 211.4 um.
 
-![Routed bp_engine, run engine_route_4](runs/bp_engine_final.png)
+![Routed bp_engine, run engine_route_6 (written by the finish stage, flow/7_finish.tcl)](runs/bp_engine_final.png)
 
 ![Finished bp_top with its six engines as abstracts, run top_route_9 attempt e, the same picture as attempt d, whose cells differ only in flavour (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
 
-The engine is **signed off**: its whole sign-off run is SIGNOFF PASS (run
-engine_signoff_6 of commit f02ad7b, on the engine rebuilt by make in run
-engine_route_4), and its release run `signoff run --release` on the same
-layout, rebuilt exactly by make in run engine_route_5, is SIGNOFF PASS
-with 29 checks passed under signoff 1.6d (run engine_release_1,
-`runs/excerpts/bp_engine_release.txt`).
+The engine is **signed off**. Its sources and flow are unchanged, but
+make on this machine routed it differently at the same thread count (run
+engine_route_6, `runs/top_route_10.rst`, section 3), so it was signed off
+again: the whole sign-off run engine_signoff_7 (sources of commit
+69d9535) is SIGNOFF PASS with 28 checks passed, setup +20.9 ps, hold
++12.2 ps and 73.0 mW (`runs/excerpts/bp_engine_signoff_7.txt`). The
+engine of releases 1.0 and 1.1 is the earlier layout of runs
+engine_route_4 and engine_route_5, signed off by run engine_signoff_6
+(commit f02ad7b) and release run engine_release_1
+(`runs/excerpts/bp_engine_release.txt`).
 
-The top is **signed off**: its whole sign-off run top_signoff_10
+The top's RTL and constraints changed at commit 2f414bb: the register
+file takes `RUNNING` and its refusals from the same sample of the main
+domain as `DONE` and `MAIN_BUSY`, so that no read of `STATUS` returns
+`DONE` with `RUNNING` (testbench run `status_poll`), and both mode SDCs
+time every transfer between `clk` and `clk_cfg` across a port offset of
+-20 to +20 ps (integration notes, section 3). **The top of these sources
+is not signed off yet**: it is being rebuilt in run top_route_10
+(`runs/top_route_10.rst`), which had reached placement (setup met with
++55.3 ps) at this commit. Everything below on the top's layout is of the
+sources of commit 9db73bb, which have neither change.
+
+The top of commit 9db73bb is **signed off**: its whole sign-off run top_signoff_10
 (`signoff run signoff/bp_top.toml --record`, commit 9db73bb) is SIGNOFF
 PASS with 29 checks passed, on the top that make built in run
 top_route_9 attempt e (`runs/top_route_9.rst`, sections 14 and 15). Its
@@ -59,14 +74,15 @@ run (records in `runs/`) and the commit whose sources made it.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Engine sign-off, every check | PASS | SIGNOFF PASS, 28 passed | engine_signoff_6, f02ad7b | met |
-| Engine setup, slow corner, extracted | >= 0 | +13.6 ps | engine_signoff_6, f02ad7b | met |
-| Engine hold, fast corner, extracted | >= 0 | +4.7 ps | engine_signoff_6, f02ad7b | met |
-| Engine DRC, LVS, routing, electrical, clocks | clean | pass | engine_signoff_6, f02ad7b | met |
-| Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_6, f02ad7b | met |
+| Engine sign-off, every check | PASS | SIGNOFF PASS, 28 passed (engine_signoff_6 on the layout of releases 1.0 and 1.1, f02ad7b) | engine_signoff_7, 69d9535 | met |
+| Engine setup, slow corner, extracted | >= 0 | +20.9 ps (+13.6 ps in engine_signoff_6) | engine_signoff_7, 69d9535 | met |
+| Engine hold, fast corner, extracted | >= 0 | +12.2 ps (+4.7 ps in engine_signoff_6) | engine_signoff_7, 69d9535 | met |
+| Engine DRC, LVS, routing, electrical, clocks | clean | pass; IR 0.43% (VDD) and 0.54% (VSS) of 0.75%, clock slew 45.4 ps | engine_signoff_7, 69d9535 | met |
+| Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_7, 69d9535 | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off, every check | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
+| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | not run: run top_route_10 placed with setup +55.3 ps (ideal clocks); tree, route, ECO and sign-off not reached | top_route_10, 2f414bb | open |
+| Top sign-off, every check, sources of 9db73bb | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
 | Top hold, sign-off | >= 0 | +3.07 ps at the fast corner (+0.04 ps in top_signoff_9), +5.8 ps at the slow one | top_signoff_10, 9db73bb | met |
 | Top setup, slow corner, global route | >= 0 | -10.9 ps before repair, +10.1 ps after it, -4.0 ps at 1 endpoint after the hold mend (-310.2 and -233.3 ps in top_route_3) | top_route_7, 2195403 | open |
@@ -80,18 +96,18 @@ run (records in `runs/`) and the commit whose sources made it.
 | Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 25.7 ps; clock slew 49.1 ps | top_signoff_10, 9db73bb | met |
 | Top clock insertion, slow corner | under a period | 1,028.0 ps mean, 1,058.6 ps at most (`reports/6_trim.balance`); its cost on the worst paths and a faster trunk's effect read in the clock study, trunk not rebuilt | top_route_9 attempts d and e, 9db73bb; top_clock_study_1 | open |
 | Top `clk_cfg` against the west block | 30 ps, slow and fast | -2.2 and +36.5 ps after the trim stage; hold met on both sides | top_route_9 attempt e, 9db73bb | open |
-| Top cells (synthesis) | <= 42,000 | 41,881 | top_route_4, 0c78e49 | met |
+| Top cells (synthesis) | <= 42,000 | 41,455 (41,881 at 0c78e49) | top_route_10, 2f414bb | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
 | Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
 | Flat timing, both levels | >= 0 | met: func setup +5.6 ps slow, +230.8 ps fast; hold +5.8 ps slow, +3.1 ps fast (0.0 ps in attempt d), in both modes; shift setup +876.6 ps | `check-flat-timing` in make_signoff_3, 1467a17 | met |
 | Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | met at every copy: inputs up to 292.5 ps (engine 1's `rst_n`), outputs up to 274.8 ps (engine 4's `vox_valid`; engine 1's 329.2 ps in top_signoff_8 now 229.5 ps), minima +6.7 ps at worst | `check-flat-timing` in make_signoff_3, 1467a17 | met |
 | Scan chains flushed | every chain | engine 4 of 4; top 32 of 32 through the column stages | `check-scan-shift`, `check-scan-shift-top` on the top_route_4 placement | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
-| Bench on RTL | every run passes | top: 10 of 10 runs; engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, f02ad7b; engine_signoff_6 | met |
+| Bench on RTL | every run passes | top: 11 of 11 runs (`status_poll` added); engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, 2f414bb; engine_signoff_7 | met |
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (four survivors); engine 100%, 95% (one survivor) | `make ci`, a033b9a; engine_signoff_6 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (the same four survivors); engine 100%, 95% (one survivor, 91) | `signoff --only mutants`, 2f414bb; engine_signoff_7 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 814 s (CI PASS) on a clean checkout of 095632e with an empty HOME and the machine otherwise idle (916 s at 8efdae7, 1,503 s at 9c2bf9b beside the sign-off runs of `make signoff`) | `.ci/run`, 095632e | met |
+| CI time | about 20 minutes | 1,728 s (CI PASS) on a clean checkout of 69d9535 with an empty HOME, at nice 15 beside the top's tree stage and the engine's sign-off run; 814 s at 095632e with the machine otherwise idle | `.ci/run`, 69d9535 | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_release_1), and
 that of the whole strip 460.3 mW (run top_signoff_10, with each engine
@@ -206,6 +222,16 @@ release 1.0 from attempt d).
 
 Known weaknesses of the tests:
 
+- The workload run counts the throughput figure over a fixed window of
+  1,000 cycles, summed over the engines and divided by `NUM_ENGINES`,
+  not from beat to beat of each engine as the specification (section 10)
+  defines it. Voxels leave in beats of 16, so a fixed window can read up
+  to 8 voxels high or low against the beat-to-beat count.
+- The bench built for 8 engines (`BENCH_ENGINES=8`) is not a full
+  bench: the `cases` run fails there (its directed cases are written for
+  6 engines), and the `errors` run's command for an engine past the last
+  one wraps to engine 0. The sign-off's runs use 6 engines; only
+  `status_poll`, `reset_sweep`, `tiles` and `workload` were run at 8.
 - The engine testbench catches engine mutant 90 only by driving random
   tile fields in cycles without `tile_valid`. The interface qualifies
   every field by `tile_valid` and does not say that the fields hold, but
