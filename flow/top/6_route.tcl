@@ -129,6 +129,13 @@ if {$resume} {
     # 34.9 s on the tree of run top_route_7, against 0.12 s on placement
     # parasitics), so the slacks are read on global routes and the buffers
     # go in on placement estimates, which the next estimate replaces.
+    #
+    # Only the round's new buffers are legalized, and every other cell is held
+    # where it stands. With the whole block free to move, legalizing the 7,441
+    # buffers of a first round pulled apart the hold chains that the tree
+    # stage had put on the m_axi_rdata inputs, which then drove 8 to 16 fF
+    # between their BUFx2s and lost over 200 ps of setup (-210.0 ps at
+    # loader.read_data[94], run top_route_10).
     set route_hold_loss 10.0
     if {![info exists ::env(SKIP_REPAIR)]} {
         set route_hold_target [expr {$hold_margin + $route_hold_loss}]
@@ -136,8 +143,18 @@ if {$resume} {
         for {set round 0} {$round < 4} {incr round} {
             puts $hold_report "round $round"
             global_route -start_incremental
+            set held {}
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend held $inst
+                }
+            }
             set added [mend_hold $route_hold_target hold_route $hold_report {estimate_parasitics -placement}]
             detailed_placement -max_displacement $legal_reach
+            foreach inst $held {
+                $inst setPlacementStatus PLACED
+            }
             global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$grt_flags \
                 -congestion_report_file $report_dir/6_route.congestion_hold.rpt
             estimate_parasitics -global_routing
