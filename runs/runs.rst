@@ -91,6 +91,8 @@ engine_route_6         bp_engine  7_finish     0 (+29.8)   0          +8.7     0
 engine_signoff_7       bp_engine  sign-off     0 (+20.9)   0          +12.2    0         0      56.7%   69d9535
 top_route_10 place     bp_top     4_place      0 (+55.3)   0          n/a      n/a       n/a    n/a     2f414bb
 top_route_10 tree      bp_top     5_cts        0 (+9.7)    0          +2.2     n/a       n/a    n/a     2f414bb
+top_route_10 GR a      bp_top     6_route      -210.0      -4,227     -5.4     0         n/a    n/a     2f414bb
+top_route_10 GR b      bp_top     6_route      0 (+10.8)   0          -5.4     0         n/a    n/a     0734888
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks

@@ -117,3 +117,51 @@ Fast    +241.5 ps   +2.2 ps
 TNS is 0 at both corners. The worst hold path at the fast corner,
 ``collector.lane[1].collector_lane.vox_data[6]`` to ``input_data[6]``
 (+3.0 ps), lies inside ``clk``.
+
+6. Global route and hold mend
+=============================
+
+Global routing left no gcell over capacity. On its parasitics
+(``reports/6_route_grt.summary``) setup was -12.1 ps at the slow corner
+(TNS -41.6 ps) and hold -27.1 ps slow and -13.2 ps fast (TNS -1.60 and
+-1.29 ns). The hold mend's first round then listed 7,338 endpoints under
+15 ps, kept 185 for their setup and put in 7,441 delay buffers.
+
+In the first attempt the legalization after that round moved every cell
+as needed (average 0.5 um, at most 16.4 um, HPWL +4%), and the stage's
+gate stopped it before the detailed route:
+
+.. code-block:: text
+
+   before detailed route: 0 gcells over capacity, setup -210.0 ps, west block 47.3%
+   Error: 6_route.tcl, 187 detailed routing not started: 0 gcells over capacity, setup -210.0 ps
+
+Every failing path ran from an ``m_axi_rdata`` input to its
+``loader.read_data`` register through a chain of 12 BUFx2, 11 of them
+hold buffers of the tree stage's repair. On the tree stage's placement
+estimates the chain of ``loader.read_data[94]`` lay within a box of
+12 by 14 um at the west edge and the path met setup by +169.4 ps (341 ps
+from the port to the register). On the global routes after the mend each
+of its buffers drove 7 to 16 fF and the same chain took 582 ps, so setup
+was -210.0 ps. The 20 worst endpoints, -92.5 to -210.0 ps, were all such
+inputs (``reports/6_route_repaired.setup_slow.rpt`` of that attempt).
+
+The mend's legalization now holds every cell that stood before the round
+and moves only the round's new buffers (``flow/top/6_route.tcl``). With
+that change the same rounds put in 7,441, 188 and 0 buffers and left the
+following on global routes (``reports/6_route_repaired.summary``), so the
+gate passed and the detailed route started.
+
+================  =====================  =====================
+Figure            First attempt          Cells held
+================  =====================  =====================
+Setup, slow       -210.0 ps (-4.23 ns)   +10.8 ps (0)
+Hold, slow        -5.2 ps (-28.5 ps)     -5.2 ps (-27.8 ps)
+Hold, fast        -5.4 ps (-86.9 ps)     -5.4 ps (-81.7 ps)
+Instances         75,747                 75,672
+Overflow          0                      0
+================  =====================  =====================
+
+TNS is given in parentheses. Whether the chains' nets were lengthened by
+the moves of their own cells or by the incremental route around the moved
+cells was not read; holding the older cells removed the loss.
