@@ -163,9 +163,11 @@ leave a cycle of repeated wire to the chains that end far down the strip.
 The resets are bounded only on their wire to the synchronizers, without
 clock latency, and have no hold check.
 
-The tile write and the result return each take at most 5 cycles from the
-registered AXI4 data at the west edge (Baroque-BP Specification, section
-8.4), and the bridge's read-return credits are sized for the tile path's.
+The tile write takes at most 5 cycles from the registered AXI4 read data
+at the west edge to the engine's SRAM write, and the result return at
+most 5 cycles from the engine's output register to the W data register
+(Baroque-BP Specification, section 8.4). The bridge's read-return
+credits are sized for the tile path's.
 The block issues reads of at most 16 beats that never cross 512 bytes, at
 most 4 reads outstanding, and single-beat writes with at most 32
 outstanding. It keeps ``m_axi_rready`` and ``m_axi_bready`` high whenever
