@@ -93,6 +93,7 @@ top_route_10 place     bp_top     4_place      0 (+55.3)   0          n/a      n
 top_route_10 tree      bp_top     5_cts        0 (+9.7)    0          +2.2     n/a       n/a    n/a     2f414bb
 top_route_10 GR a      bp_top     6_route      -210.0      -4,227     -5.4     0         n/a    n/a     2f414bb
 top_route_10 GR b      bp_top     6_route      0 (+10.8)   0          -5.4     0         n/a    n/a     0734888
+top_route_10 DR        bp_top     6_route      0 (+10.8)   0          -5.4     0         183    n/a     0734888
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks

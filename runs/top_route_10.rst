@@ -165,3 +165,33 @@ Overflow          0                      0
 TNS is given in parentheses. Whether the chains' nets were lengthened by
 the moves of their own cells or by the incremental route around the moved
 cells was not read; holding the older cells removed the loss.
+
+7. Detailed route
+=================
+
+The detailed route ran its passes 0 to 6 on 14 threads, with a peak of
+about 31 GB, and the whole route stage took 8,337 s
+(``logs/6_route.time``). The violations after each pass are given in the
+following table, from ``logs/6_route.log``; run top_route_7's first three
+passes left 27,100, 3,257 and 2,765.
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      32,566
+1      6,317
+2      5,509
+3      813
+4      371
+5      237
+6      183
+=====  ==========
+
+Of the 183 markers in ``reports/6_route.drc.rpt``, 88 are shorts, 42
+end-of-line keep-outs, 30 metal spacings, 10 end-of-line spacings, 7
+rechecks, 5 cut spacings and 1 cut short, 101 of them on M3 and 46 on M2.
+The stage's own report on global-route parasitics is unchanged from
+section 6 (setup +10.8 ps, hold -5.2 and -5.4 ps). The ECO stage started
+from this database; its results, the trim and finish stages, the
+sign-off run of the top, flat timing and the hand-off views were not
+reached in this run's session.

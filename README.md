@@ -38,9 +38,10 @@ time every transfer between `clk` and `clk_cfg` across a port offset of
 is not signed off yet**: it is being rebuilt in run top_route_10
 (`runs/top_route_10.rst`), which met setup at the tree stage (+9.7 ps,
 hold +2.2 ps, the offset range included) and on global routes after the
-hold mend (+10.8 ps, hold -5.4 ps, no overflow), and was in its detailed
-route at this commit; the ECO, trim and finish stages, the sign-off run,
-flat timing and the hand-off views of this top are still to come.
+hold mend (+10.8 ps, hold -5.4 ps, no overflow), whose detailed route
+left 183 router markers, and was in its ECO stage at this commit; the
+ECO, trim and finish stages, the sign-off run, flat timing and the
+hand-off views of this top are still to come.
 Everything below on the top's layout is of the sources of commit
 9db73bb, which have neither change.
 
@@ -85,7 +86,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_7, 69d9535 | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | not run: run top_route_10 placed (+55.3 ps, ideal clocks), tree stage +9.7 ps and hold +2.2 ps, global route after the mend +10.8 ps and hold -5.4 ps; detailed route running, ECO and sign-off not reached | top_route_10, 0734888 | open |
+| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | not run: run top_route_10 placed (+55.3 ps, ideal clocks), tree stage +9.7 ps and hold +2.2 ps, global route after the mend +10.8 ps and hold -5.4 ps; detailed route 183 markers; ECO stage running, sign-off not reached | top_route_10, 0734888 | open |
 | Top sign-off, every check, sources of 9db73bb | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
 | Top hold, sign-off | >= 0 | +3.07 ps at the fast corner (+0.04 ps in top_signoff_9), +5.8 ps at the slow one | top_signoff_10, 9db73bb | met |
