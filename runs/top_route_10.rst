@@ -91,7 +91,9 @@ run engine_signoff_7.
 The placement (``reports/4_place.summary``, 1,655 s) has 48,673
 instances, 13,214 scan flops on the top's own 8 chains, and setup met
 with +55.3 ps at the slow corner with ideal clocks. The west block holds
-36,316 cells at 37.9% and the corridor 12,351 at 6.9%.
+36,316 cells at 37.9% and the corridor 12,351 at 6.9%. The placement
+picture, written by the stage (``flow/picture.tcl``), is
+``bp_top_place.png`` in this folder.
 
 5. Clock tree
 =============
