@@ -137,6 +137,13 @@ make_signoff_3).
 Release note for 1.1: as for 1.0 below, with hold met by +3.07 ps at the
 fast corner (+0.04 ps in 1.0) and flat timing's fast-corner hold +3.1 ps
 (0.0 ps in 1.0); setup, slew, IR drop, clocks and power are unchanged.
+Releases 1.0 and 1.1 have two known faults, both mended in the sources
+from commit 2f414bb, which are not released yet: one read of `STATUS`
+can return `DONE` with `RUNNING` at a job's end, and a configuration
+write can be accepted in the register cycle in which the main domain
+enters reset. Their constraints give `clk` and `clk_cfg` aligned port
+edges, and the transfers between the two keep only about 3 ps of hold
+at the fast corner for an offset between those edges.
 
 ## Release 1.0
 
