@@ -115,9 +115,10 @@ out at both corners, for example by balancing the two clocks as one tree
 to the block's ports. An offset outside the range can miss hold on a
 transfer into the register file, which can then miss an event such as
 ``DONE``. The layouts of releases 1.0 and 1.1 were signed off with
-aligned port edges, and their worst hold on these transfers is +3.07 ps
-at the fast corner (run top_signoff_10), so for them the offset must stay
-within about -3 ps to +3 ps.
+aligned port edges. The worst hold on these transfers is +3.07 ps at the
+fast corner in release 1.1 (run top_signoff_10), so there the offset
+must stay within about -3 ps to +3 ps, and +0.04 ps in release 1.0 (run
+top_signoff_9), which needs the edges aligned.
 
 4. Port budgets
 ===============
