@@ -117,8 +117,8 @@ transfer into the register file, which can then miss an event such as
 ``DONE``. The layouts of releases 1.0 and 1.1 were signed off with
 aligned port edges. The worst hold on these transfers is +3.07 ps at the
 fast corner in release 1.1 (run top_signoff_10), so there the offset
-must stay within about -3 ps to +3 ps, and +0.04 ps in release 1.0 (run
-top_signoff_9), which needs the edges aligned.
+must stay within about -3 ps to +3 ps. Release 1.0's worst hold overall
+is +0.04 ps (run top_signoff_9), so it needs the edges aligned.
 
 4. Port budgets
 ===============
