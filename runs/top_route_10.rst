@@ -193,7 +193,24 @@ Of the 183 markers in ``reports/6_route.drc.rpt``, 88 are shorts, 42
 end-of-line keep-outs, 30 metal spacings, 10 end-of-line spacings, 7
 rechecks, 5 cut spacings and 1 cut short, 101 of them on M3 and 46 on M2.
 The stage's own report on global-route parasitics is unchanged from
-section 6 (setup +10.8 ps, hold -5.2 and -5.4 ps). The ECO stage started
-from this database; its results, the trim and finish stages, the
-sign-off run of the top, flat timing and the hand-off views were not
-reached in this run's session.
+section 6 (setup +10.8 ps, hold -5.2 and -5.4 ps).
+
+8. ECO stage, in progress
+=========================
+
+The ECO stage (``flow/top/6_eco.tcl``, unchanged) started from the routed
+database. On its extraction it took out 644 grid vias within 3 um of the
+route's 183 markers, trimmed ``clk_cfg`` from -12.5 / +27.3 ps to -5.4 /
++17.1 ps after the west block (slow / fast, counted from each clock's
+port edge, 19 delay buffers and 3 wire steps), moved one far scan stage
+to a nearer sibling leaf net, mended hold with 101 delay buffers in three
+rounds (18 endpoints kept for their setup), put 115 delay buffers at
+engine pins for their minimum budgets, resized 58 drivers for their
+maximum budgets and added 61 repeaters on long nets. In all, 1,151 cells
+were new or resized and 2,334 nets changed, and the wires of 70,232
+signal nets were destroyed for its detailed route, whose first pass left
+28,074 violations. The session ended in that route's second pass, so the
+stage saved no database. The trim and finish stages, the sign-off run of
+the top, flat timing and the hand-off views were not reached. A rerun of
+``make top-finish THREADS=14`` starts again at the ECO stage from the
+saved route.
