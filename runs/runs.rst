@@ -94,6 +94,9 @@ top_route_10 tree      bp_top     5_cts        0 (+9.7)    0          +2.2     n
 top_route_10 GR a      bp_top     6_route      -210.0      -4,227     -5.4     0         n/a    n/a     2f414bb
 top_route_10 GR b      bp_top     6_route      0 (+10.8)   0          -5.4     0         n/a    n/a     0734888
 top_route_10 DR        bp_top     6_route      0 (+10.8)   0          -5.4     0         183    n/a     0734888
+top_route_10 ECO       bp_top     6_eco        -12.2       -48.0      -10.9    n/a       22     n/a     6af85f3
+top_route_10 trim      bp_top     6_trim       0 (+0.9)    0          +3.0     n/a       22     n/a     6af85f3
+top_signoff_11 (fail)  bp_top     sign-off     0 (+0.87)   0          +3.01    n/a       0      n/a     6af85f3
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
@@ -136,7 +139,8 @@ clock study of the trunk and the engine reset paths, and attempt e, the
 trim stage's hold target, with sign-off runs top_signoff_10 and
 make_signoff_3) and ``top_route_10.rst`` (both levels rebuilt for the
 register file's ``STATUS`` mend and the ``clk_cfg`` offset range, with
-the engine's sign-off run engine_signoff_7 on its new route). The
+the engine's sign-off run engine_signoff_7 on its new route, the top's
+ECO and trim stages, sign-off run top_signoff_11 and the mend stage). The
 excerpts of reports that the records cite are in ``excerpts/``, and
 ``signoff.csv`` holds the figures of the last recorded sign-off run of
 each level.

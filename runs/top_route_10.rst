@@ -195,22 +195,156 @@ rechecks, 5 cut spacings and 1 cut short, 101 of them on M3 and 46 on M2.
 The stage's own report on global-route parasitics is unchanged from
 section 6 (setup +10.8 ps, hold -5.2 and -5.4 ps).
 
-8. ECO stage, in progress
-=========================
+8. ECO stage
+============
 
 The ECO stage (``flow/top/6_eco.tcl``, unchanged) started from the routed
-database. On its extraction it took out 644 grid vias within 3 um of the
-route's 183 markers, trimmed ``clk_cfg`` from -12.5 / +27.3 ps to -5.4 /
-+17.1 ps after the west block (slow / fast, counted from each clock's
-port edge, 19 delay buffers and 3 wire steps), moved one far scan stage
-to a nearer sibling leaf net, mended hold with 101 delay buffers in three
-rounds (18 endpoints kept for their setup), put 115 delay buffers at
-engine pins for their minimum budgets, resized 58 drivers for their
-maximum budgets and added 61 repeaters on long nets. In all, 1,151 cells
-were new or resized and 2,334 nets changed, and the wires of 70,232
-signal nets were destroyed for its detailed route, whose first pass left
-28,074 violations. The session ended in that route's second pass, so the
-stage saved no database. The trim and finish stages, the sign-off run of
-the top, flat timing and the hand-off views were not reached. A rerun of
-``make top-finish THREADS=14`` starts again at the ECO stage from the
-saved route.
+database. The first attempt was ended with its session in the second
+pass of its detailed route and saved no database; ``make top-finish
+THREADS=14`` started the stage again from the saved route and repeated it
+exactly up to that point (28,074 violations after the first pass in
+both). On the route stage's extraction (``reports/6_eco_before.summary``)
+setup was -34.9 ps at the slow corner (TNS -171.4 ps) and hold -15.1 ps
+slow and -4.1 ps fast.
+
+The stage took out 644 grid vias within 3 um of the route's 183 markers,
+moved one far scan stage to a nearer sibling leaf net, mended hold with
+101 delay buffers in three rounds (18 endpoints kept for their setup),
+put 115 delay buffers at engine pins for their minimum budgets, resized 58
+drivers for their maximum budgets and added 61 repeaters on long nets. In
+all, 1,151 cells were new or resized and 2,334 nets changed
+(``reports/6_eco.summary``); the wires of 70,232 signal nets were
+destroyed and routed again on their guides. The detailed route's passes
+left the following violations (``logs/6_eco.log``); the stage took
+7,205 s, 5,848 s of it in the detailed route, with a peak of 33.3 GB.
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      28,074
+1      4,490
+2      3,635
+3      203
+4      34
+5      24
+6      22
+=====  ==========
+
+The 22 markers are 11 shorts and 11 metal spacings, all on M3 between a
+wire and a supply grid pad; the trim stage takes out those pads.
+
+``clk_cfg`` trim. On the route stage's extraction ``clk_cfg`` stood
+-12.4 ps (slow) and +27.4 ps (fast) after the west block, counted from
+each clock's port edge (``reports/6_eco.balance``). The trim added two
+delay buffers to measure one buffer's effect (+25.3 / +14.7 ps), found
+that none should be added, and took the two out again from the middle of
+the run. That step read -94.3 / -69.0 ps where -50.6 / -29.4 ps were
+expected, so the trim added two more and reported -5.3 / +17.2 ps. In
+this layout the chain runs delay buffer, wire step, four delay buffers,
+two wire steps and twelve delay buffers, so the buffer taken out first
+from the middle is the load of a wire step's long net, whose extracted
+parasitics then no longer described its new load. On the ECO stage's
+own extraction the offset is +28.4 / +50.4 ps (``reports/6_trim.balance``),
+about what the two extra buffers predict from the start (+38.1 / +56.7
+ps, before the new routes). The stage's script was not changed, since
+this layout is the one signed off; the specification's 30 ps is missed at
+the fast corner by 20.4 ps and met at the slow one. Setup and hold of the
+transfers between ``clk`` and ``clk_cfg`` are met at sign-off across the
+offset range (section 10).
+
+9. Trim and finish
+==================
+
+The trim stage (``flow/top/6_trim.tcl``, 250 s) read the ECO stage's
+extraction: setup -12.2 ps at the slow corner (TNS -48.0 ps), hold +2.9
+ps slow and -10.9 ps fast (``reports/6_trim_before.summary``). It took
+out 42 grid vias under the 22 M3 markers, made 56 cells of the fast hold
+misses one flavour slower and then 12 cells on the worst setup paths one
+flavour faster, and left the following (``reports/6_trim.summary``; the
+finish stage's ``reports/7_finish.summary`` is the same).
+
+======  ==========  ==========
+Corner  Setup WNS   Hold WNS
+======  ==========  ==========
+Slow    +0.9 ps     +10.2 ps
+Fast    +239.5 ps   +3.0 ps
+======  ==========  ==========
+
+TNS is 0 at both corners. The worst setup path runs from
+``loader.queue_head[1]`` to ``engine_column[0].column_data[74]``, and the
+worst fast hold path from ``collector.lane[0].collector_lane.pack_data[149]``
+to ``collector.spare_data[149]``, both inside ``clk``. The finish stage
+(206 s) wrote the GDS, the netlist and the layout picture
+(``bp_top_final.png`` in this folder).
+
+10. Sign-off of the trimmed layout
+==================================
+
+The whole sign-off run top_signoff_11 (``signoff run signoff/bp_top.toml
+-j 14 --record``, commit 6af85f3 with the trim stage's layout, 1,921 s)
+is SIGNOFF FAIL with 27 checks passed and two failed
+(``excerpts/bp_top_signoff_11.txt``):
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 808 s
+           fail drop/VDD: 2.408 % (at most 2.25), 16.9 mV at hold29770 (1.323, 49.41)
+   FAIL  clocks       14 of 16 items passed, 1079 s
+           fail slew/func/TT: 68.288 ps (at most 60), loader.read_data[66]$_DFF_P_/CLK; 1 of 13382 pins over
+           fail slew/shift/TT: 68.288 ps (at most 60), loader.read_data[66]$_DFF_P_/CLK; 1 of 13382 pins over
+
+Setup is met by +0.87 ps and hold by +3.006 ps at the worst corners
+(``signoff.csv`` of that run); LVS, routing, DRC, electrical, the bench,
+coverage, mutants (the same four survivors), equivalence and the rest
+pass.
+
+The 54 instances over 1.75% of drop lie on one VDD rail, y = 49.41 um,
+from x = 1.1 to 10 um (``ir/VDD.voltage.csv`` of the run). The ECO stage
+took the M3 pads from the stacks of that rail at the first two straps
+(x = 3.8 and 9.2 um), and the trim stage found no free M3 track for a
+single cut at the second one (``reports/6_trim.restored``: "VDD stack at
+(9.180, 49.410): 0 single cuts"), so the rail is fed from the stack at
+x = 19.7 um alone. Its neighbours got single cuts at x = 9.2 um; 16 more
+stacks in the west block, 14 on VDD and 2 on VSS, also have none.
+
+``loader.read_data[66]`` is an SDFHx2 at (24.2, 34.0) um, 22.5 um from
+its leaf buffer ``clkbuf_leaf_1_loader.read_clock`` at (2.5, 34.6) um,
+whose 19 other sinks lie within 5 um of it; every leaf buffer of that
+clock stands within 6 um of the west edge.
+
+11. Mend stage
+==============
+
+Both failures need routed changes, which the trim stage does not make, so
+a stage of its own, ``flow/top/6_mend.tcl``, now stands between the trim
+and the finish stage and routes only the nets it changes
+(``reports/6_mend.*``):
+
+- Clock slew. The stage lists registers more than 15 um from their leaf
+  buffer and more than four times the median sink distance of a leaf net
+  of eight sinks or more: 15 in this layout (``reports/6_mend.far_sinks``),
+  of which sign-off read only ``loader.read_data[66]`` over the limit, and
+  only that one is changed. Placed at its leaf buffer and legalized with
+  every other cell held, the register went back to its own site
+  (22.2 um), since the west edge is full. It therefore gets a clock
+  buffer of its own (BUFx4), legalized at (25.1, 34.4) um beside it and
+  fed by the leaf net, so that the long wire ends at a buffer input and
+  the register's clock pin sees a short net. Its fast-corner hold in
+  top_signoff_11 was +20.0 ps from ``m_axi_rdata[66]`` and +15.7 ps on its
+  scan input in shift mode, against the buffer's delay of about 10 ps.
+- Grid stacks. At each of the 17 stacks that the trim stage left without
+  a cut, the M3 track nearest the stack gets the tech LEF's VIA23 and
+  VIA34 at the rail, and every signal net with an M3 shape within 150 nm
+  across and 200 nm along that track, 142 nets, loses its wires and is
+  routed again around the new cuts.
+
+In all 144 signal nets lost their wires, and the incremental global route
+and the detailed route (passes bounded at 6, as in the ECO stage) routed
+them again.
+
+The stage's detailed route met a pin without an access point (DRT-1231)
+on ``collector.lane[0].collector_lane.queue_head[0]``, an untouched
+register, and started again with that net's wires destroyed too, as the
+ECO stage does. Its first pass then left 3,141 violations, far more than
+the 145 changed nets can carry; which rules they are was not read by
+this commit, and the route was still in its second pass.

@@ -35,12 +35,17 @@ domain as `DONE` and `MAIN_BUSY`, so that no read of `STATUS` returns
 `DONE` with `RUNNING` (testbench run `status_poll`), and both mode SDCs
 time every transfer between `clk` and `clk_cfg` across a port offset of
 -20 to +20 ps (integration notes, section 3). **The top of these sources
-is not signed off yet**: it is being rebuilt in run top_route_10
-(`runs/top_route_10.rst`), which met setup at the tree stage (+9.7 ps,
-hold +2.2 ps, the offset range included) and on global routes after the
-hold mend (+10.8 ps, hold -5.4 ps, no overflow), whose detailed route
-left 183 router markers, and was in its ECO stage at this commit; the
-ECO, trim and finish stages, the sign-off run, flat timing and the
+is not signed off yet**. Run top_route_10 (`runs/top_route_10.rst`)
+built it through the ECO and trim stages, and the whole sign-off run of
+that layout, top_signoff_11, is SIGNOFF FAIL with 27 checks passed
+(setup +0.87 ps, hold +3.006 ps, the offset range included) and two
+failed, each at one place of the west block: static drop on VDD 2.41%
+against 2.25% on one rail whose grid stacks lost their M3 pads, and
+clock slew 68.3 ps against 60 ps at one register 22.5 um from its leaf
+buffer (`runs/excerpts/bp_top_signoff_11.txt`). A mend stage
+(`flow/top/6_mend.tcl`) puts single cuts back at the 17 grid stacks
+left without one and gives that register a clock buffer of its own; its
+routed result, the finish, a new sign-off run, flat timing and the
 hand-off views of this top are still to come.
 Everything below on the top's layout is of the sources of commit
 9db73bb, which have neither change.
@@ -86,7 +91,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_7, 69d9535 | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | not run: run top_route_10 placed (+55.3 ps, ideal clocks), tree stage +9.7 ps and hold +2.2 ps, global route after the mend +10.8 ps and hold -5.4 ps; detailed route 183 markers; ECO stage running, sign-off not reached | top_route_10, 0734888 | open |
+| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF FAIL, 27 passed; failed: ir (VDD 2.41% of 2.25%), clocks (1 of 13,382 clock pins at 68.3 ps of 60 ps at the typical corner); setup +0.87 ps, hold +3.006 ps; mend stage written, its route not finished | top_signoff_11, 6af85f3 | open |
 | Top sign-off, every check, sources of 9db73bb | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
 | Top hold, sign-off | >= 0 | +3.07 ps at the fast corner (+0.04 ps in top_signoff_9), +5.8 ps at the slow one | top_signoff_10, 9db73bb | met |
@@ -100,7 +105,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Top static IR drop | 2.25% | VDD 1.75%, VSS 1.72% | top_signoff_10, 9db73bb | met |
 | Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 25.7 ps; clock slew 49.1 ps | top_signoff_10, 9db73bb | met |
 | Top clock insertion, slow corner | under a period | 1,028.0 ps mean, 1,058.6 ps at most (`reports/6_trim.balance`); its cost on the worst paths and a faster trunk's effect read in the clock study, trunk not rebuilt | top_route_9 attempts d and e, 9db73bb; top_clock_study_1 | open |
-| Top `clk_cfg` against the west block | 30 ps, slow and fast | -2.2 and +36.5 ps after the trim stage; hold met on both sides | top_route_9 attempt e, 9db73bb | open |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | +28.4 and +50.4 ps after the trim stage, counted from each port edge: the ECO stage's trim misread one removal next to a long wire and left two delay buffers too many (`runs/top_route_10.rst`, section 8); transfers met at sign-off across the offset range. Release 1.1: -2.2 and +36.5 ps | top_route_10, 6af85f3; top_route_9 attempt e, 9db73bb | open |
 | Top cells (synthesis) | <= 42,000 | 41,455 (41,881 at 0c78e49) | top_route_10, 2f414bb | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
 | Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
