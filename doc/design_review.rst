@@ -71,9 +71,11 @@ sign-off runs.
      - Serious
      - The ``clk_cfg`` tree is built to the ``clk`` insertion delay at the
        west block, within 30 ps at slow and fast corners.
-     - Clock tree stage of the top flow (run top_route_1: +9.7 ps slow,
-       -75.0 ps fast, open at the fast corner), sign-off hold timing of
-       ``bp_top`` (run top_route_1)
+     - Clock tree, ECO and trim stages of the top flow
+       (``reports/6_trim.balance`` of run top_route_10: +28.4 ps slow,
+       +50.4 ps fast, open at the fast corner), sign-off setup and hold
+       of ``bp_top`` across the ``clk_cfg`` offset range (run
+       top_signoff_11: met)
    * - 8
      - The engine's tile write cycle cannot divide a flat word index by 9
        within 937.5 ps.

@@ -97,6 +97,7 @@ top_route_10 DR        bp_top     6_route      0 (+10.8)   0          -5.4     0
 top_route_10 ECO       bp_top     6_eco        -12.2       -48.0      -10.9    n/a       22     n/a     6af85f3
 top_route_10 trim      bp_top     6_trim       0 (+0.9)    0          +3.0     n/a       22     n/a     6af85f3
 top_signoff_11 (fail)  bp_top     sign-off     0 (+0.87)   0          +3.01    n/a       0      n/a     6af85f3
+top_route_10 mend      bp_top     7_finish     0 (+1.2)    0          +2.9     n/a       2,040  n/a     5953f4f
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks

@@ -342,9 +342,32 @@ In all 144 signal nets lost their wires, and the incremental global route
 and the detailed route (passes bounded at 6, as in the ECO stage) routed
 them again.
 
-The stage's detailed route met a pin without an access point (DRT-1231)
-on ``collector.lane[0].collector_lane.queue_head[0]``, an untouched
-register, and started again with that net's wires destroyed too, as the
-ECO stage does. Its first pass then left 3,141 violations, far more than
-the 145 changed nets can carry; which rules they are was not read by
-this commit, and the route was still in its second pass.
+The stage (7,962 s) put a BUFx4 beside ``loader.read_data[66]`` and the
+17 single cuts in, and destroyed the wires of 144 signal nets. Its
+detailed route stopped twice on a pin of an untouched net without an
+access point (DRT-1231: ``collector.lane[0].collector_lane.queue_head[0]``
+``/SE`` in the first pass, ``loader.queue_data[1209]/SI`` in the third
+pass of the second attempt), and each time started again with that net's
+wires destroyed too, as the ECO stage does. The attempts' passes left the
+following violations (``logs/6_mend.log``):
+
+=======  ====================================================
+Attempt  Violations after each pass
+=======  ====================================================
+2        3,141, 2,091, (stopped at 80% of pass 2)
+3        4,425, 3,375, 3,328, 2,055, 2,040, 2,040, 2,040
+=======  ====================================================
+
+Of the 2,040 markers in ``reports/6_mend.drc.rpt``, 1,138 are metal
+spacings on M1 and M2 between a supply rail and a signal wire, 418 metal
+spacings between signal wires, 175 shorts (164 between signal nets on M2
+to M7), and the rest end-of-line and cut spacings; 1,362 lie within
+50 um of the west edge and 150 um of the south edge. The ECO stage's own route had ended at
+22. So routing the changed nets again with every other net's wires kept
+made the router rip up and route much of the dense west block, and it
+did not converge, as the ECO stage's script records for run top_route_7
+(3,048 violations with 2,495 nets destroyed), where a route of every
+wire from the guides ended clean.
+The finish stage (206 s) wrote the layout from this database
+(``reports/7_finish.summary``: setup +1.2 ps, hold +10.6 ps slow and
++2.9 ps fast, ``clk_cfg`` +26.8 / +49.4 ps).

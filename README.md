@@ -44,9 +44,15 @@ against 2.25% on one rail whose grid stacks lost their M3 pads, and
 clock slew 68.3 ps against 60 ps at one register 22.5 um from its leaf
 buffer (`runs/excerpts/bp_top_signoff_11.txt`). A mend stage
 (`flow/top/6_mend.tcl`) puts single cuts back at the 17 grid stacks
-left without one and gives that register a clock buffer of its own; its
-routed result, the finish, a new sign-off run, flat timing and the
-hand-off views of this top are still to come.
+left without one and gives that register a clock buffer of its own. Its
+detailed route of the 144 changed nets, with every other wire kept, did
+not converge: it left 2,040 router markers in the west block, 175 of
+them shorts, where the ECO stage's route had left 22
+(`runs/top_route_10.rst`, section 11). A sign-off run of the finished
+mended layout (top_signoff_12) was running at this commit. The mend's
+route has to be done another way (for example as the ECO stage's route
+of every wire from its guides); a sign-off of this top, flat timing and
+its hand-off views are still to come.
 Everything below on the top's layout is of the sources of commit
 9db73bb, which have neither change.
 
@@ -91,7 +97,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_7, 69d9535 | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF FAIL, 27 passed; failed: ir (VDD 2.41% of 2.25%), clocks (1 of 13,382 clock pins at 68.3 ps of 60 ps at the typical corner); setup +0.87 ps, hold +3.006 ps; mend stage written, its route not finished | top_signoff_11, 6af85f3 | open |
+| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF FAIL, 27 passed; failed: ir (VDD 2.41% of 2.25%), clocks (1 of 13,382 clock pins at 68.3 ps of 60 ps at the typical corner); setup +0.87 ps, hold +3.006 ps. Mend stage run: its route left 2,040 router markers (175 shorts) | top_signoff_11, 6af85f3; top_route_10 mend, 5953f4f | open |
 | Top sign-off, every check, sources of 9db73bb | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
 | Top hold, sign-off | >= 0 | +3.07 ps at the fast corner (+0.04 ps in top_signoff_9), +5.8 ps at the slow one | top_signoff_10, 9db73bb | met |
