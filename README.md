@@ -48,8 +48,11 @@ left without one and gives that register a clock buffer of its own. Its
 detailed route of the 144 changed nets, with every other wire kept, did
 not converge: it left 2,040 router markers in the west block, 175 of
 them shorts, where the ECO stage's route had left 22
-(`runs/top_route_10.rst`, section 11). A sign-off run of the finished
-mended layout (top_signoff_12) was running at this commit. The mend's
+(`runs/top_route_10.rst`, section 11). The sign-off run of the finished
+mended layout, top_signoff_12, was still running at this commit: its
+slack (30 of 30), ir, lvs and routing checks had passed, and clocks and
+drc had not reported. The router's markers are its own; sign-off's
+routing and LVS checks found no short. The mend's
 route has to be done another way (for example as the ECO stage's route
 of every wire from its guides); a sign-off of this top, flat timing and
 its hand-off views are still to come.
