@@ -371,3 +371,32 @@ wire from the guides ended clean.
 The finish stage (206 s) wrote the layout from this database
 (``reports/7_finish.summary``: setup +1.2 ps, hold +10.6 ps slow and
 +2.9 ps fast, ``clk_cfg`` +26.8 / +49.4 ps).
+
+12. Sign-off of the mended layout
+=================================
+
+The whole sign-off run top_signoff_12 (``signoff run signoff/bp_top.toml
+-j 14 --record``, commit 5953f4f with the mend and finish stages'
+layout, 2,254 s) is SIGNOFF PASS with 29 checks passed
+(``excerpts/bp_top_signoff_12.txt``). Sign-off's routing and LVS checks
+found no short or open, so the router's 2,040 markers of section 11 are
+its own view and not faults of the layout; DRC ran on 440 of the die's
+2,200 windows, as in every top run. Its figures (``signoff.csv``):
+
+=================================  ==============================
+Figure                             top_signoff_12
+=================================  ==============================
+Setup, worst corner                +1.2 ps
+Hold, worst corner                 +2.95 ps
+Static drop, VDD and VSS           1.60% and 1.69% (2.25%)
+Clock slew, typical corner         45.9 ps (60 ps), 0 of 13,382 over
+Port skew                          38.4 ps (46.9 ps), at
+                                   ``loader.read_data[66]``
+Power                              460.1 mW
+=================================  ==============================
+
+The clock buffer beside ``loader.read_data[66]`` makes that register
+the latest of the 678 port registers of ``clk`` (0.9998 ns against a
+mean of 0.9614 ns at the slow corner), within the port skew limit.
+The layout picture written by the finish stage is ``bp_top_final.png``
+in this folder.

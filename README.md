@@ -16,7 +16,7 @@ all) in a row along a strip of 997.8 by 211.4 um.
 
 ![Routed bp_engine, run engine_route_6 (written by the finish stage, flow/7_finish.tcl)](runs/bp_engine_final.png)
 
-![Finished bp_top with its six engines as abstracts, run top_route_9 attempt e, the same picture as attempt d, whose cells differ only in flavour (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
+![Finished bp_top with its six engines as abstracts, run top_route_10 after its mend stage (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
 
 The engine is **signed off**. Its sources and flow are unchanged, but
 make on this machine routed it differently at the same thread count (run
@@ -35,29 +35,25 @@ domain as `DONE` and `MAIN_BUSY`, so that no read of `STATUS` returns
 `DONE` with `RUNNING` (testbench run `status_poll`), and both mode SDCs
 time every transfer between `clk` and `clk_cfg` across a port offset of
 -20 to +20 ps (integration notes, section 3). **The top of these sources
-is not signed off yet**. Run top_route_10 (`runs/top_route_10.rst`)
-built it through the ECO and trim stages, and the whole sign-off run of
-that layout, top_signoff_11, is SIGNOFF FAIL with 27 checks passed
-(setup +0.87 ps, hold +3.006 ps, the offset range included) and two
-failed, each at one place of the west block: static drop on VDD 2.41%
-against 2.25% on one rail whose grid stacks lost their M3 pads, and
-clock slew 68.3 ps against 60 ps at one register 22.5 um from its leaf
-buffer (`runs/excerpts/bp_top_signoff_11.txt`). A mend stage
-(`flow/top/6_mend.tcl`) puts single cuts back at the 17 grid stacks
-left without one and gives that register a clock buffer of its own. Its
-detailed route of the 144 changed nets, with every other wire kept, did
-not converge: it left 2,040 router markers in the west block, 175 of
-them shorts, where the ECO stage's route had left 22
-(`runs/top_route_10.rst`, section 11). The sign-off run of the finished
-mended layout, top_signoff_12, was still running at this commit: its
-slack (30 of 30), ir, lvs and routing checks had passed, and clocks and
-drc had not reported. The router's markers are its own; sign-off's
-routing and LVS checks found no short. The mend's
-route has to be done another way (for example as the ECO stage's route
-of every wire from its guides); a sign-off of this top, flat timing and
-its hand-off views are still to come.
-Everything below on the top's layout is of the sources of commit
-9db73bb, which have neither change.
+is signed off**: the whole sign-off run top_signoff_12 (`signoff run
+signoff/bp_top.toml --record`, commit 5953f4f) is SIGNOFF PASS with 29
+checks passed on the top that make built in run top_route_10
+(`runs/top_route_10.rst`, `runs/excerpts/bp_top_signoff_12.txt`), with
+the engine of run engine_route_6 (sign-off run engine_signoff_7). Setup
+is met by +1.2 ps and hold by +2.95 ps at the worst corners with the
+offset range in both mode SDCs, static drop is 1.60% (VDD) and 1.69%
+(VSS), clock slew 45.9 ps and port skew 38.4 ps, and power 460.1 mW. Its
+first sign-off run, top_signoff_11 on the trim stage's layout, failed
+static drop (VDD 2.41% on one rail whose grid stacks had lost their M3
+pads) and clock slew (68.3 ps at one register 22.5 um from its leaf
+buffer); the mend stage (`flow/top/6_mend.tcl`) put single cuts back at
+17 grid stacks and gave that register a clock buffer of its own. Its
+router left 2,040 markers of its own, which sign-off's routing and LVS
+checks do not find (section 11 of the record). Flat timing across both
+levels and the hand-off views of this top are given in the record when
+run; this layout is not a release.
+The figures in the rest of this section are of the sources of commit
+9db73bb, releases 1.0 and 1.1, which have neither change.
 
 The top of commit 9db73bb is **signed off**: its whole sign-off run top_signoff_10
 (`signoff run signoff/bp_top.toml --record`, commit 9db73bb) is SIGNOFF
@@ -100,7 +96,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_7, 69d9535 | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF FAIL, 27 passed; failed: ir (VDD 2.41% of 2.25%), clocks (1 of 13,382 clock pins at 68.3 ps of 60 ps at the typical corner); setup +0.87 ps, hold +3.006 ps. Mend stage run: its route left 2,040 router markers (175 shorts) | top_signoff_11, 6af85f3; top_route_10 mend, 5953f4f | open |
+| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF PASS, 29 passed: setup +1.2 ps, hold +2.95 ps, IR 1.60% and 1.69%, clock slew 45.9 ps, port skew 38.4 ps, 460.1 mW (top_signoff_11 on the trim stage's layout failed ir and clocks; mend stage since) | top_signoff_12, 5953f4f | met |
 | Top sign-off, every check, sources of 9db73bb | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
 | Top hold, sign-off | >= 0 | +3.07 ps at the fast corner (+0.04 ps in top_signoff_9), +5.8 ps at the slow one | top_signoff_10, 9db73bb | met |
@@ -114,7 +110,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Top static IR drop | 2.25% | VDD 1.75%, VSS 1.72% | top_signoff_10, 9db73bb | met |
 | Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 25.7 ps; clock slew 49.1 ps | top_signoff_10, 9db73bb | met |
 | Top clock insertion, slow corner | under a period | 1,028.0 ps mean, 1,058.6 ps at most (`reports/6_trim.balance`); its cost on the worst paths and a faster trunk's effect read in the clock study, trunk not rebuilt | top_route_9 attempts d and e, 9db73bb; top_clock_study_1 | open |
-| Top `clk_cfg` against the west block | 30 ps, slow and fast | +28.4 and +50.4 ps after the trim stage, counted from each port edge: the ECO stage's trim misread one removal next to a long wire and left two delay buffers too many (`runs/top_route_10.rst`, section 8); transfers met at sign-off across the offset range. Release 1.1: -2.2 and +36.5 ps | top_route_10, 6af85f3; top_route_9 attempt e, 9db73bb | open |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | +26.8 and +49.4 ps after the finish stage (+28.4 and +50.4 after the trim), counted from each port edge: the ECO stage's trim misread one removal next to a long wire and left two delay buffers too many (`runs/top_route_10.rst`, section 8); transfers met at sign-off across the offset range. Release 1.1: -2.2 and +36.5 ps | top_route_10, 5953f4f; top_route_9 attempt e, 9db73bb | open |
 | Top cells (synthesis) | <= 42,000 | 41,455 (41,881 at 0c78e49) | top_route_10, 2f414bb | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
 | Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
