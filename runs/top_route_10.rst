@@ -400,3 +400,24 @@ the latest of the 678 port registers of ``clk`` (0.9998 ns against a
 mean of 0.9614 ns at the slow corner), within the port skew limit.
 The layout picture written by the finish stage is ``bp_top_final.png``
 in this folder.
+
+13. Flat timing and hand-off views
+==================================
+
+``make check-flat-timing`` on sign-off runs engine_signoff_7 and
+top_signoff_12 (``excerpts/bp_top_flat_timing_12.txt``) meets setup and
+hold in both modes at both corners: func setup +1.2 ps slow and +244.5 ps
+fast, hold +10.3 ps slow and +2.9 ps fast; shift setup +880.9 ps, hold
++2.9 ps. Its engine port budget fails at one pin:
+
+.. code-block:: text
+
+   FAIL engine_port_budget: engine_column[3].engine_core func slow func in_max 314.6 ps against 300 ps at tile_data[8], 1 of 276 pins
+
+Every other input and output of every engine is within its budget, and
+the minima are met. The engine was signed off with 300 ps of input delay
+on that pin, so its own paths from it are not covered by the engine's
+sign-off by 14.6 ps, while flat timing through the pin is met. The
+driver of that pin was not read; the budget is left open.
+``make handoff`` wrote the hand-off views of both levels from these
+layouts (``build/handoff/SHA256SUMS``).

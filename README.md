@@ -50,8 +50,13 @@ buffer); the mend stage (`flow/top/6_mend.tcl`) put single cuts back at
 17 grid stacks and gave that register a clock buffer of its own. Its
 router left 2,040 markers of its own, which sign-off's routing and LVS
 checks do not find (section 11 of the record). Flat timing across both
-levels and the hand-off views of this top are given in the record when
-run; this layout is not a release.
+levels is met in both modes at both corners (func setup +1.2 ps, hold
++2.9 ps), but the own check of the engine port budget fails at one pin:
+engine 3's `tile_data[8]` arrives at 314.6 ps against the 300 ps that
+the engine was signed off with (`runs/excerpts/bp_top_flat_timing_12.txt`),
+so `make signoff` does not pass every own check on this layout. `make
+handoff` has written the hand-off views of this top and engine. This
+layout is not a release.
 The figures in the rest of this section are of the sources of commit
 9db73bb, releases 1.0 and 1.1, which have neither change.
 
@@ -114,8 +119,8 @@ run (records in `runs/`) and the commit whose sources made it.
 | Top cells (synthesis) | <= 42,000 | 41,455 (41,881 at 0c78e49) | top_route_10, 2f414bb | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
 | Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
-| Flat timing, both levels | >= 0 | met: func setup +5.6 ps slow, +230.8 ps fast; hold +5.8 ps slow, +3.1 ps fast (0.0 ps in attempt d), in both modes; shift setup +876.6 ps | `check-flat-timing` in make_signoff_3, 1467a17 | met |
-| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | met at every copy: inputs up to 292.5 ps (engine 1's `rst_n`), outputs up to 274.8 ps (engine 4's `vox_valid`; engine 1's 329.2 ps in top_signoff_8 now 229.5 ps), minima +6.7 ps at worst | `check-flat-timing` in make_signoff_3, 1467a17 | met |
+| Flat timing, both levels | >= 0 | met: func setup +1.2 ps slow, +244.5 ps fast; hold +10.3 ps slow, +2.9 ps fast; shift setup +880.9 ps, hold +2.9 ps (release 1.1: +5.6 / +3.1 ps) | `check-flat-timing` on top_signoff_12, 88bb7aa (`runs/excerpts/bp_top_flat_timing_12.txt`) | met |
+| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | missed at 1 of 276 pins: engine 3's `tile_data[8]` arrives 314.6 ps into the func cycle at the slow corner; every other input and output within it, minima met; flat timing across the pin is met (release 1.1: met at every copy) | `check-flat-timing` on top_signoff_12, 88bb7aa | open |
 | Scan chains flushed | every chain | engine 4 of 4; top 32 of 32 through the column stages | `check-scan-shift`, `check-scan-shift-top` on the top_route_4 placement | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
 | Bench on RTL | every run passes | top: 11 of 11 runs (`status_poll` added); engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, 2f414bb; engine_signoff_7 | met |
