@@ -128,19 +128,27 @@ $(TOP_DIR)/6_mend.odb: STAGE := 6_mend
 $(TOP_DIR)/6_mend.odb: $(TOP_DIR)/6_mend.hash $(TOP_DIR)/6_trim.odb
 	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/6_mend.tcl)
 
-$(TOP_DIR)/7_finish.hash: $(TOP_DIR)/6_mend.hash $(ENGINE_GDS) FORCE
+$(TOP_DIR)/6_tune.hash: $(TOP_DIR)/6_mend.hash FORCE
+	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/6_tune.tcl flow/extract.tcl $<)
+
+$(TOP_DIR)/6_tune.odb: LEVEL := bp_top
+$(TOP_DIR)/6_tune.odb: STAGE := 6_tune
+$(TOP_DIR)/6_tune.odb: $(TOP_DIR)/6_tune.hash $(TOP_DIR)/6_mend.odb
+	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/6_tune.tcl)
+
+$(TOP_DIR)/7_finish.hash: $(TOP_DIR)/6_tune.hash $(ENGINE_GDS) FORCE
 	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/7_finish.tcl flow/top/stream_gds.py flow/picture.tcl $(ENGINE_GDS) $<)
 
 $(TOP_DIR)/7_finish.odb: LEVEL := bp_top
 $(TOP_DIR)/7_finish.odb: STAGE := 7_finish
-$(TOP_DIR)/7_finish.odb: $(TOP_DIR)/7_finish.hash $(TOP_DIR)/6_mend.odb
+$(TOP_DIR)/7_finish.odb: $(TOP_DIR)/7_finish.hash $(TOP_DIR)/6_tune.odb
 	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/7_finish.tcl)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: engine-abstract engine-abstract-placed top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-trim top-mend top-finish top-clean
+.PHONY: engine-abstract engine-abstract-placed top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-trim top-mend top-tune top-finish top-clean
 engine-abstract: $(foreach corner,$(ENGINE_CORNERS),$(ABSTRACT_DIR)/bp_engine_$(corner).lib)
 engine-abstract-placed: $(foreach corner,$(ENGINE_CORNERS),$(PLACED_ABSTRACT_DIR)/bp_engine_$(corner).lib)
 top-synth:       $(TOP_DIR)/1_synth.v
@@ -152,6 +160,7 @@ top-route:       $(TOP_DIR)/6_route.odb
 top-eco:         $(TOP_DIR)/6_eco.odb
 top-trim:        $(TOP_DIR)/6_trim.odb
 top-mend:        $(TOP_DIR)/6_mend.odb
+top-tune:        $(TOP_DIR)/6_tune.odb
 top-finish:      $(TOP_DIR)/7_finish.odb
 
 top-clean:

@@ -6,7 +6,7 @@ source flow/top/top_common.tcl
 source flow/top/top_reports.tcl
 
 set ::clock_tree_built 1
-load_stage 6_mend $repair_corners
+load_stage 6_tune $repair_corners
 
 # ----------------------------------------------------------------------------
 # Fill
