@@ -570,7 +570,10 @@ delayed at its root to the gated registers' mean first.
 Delay buffers scale between the corners more than wire does, so the
 ``clk_cfg`` delay is a mix of delay buffers and clock buffers 150 um apart
 along the corridor, in the counts that meet the slow and the fast corner
-together.
+together. Once the top is routed, the mix is set again on the extracted
+wires by steps that change no wire: delay buffers change flavour, and a
+pair of neighbouring delay buffers may become a pair of inverters of the
+same footprint.
 
 7. Scan
 =======

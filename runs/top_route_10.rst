@@ -421,3 +421,91 @@ sign-off by 14.6 ps, while flat timing through the pin is met. The
 driver of that pin was not read; the budget is left open.
 ``make handoff`` wrote the hand-off views of both levels from these
 layouts (``build/handoff/SHA256SUMS``).
+
+14. Tune stage
+==============
+
+Flat timing of section 13 left one engine pin over its maximum, and the
+finish stage's balance report leaves ``clk_cfg`` +26.8 / +49.4 ps after
+the west block against the specification's 30 ps (section 8: the ECO
+stage's trim misread the removal of a delay buffer next to a wire step's
+long net, whose extracted parasitics no longer described its load, and
+left two delay buffers too many). A stage of its own,
+``flow/top/6_tune.tcl``, now stands between the mend and the finish
+stage. It extracts the mended layout in a session of its own, reads that
+extraction at both corners, and makes only changes that keep every wire,
+so the extraction describes every step it measures. The stage took 386 s
+(``make top-tune THREADS=14``, commit 1019895).
+
+``clk_cfg``. Two kinds of step keep every wire: a delay buffer's
+flavour, and a pair of neighbouring delay buffers (one driving the other)
+that become two INVx5, the same width as the BUFx4, which takes about
+one buffer's delay out of the chain and keeps the clock's sense. A
+buffer qualifies for a pair only where the INVx5's A and Y shapes, as
+placed in the buffer's orientation, cover every VIA12 and M1 point that
+the router put on the buffer's pins. Of the chain's 19 delay buffers, 4
+were not covered (``reports/6_tune.clk_cfg``), and three pairs were
+found from the tree end. Every mix of 0 to 3 pairs with any count of the other
+delay buffers made RVT or SLVT from the port end was measured (51 mixes; a count stops
+once an offset is 40 ps beyond the limit), each by the offsets of the
+balance report and the worst hold and setup slack each way between
+``clk`` and ``clk_cfg`` at both corners, and the mix kept has the widest
+least margin among 30 ps less each offset, transfer hold less 3 ps and
+transfer setup. Some of the mixes:
+
+=====  =======  ==========  ==========  ======
+Pairs  Flavour  Slow        Fast        Margin
+=====  =======  ==========  ==========  ======
+0      none     +26.8 ps    +49.4 ps    -19.4
+1      none     -15.2 ps    +26.9 ps    -0.4
+2      none     -48.9 ps    +7.0 ps     -33.2
+2      2 RVT    -11.6 ps    +21.4 ps    +0.2
+2      3 RVT    -3.2 ps     +24.1 ps    +3.2
+2      4 RVT    +14.2 ps    +32.7 ps    -2.7
+0      7 SLVT   -20.3 ps    +34.5 ps    -4.5
+=====  =======  ==========  ==========  ======
+
+Flavour alone could not reach 30 ps at the fast corner: SLVT takes about
+four times as much delay off the slow corner as off the fast one, and
+the transfers from ``clk_cfg`` to ``clk`` fail hold at the slow corner
+first. The mix kept, two pairs and three RVT buffers, gives -3.2 ps
+(slow) and +24.1 ps (fast), with hold of the transfers at least
++10.6 ps (slow, ``clk_cfg`` to ``clk``) and +6.2 ps (fast, ``clk_cfg``
+to ``clk``) and setup at least +99.4 ps. The finish stage's balance
+report reads the same figures.
+
+Engine ports. Every engine pin is measured on the extraction as the ECO
+stage measures it: an input's latest arrival, or an output's latest delay
+outside the pin, against the engine's mean register clock, taken as its
+clock pin's arrival midway between early and late plus the midpoint of
+the minimum and maximum clock tree paths of its timing model. On the
+finished database of section 11, that measure read each engine's inputs
+0 to 6 ps later than flat timing (``make check-flat-timing`` on
+top_signoff_12), whose latency is the mean of the engine's own registers
+and which sees the slew at the pin at the engine's port buffer. Engine
+3's ``tile_data[8]`` comes from its tap register, an SDFHx1 whose QN
+drives an INVx4 15.6 um west and a scan hold buffer about 12 um east
+(15.7 fF,
+206.4 ps of slew at the slow corner); the trim stage's check of slew at
+the engine pin (88.7 ps there) did not see it. Every pin with less than
+20 ps of its 300 ps left has the top's cells on its worst path made
+SLVT, undone if hold at either corner falls under 3 ps or under where it
+was, or setup falls (``reports/6_tune.engine_ports``):
+
+============================  ======  =========  =========  ===========================
+Pin                           Kind    Before     After      Cells made SLVT
+============================  ======  =========  =========  ===========================
+engine 3 ``tile_data[8]``     input   320.3 ps   279.5 ps   SDFHx1, INVx4
+engine 5 ``tile_data[219]``   input   286.5 ps   254.9 ps   SDFHx1, INVx4
+engine 5 ``tile_data[184]``   input   286.3 ps   252.6 ps   SDFHx1, INVx8
+engine 5 ``tile_data[228]``   input   283.3 ps   252.1 ps   SDFHx1, INVx4
+engine 5 ``tile_data[233]``   input   281.3 ps   262.4 ps   SDFHx1
+engine 3 ``vox_valid``        output  289.8 ps   281.1 ps   BUFx3
+engine 4 ``vox_valid``        output  287.2 ps   276.4 ps   BUFx3
+engine 2 ``vox_valid``        output  286.4 ps   277.3 ps   BUFx3
+============================  ======  =========  =========  ===========================
+
+No change was undone. After the stage setup is +1.2 ps (slow) and hold
++10.6 ps (slow) and +2.9 ps (fast), as before it
+(``reports/6_tune.summary``). The finish stage (246 s) wrote the layout
+from this database; its picture is ``bp_top_final.png`` in this folder.
