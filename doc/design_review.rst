@@ -71,11 +71,11 @@ sign-off runs.
      - Serious
      - The ``clk_cfg`` tree is built to the ``clk`` insertion delay at the
        west block, within 30 ps at slow and fast corners.
-     - Clock tree, ECO and trim stages of the top flow
-       (``reports/6_trim.balance`` of run top_route_10: +28.4 ps slow,
-       +50.4 ps fast, open at the fast corner), sign-off setup and hold
-       of ``bp_top`` across the ``clk_cfg`` offset range (run
-       top_signoff_11: met)
+     - Clock tree, ECO, trim and tune stages of the top flow
+       (``reports/7_finish.balance`` of run top_route_10 after its tune
+       stage: -3.2 ps slow, +24.1 ps fast), sign-off setup and hold of
+       ``bp_top`` across the ``clk_cfg`` offset range (run
+       top_signoff_13: met)
    * - 8
      - The engine's tile write cycle cannot divide a flat word index by 9
        within 937.5 ps.

@@ -194,39 +194,39 @@ from.
 
 .. begin flat timing figures
 
-The figures below come from ``make check-flat-timing`` inside run
-make_signoff_3 (``make signoff`` on a clean checkout of commit 1467a17),
-on that run's sign-off runs of the engine (the layout of run
-engine_route_5) and of the top (run top_route_9, attempt e, flow of
-commit 9db73bb), whose output is in
-``runs/excerpts/bp_top_flat_timing_10.txt``. Arrivals count from the
+The figures below come from ``make check-flat-timing`` inside ``make -k
+signoff-checks`` on sign-off runs engine_signoff_7 (the engine of run
+engine_route_6) and top_signoff_13 (run top_route_10 after its tune
+stage, flow of commit 1019895), whose output is in
+``runs/excerpts/bp_top_flat_timing_13.txt``. Arrivals count from the
 engine's mean clock arrival, as the budgets do.
 
 =====================================  ======  ======  ==================================================
 Budget                                 Mode    Corner  Measured
 =====================================  ======  ======  ==================================================
-Engine inputs, worst of six copies     func    slow    292.5 ps at engine 1's ``rst_n`` against 300 ps;
-                                                       292.0 ps at engine 5's ``tile_data[234]``: met
-Engine outputs, worst of six copies    func    slow    274.8 ps at engine 4's ``vox_valid`` against
-                                                       300 ps; 229.5 ps at engine 1's: met
-Engine scan ports, worst of six        shift   slow    220.3 ps in, 154.1 ps out (engine 0) against
-                                                       2.5 ns: met
-Engine inputs and outputs, minimum     func    fast    +6.7 ps at engine 5's ``scan_in[0]`` against
+Engine inputs, worst of six copies     func    slow    274.8 ps at engine 3's ``tile_data[8]`` against
+                                                       300 ps; 273.1 ps at engine 5's ``tile_data[185]``:
+                                                       met
+Engine outputs, worst of six copies    func    slow    259.4 ps at engine 3's ``vox_valid`` against
+                                                       300 ps: met
+Engine scan ports, worst of six        shift   slow    201.6 ps in (engine 3), 147.4 ps out (engine 0)
+                                                       against 2.5 ns: met
+Engine inputs and outputs, minimum     func    fast    +6.4 ps at engine 5's ``scan_in[2]`` against
                                                        0 ps: met at every copy in both modes
 Top ports, setup                       func    slow    met
-Whole strip, setup and hold            func    slow    setup +5.6 ps, hold +5.8 ps: met
-Whole strip, setup and hold            func    fast    setup +230.8 ps, hold +3.1 ps: met
-Whole strip, setup and hold            shift   slow    setup +876.6 ps, hold +5.8 ps: met
-Whole strip, setup and hold            shift   fast    setup +906.7 ps, hold +3.1 ps: met
+Whole strip, setup and hold            func    slow    setup +1.2 ps, hold +10.3 ps: met
+Whole strip, setup and hold            func    fast    setup +244.5 ps, hold +2.9 ps: met
+Whole strip, setup and hold            shift   slow    setup +880.9 ps, hold +10.6 ps: met
+Whole strip, setup and hold            shift   fast    setup +908.6 ps, hold +2.9 ps: met
 =====================================  ======  ======  ==================================================
 
 The top's ECO stage puts delay buffers on its side of the engine pins
 whose minimum budget it finds short, counted from the engine's mean clock
-arrival as here, which met every minimum (run top_signoff_4 had them down
-to -83.0 ps at engine 0's ``scan_out``). For the maxima it resizes the
-drivers of slow inputs, and moves a one-output gate that loads an engine
-output toward the loads it drives (engine 1's ``vox_valid``: 310.4 ps in
-run top_signoff_7, 229.5 ps here).
+arrival as here. For the maxima it resizes the drivers of slow inputs and
+moves a one-output gate that loads an engine output toward the loads it
+drives, and the tune stage makes the top's cells on the worst path of
+every pin with less than 20 ps of its maximum left SLVT, measured on the
+extracted wires.
 
 .. end flat timing figures
 

@@ -99,6 +99,8 @@ top_route_10 trim      bp_top     6_trim       0 (+0.9)    0          +3.0     n
 top_signoff_11 (fail)  bp_top     sign-off     0 (+0.87)   0          +3.01    n/a       0      n/a     6af85f3
 top_route_10 mend      bp_top     7_finish     0 (+1.2)    0          +2.9     n/a       2,040  n/a     5953f4f
 top_signoff_12         bp_top     sign-off     0 (+1.2)    0          +2.95    n/a       0      n/a     5953f4f
+top_route_10 tune      bp_top     7_finish     0 (+1.2)    0          +2.9     n/a       2,040  n/a     1019895
+top_signoff_13         bp_top     sign-off     0 (+1.2)    0          +2.95    n/a       0      n/a     1019895
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
@@ -142,8 +144,9 @@ trim stage's hold target, with sign-off runs top_signoff_10 and
 make_signoff_3) and ``top_route_10.rst`` (both levels rebuilt for the
 register file's ``STATUS`` mend and the ``clk_cfg`` offset range, with
 the engine's sign-off run engine_signoff_7 on its new route, the top's
-ECO and trim stages, sign-off run top_signoff_11, the mend stage and
-sign-off run top_signoff_12). The
+ECO and trim stages, sign-off run top_signoff_11, the mend stage,
+sign-off run top_signoff_12, the tune stage and sign-off run
+top_signoff_13). The
 excerpts of reports that the records cite are in ``excerpts/``, and
 ``signoff.csv`` holds the figures of the last recorded sign-off run of
 each level.

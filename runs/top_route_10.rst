@@ -509,3 +509,50 @@ No change was undone. After the stage setup is +1.2 ps (slow) and hold
 +10.6 ps (slow) and +2.9 ps (fast), as before it
 (``reports/6_tune.summary``). The finish stage (246 s) wrote the layout
 from this database; its picture is ``bp_top_final.png`` in this folder.
+
+15. Sign-off of the tuned layout
+================================
+
+The whole sign-off run top_signoff_13 (``signoff run signoff/bp_top.toml
+-j 14 --record``, commit 1019895 with the tune and finish stages'
+layout, 2,383 s to its last check) is SIGNOFF PASS with 29 checks passed
+(``excerpts/bp_top_signoff_13.txt``). Its figures are those of
+top_signoff_12 to the digits that ``signoff.csv`` keeps:
+
+=================================  ==============================
+Figure                             top_signoff_13
+=================================  ==============================
+Setup, worst corner                +1.2 ps
+Hold, worst corner                 +2.95 ps, at the fast corner,
+                                   ``collector.lane[0]`` ``pack_data[149]``
+                                   to ``collector.spare_data[149]``
+Static drop, VDD and VSS           1.60% and 1.69% (2.25%)
+Clock slew, typical corner         45.9 ps (60 ps), 0 of 13,382 over
+Port skew                          38.4 ps (46.9 ps), at
+                                   ``loader.read_data[66]``
+Power                              460.1 mW
+=================================  ==============================
+
+Routing, LVS, electrical, clocks and DRC (on 440 of the 2,200 windows,
+as in every top run) pass with the inverter pairs and the changed
+flavours in the ``clk_cfg`` chain.
+
+16. Flat timing, own checks, hand-off views and CI
+==================================================
+
+``make -k signoff-checks THREADS=8`` (run signoff_checks_13,
+``excerpts/signoff_checks_13.txt``) on sign-off runs engine_signoff_7
+and top_signoff_13 passes every own check and catches each of its 21
+bad inputs and the latency monitor's bad RTL copies. Its flat timing
+(``excerpts/bp_top_flat_timing_13.txt``) meets setup and hold in both
+modes at both corners (func setup +1.2 ps slow and +244.5 ps fast, hold
++10.3 ps slow and +2.9 ps fast; shift setup +880.9 ps, hold +10.6 ps
+slow and +2.9 ps fast), and the engine port budget holds at every copy:
+the worst input is engine 3's ``tile_data[8]`` at 274.8 ps (314.6 ps in
+section 13), the worst output engine 3's ``vox_valid`` at 259.4 ps, and
+the least minimum +6.4 ps (engine 5's ``scan_in[2]`` at the fast
+corner). The SLVT share of the finished top is 6.9%.
+``make handoff THREADS=4`` wrote the hand-off views of both levels from
+these layouts (``build/handoff/SHA256SUMS``), and CI (``.ci/run`` on a
+clean clone of commit 4d8d419 with an empty HOME, at nice 15 beside the
+sign-off run and the own checks) passed in 2,611 s.

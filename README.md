@@ -16,7 +16,7 @@ all) in a row along a strip of 997.8 by 211.4 um.
 
 ![Routed bp_engine, run engine_route_6 (written by the finish stage, flow/7_finish.tcl)](runs/bp_engine_final.png)
 
-![Finished bp_top with its six engines as abstracts, run top_route_10 after its mend stage (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
+![Finished bp_top with its six engines as abstracts, run top_route_10 after its tune stage (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
 
 The engine is **signed off**. Its sources and flow are unchanged, but
 make on this machine routed it differently at the same thread count (run
@@ -35,28 +35,29 @@ domain as `DONE` and `MAIN_BUSY`, so that no read of `STATUS` returns
 `DONE` with `RUNNING` (testbench run `status_poll`), and both mode SDCs
 time every transfer between `clk` and `clk_cfg` across a port offset of
 -20 to +20 ps (integration notes, section 3). **The top of these sources
-is signed off**: the whole sign-off run top_signoff_12 (`signoff run
-signoff/bp_top.toml --record`, commit 5953f4f) is SIGNOFF PASS with 29
-checks passed on the top that make built in run top_route_10
-(`runs/top_route_10.rst`, `runs/excerpts/bp_top_signoff_12.txt`), with
-the engine of run engine_route_6 (sign-off run engine_signoff_7). Setup
-is met by +1.2 ps and hold by +2.95 ps at the worst corners with the
-offset range in both mode SDCs, static drop is 1.60% (VDD) and 1.69%
-(VSS), clock slew 45.9 ps and port skew 38.4 ps, and power 460.1 mW. Its
-first sign-off run, top_signoff_11 on the trim stage's layout, failed
-static drop (VDD 2.41% on one rail whose grid stacks had lost their M3
-pads) and clock slew (68.3 ps at one register 22.5 um from its leaf
-buffer); the mend stage (`flow/top/6_mend.tcl`) put single cuts back at
-17 grid stacks and gave that register a clock buffer of its own. Its
-router left 2,040 markers of its own, which sign-off's routing and LVS
-checks do not find (section 11 of the record). Flat timing across both
-levels is met in both modes at both corners (func setup +1.2 ps, hold
-+2.9 ps), but the own check of the engine port budget fails at one pin:
-engine 3's `tile_data[8]` arrives at 314.6 ps against the 300 ps that
-the engine was signed off with (`runs/excerpts/bp_top_flat_timing_12.txt`),
-so `make signoff` does not pass every own check on this layout. `make
-handoff` has written the hand-off views of this top and engine. This
-layout is not a release.
+is signed off**: the whole sign-off run top_signoff_13 (`signoff run
+signoff/bp_top.toml --record`, commit 1019895) is SIGNOFF PASS with 29
+checks passed on the top that make built in run top_route_10, with its
+ECO, trim, mend and tune stages (`runs/top_route_10.rst`,
+`runs/excerpts/bp_top_signoff_13.txt`), and the engine of run
+engine_route_6 (sign-off run engine_signoff_7). Setup is met by +1.2 ps
+and hold by +2.95 ps at the worst corners with the offset range in both
+mode SDCs, static drop is 1.60% (VDD) and 1.69% (VSS), clock slew
+45.9 ps and port skew 38.4 ps, and power 460.1 mW. The `clk_cfg`
+registers are clocked -3.2 ps (slow) and +24.1 ps (fast) from the west
+block's (`reports/7_finish.balance`), within the specification's 30 ps:
+the tune stage (`flow/top/6_tune.tcl`) sets the `clk_cfg` chain again
+on the extracted wires, and makes the top's cells on the paths of the
+engine pins nearest their maximum SLVT. Flat timing
+across both levels is met in both modes at both corners (func setup
++1.2 ps, hold +2.9 ps fast), the engine port budget holds at every copy
+(`runs/excerpts/bp_top_flat_timing_13.txt`), and `make -k
+signoff-checks` passes every own check and catches each bad input (run
+signoff_checks_13, `runs/excerpts/signoff_checks_13.txt`). These runs
+read the build that make made stage by stage in one build folder;
+`make signoff` from a clean checkout, which rebuilds both levels, was
+not run on these sources. `make handoff` has written the hand-off views
+of this top and engine. This layout is not a release.
 The figures in the rest of this section are of the sources of commit
 9db73bb, releases 1.0 and 1.1, which have neither change.
 
@@ -101,7 +102,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_7, 69d9535 | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF PASS, 29 passed: setup +1.2 ps, hold +2.95 ps, IR 1.60% and 1.69%, clock slew 45.9 ps, port skew 38.4 ps, 460.1 mW (top_signoff_11 on the trim stage's layout failed ir and clocks; mend stage since) | top_signoff_12, 5953f4f | met |
+| Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF PASS, 29 passed: setup +1.2 ps, hold +2.95 ps, IR 1.60% and 1.69%, clock slew 45.9 ps, port skew 38.4 ps, 460.1 mW | top_signoff_13, 1019895 | met |
 | Top sign-off, every check, sources of 9db73bb | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
 | Top hold, sign-off | >= 0 | +3.07 ps at the fast corner (+0.04 ps in top_signoff_9), +5.8 ps at the slow one | top_signoff_10, 9db73bb | met |
@@ -115,19 +116,19 @@ run (records in `runs/`) and the commit whose sources made it.
 | Top static IR drop | 2.25% | VDD 1.75%, VSS 1.72% | top_signoff_10, 9db73bb | met |
 | Top clocks (port skew, clock slew) | 46.9 ps, 60 ps typical | port skew 25.7 ps; clock slew 49.1 ps | top_signoff_10, 9db73bb | met |
 | Top clock insertion, slow corner | under a period | 1,028.0 ps mean, 1,058.6 ps at most (`reports/6_trim.balance`); its cost on the worst paths and a faster trunk's effect read in the clock study, trunk not rebuilt | top_route_9 attempts d and e, 9db73bb; top_clock_study_1 | open |
-| Top `clk_cfg` against the west block | 30 ps, slow and fast | +26.8 and +49.4 ps after the finish stage (+28.4 and +50.4 after the trim), counted from each port edge: the ECO stage's trim misread one removal next to a long wire and left two delay buffers too many (`runs/top_route_10.rst`, section 8); transfers met at sign-off across the offset range. Release 1.1: -2.2 and +36.5 ps | top_route_10, 5953f4f; top_route_9 attempt e, 9db73bb | open |
+| Top `clk_cfg` against the west block | 30 ps, slow and fast | -3.2 and +24.1 ps after the tune and finish stages (`reports/6_tune.balance`, `reports/7_finish.balance`), counted from each port edge; transfers met at sign-off across the offset range. Release 1.1: -2.2 and +36.5 ps | top_route_10, 1019895; top_route_9 attempt e, 9db73bb | met |
 | Top cells (synthesis) | <= 42,000 | 41,455 (41,881 at 0c78e49) | top_route_10, 2f414bb | met |
 | Channels between engines | <= 12 um | 9.61 um, no cell | `check-floorplan-top`, top_route_4 placement | met |
 | Scan stages under each engine, station fence | as in the interface | 48 to 8 stages by column, 340 station cells in the fence | `check-floorplan-top`, top_route_4 placement | met |
-| Flat timing, both levels | >= 0 | met: func setup +1.2 ps slow, +244.5 ps fast; hold +10.3 ps slow, +2.9 ps fast; shift setup +880.9 ps, hold +2.9 ps (release 1.1: +5.6 / +3.1 ps) | `check-flat-timing` on top_signoff_12, 88bb7aa (`runs/excerpts/bp_top_flat_timing_12.txt`) | met |
-| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | missed at 1 of 276 pins: engine 3's `tile_data[8]` arrives 314.6 ps into the func cycle at the slow corner; every other input and output within it, minima met; flat timing across the pin is met (release 1.1: met at every copy) | `check-flat-timing` on top_signoff_12, 88bb7aa | open |
+| Flat timing, both levels | >= 0 | met: func setup +1.2 ps slow, +244.5 ps fast; hold +10.3 ps slow, +2.9 ps fast; shift setup +880.9 ps, hold +2.9 ps (release 1.1: +5.6 / +3.1 ps) | `check-flat-timing` on top_signoff_13, 1019895 (`runs/excerpts/bp_top_flat_timing_13.txt`) | met |
+| Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | met at every copy: worst input 274.8 ps (engine 3's `tile_data[8]`), worst output 259.4 ps (engine 3's `vox_valid`), scan 201.6 ps in and 147.4 ps out in shift, minima +6.4 ps at the least | `check-flat-timing` on top_signoff_13, 1019895 | met |
 | Scan chains flushed | every chain | engine 4 of 4; top 32 of 32 through the column stages | `check-scan-shift`, `check-scan-shift-top` on the top_route_4 placement | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
 | Bench on RTL | every run passes | top: 11 of 11 runs (`status_poll` added); engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, 2f414bb; engine_signoff_7 | met |
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (the same four survivors); engine 100%, 95% (one survivor, 91) | `signoff --only mutants`, 2f414bb; engine_signoff_7 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 2,065 s (CI PASS) on a clean checkout of 5953f4f with an empty HOME, at nice 15 beside the top's mend-stage route; 814 s at 095632e with the machine otherwise idle | `.ci/run`, 5953f4f | met |
+| CI time | about 20 minutes | 2,611 s (CI PASS) on a clean checkout of 4d8d419 with an empty HOME, at nice 15 beside the top's sign-off run and own checks; 814 s at 095632e with the machine otherwise idle | `.ci/run`, 4d8d419 | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_release_1), and
 that of the whole strip 460.3 mW (run top_signoff_10, with each engine
@@ -205,13 +206,13 @@ placement, functional and scan pins apart (`checks/`), each shown to fail
 on a bad input under `tests/cases/`.
 
 Open: nothing stands in `signoff/pending`. Left as they are, since no
-limit fails: the fast-corner hold margin at sign-off is 3.07 ps, the
-trim stage's target (0.04 ps in attempt d); engine 1's `rst_n` input takes
-292.5 ps of its 300 ps maximum (under 224.2 ps in run top_route_9
-attempt b), because the ECO stage of attempt d moved an OR2 of engine
-1's `vox_valid` to its loads, 52.2 um from the column's reset register,
-which drives the gate's other input as well as the engine's `rst_n`; the `clk_cfg` offset is +36.5 ps at the fast corner against the
-floorplan's 30 ps; and the clock insertion is about 1,028 ps at the slow corner in every region, set
+limit fails, in the layout of run top_route_10: the fast-corner hold
+margin at sign-off is 2.95 ps, 0.05 ps under the trim stage's 3 ps
+target, on a path inside `clk`; the worst engine input takes 274.8 ps of
+its 300 ps maximum (engine 3's `tile_data[8]`); and the clock insertion
+is about 1,020 ps at the slow corner in every region (1,028 ps in
+release 1.1, whose `clk_cfg` offset is +36.5 ps at the fast corner
+against the floorplan's 30 ps), set
 by the corridor trunk's delay to engine 5. The clock study of
 `runs/top_route_9.rst`, section 13 (run top_clock_study_1, nothing
 rebuilt), reads what that costs: the worst setup path lies in the west
@@ -289,7 +290,7 @@ library runs the reference model, and `tclsh` the flat timing summary.
 | `make signoff` | Both levels from the sources to GDS, the sign-off command on each, and every own check with its bad input (hours) |
 | `make engine-finish` | Engine from RTL to GDS in `build/bp_engine/`, ECO stage included |
 | `make engine-abstract` | Engine LEF and a timing model per corner from the finished engine |
-| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO and trim stages included (runs top_route_4 to top_route_9 with `THREADS=14` from the clock tree or the ECO stage on); a rerun restarts the detailed route from the saved global route when that stage's inputs are unchanged |
+| `make top-finish` | Top from RTL to GDS in `build/bp_top/`, ECO, trim, mend and tune stages included (runs top_route_4 to top_route_10 with `THREADS=14` from the clock tree or the ECO stage on); a rerun restarts the detailed route from the saved global route when that stage's inputs are unchanged |
 | `make handoff` | Hand-off views of both levels from their finished databases |
 | `make check-latency` | Latency monitor on every bench run and on five bad RTL copies |
 | `make checks` / `make checks-bad` | Own checks on the placed engine, and their bad inputs |
