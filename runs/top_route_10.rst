@@ -556,3 +556,16 @@ corner). The SLVT share of the finished top is 6.9%.
 these layouts (``build/handoff/SHA256SUMS``), and CI (``.ci/run`` on a
 clean clone of commit 4d8d419 with an empty HOME, at nice 15 beside the
 sign-off run and the own checks) passed in 2,611 s.
+
+17. Tune stage rebuilt with its comments changed
+================================================
+
+The comments of ``flow/top/6_tune.tcl`` were changed after sign-off run
+top_signoff_13 (the commit after 66a3a5d), which changes the stage's
+hash, so ``make top-finish THREADS=14`` ran the tune and finish stages
+again. Their databases (``6_tune.odb``, ``7_finish.odb``), the DEF and
+both netlists are byte for byte those of commit 1019895, and the GDS and
+SPEF differ only in their time stamps (GDS records compared without the
+BGNLIB and BGNSTR dates; SPEF ``*DATE`` line), so the sign-off run, the
+own checks and the hand-off views of sections 15 and 16 stand for the
+layout of the later commit; ``make handoff`` wrote the views again.

@@ -392,26 +392,25 @@ if {abs($slow_offset) > $offset_limit || abs($fast_offset) > $offset_limit} {
 
 # The ECO stage holds each engine pin inside its 300 ps maximum before its
 # route, and the trim stage makes the driver of an engine input with over
-# 200 ps of slew SLVT. Neither looks at the whole path once routed: in run
-# top_route_10, engine 3's tile_data[8] arrived 314.6 ps after the engine's
-# mean clock (flat timing), with 88.7 ps of slew at the pin but 206.4 ps at
-# its tap register's output, an SDFHx1 that drives an INVx4 15.6 um west
-# and a scan hold buffer 13 um east (15.7 fF). Here every engine pin is
-# measured on the extracted wires, and where less than 20 ps of the maximum
-# is left at the slow corner, the cells of its worst path on the top's
-# side (from the launching register to an input pin, or from an output
-# pin to the capturing register) become SLVT, which keeps their footprint
-# and wires. The change is undone if hold at either corner falls below
-# the 3 ps that the trim stage keeps, or below where it was, or setup
-# falls.
+# 200 ps of slew SLVT. Neither sees a slow stage earlier on the routed
+# path, such as a tap register that drives both an inverter at the pin and
+# a scan load far from each other (runs/top_route_10.rst, section 14).
+# Here every engine pin is measured on the extracted wires, and where less
+# than 20 ps of the maximum is left at the slow corner, the cells of its
+# worst path on the top's side (from the launching register to an input
+# pin, or from an output pin to the capturing register) become SLVT, which
+# keeps their footprint and wires. The change is undone if hold at either
+# corner falls below the 3 ps that the trim stage keeps, or below where it
+# was, or setup falls.
 #
 # The engine's mean register clock is its clock pin's arrival, midway
 # between early and late, plus the midpoint of the engine's minimum and
 # maximum clock tree paths from its timing model, as in the ECO stage.
-# Against flat timing of top_signoff_12 this measure read each engine's
-# inputs between 0 and 6 ps later than flat timing does (the engine's own
-# port buffer sees the slew at the pin), so a pin it finds inside the
-# maximum with 20 ps left lies inside it in flat timing too.
+# This measure reads each engine's inputs 0 to 6 ps later than flat
+# timing does, whose latency is the mean of the engine's own registers and
+# whose port buffer sees the slew at the pin (runs/top_route_10.rst,
+# section 14), so a pin it finds inside the maximum with 20 ps left lies
+# inside it in flat timing too.
 set budget_max    300.0
 set budget_period 937.5
 set budget_keep   20.0

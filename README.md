@@ -54,7 +54,9 @@ across both levels is met in both modes at both corners (func setup
 (`runs/excerpts/bp_top_flat_timing_13.txt`), and `make -k
 signoff-checks` passes every own check and catches each bad input (run
 signoff_checks_13, `runs/excerpts/signoff_checks_13.txt`). These runs
-read the build that make made stage by stage in one build folder;
+read the build that make made stage by stage in one build folder (the
+tune stage's later comment change rebuilt the same layout, section 17 of
+the record);
 `make signoff` from a clean checkout, which rebuilds both levels, was
 not run on these sources. `make handoff` has written the hand-off views
 of this top and engine. This layout is not a release.
