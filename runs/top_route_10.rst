@@ -555,7 +555,8 @@ corner). The SLVT share of the finished top is 6.9%.
 ``make handoff THREADS=4`` wrote the hand-off views of both levels from
 these layouts (``build/handoff/SHA256SUMS``), and CI (``.ci/run`` on a
 clean clone of commit 4d8d419 with an empty HOME, at nice 15 beside the
-sign-off run and the own checks) passed in 2,611 s.
+sign-off run and the own checks) passed in 2,611 s, and again on commit
+66a3a5d in 993 s.
 
 17. Tune stage rebuilt with its comments changed
 ================================================
