@@ -205,16 +205,25 @@ include flow/handoff.mk
 
 # Both levels from their sources to GDS, the engine's ECO included, then the
 # sign-off command on each level and every own check with its bad input.
-# Every step runs, and the target fails if any of them failed.
+# The engine is signed off as soon as its layout is built, and the top once
+# its own is; a level whose layout did not build is not signed off, and the
+# target says so. The own checks run in any case, and the target fails if
+# any step failed.
 FINAL_DBS := $(bp_engine_DIR)/7_finish.odb $(TOP_DIR)/7_finish.odb
 
 .PHONY: signoff signoff-checks
 signoff:
-	$(MAKE) engine-finish engine-abstract
-	$(MAKE) top-finish
 	@status=0; \
-	signoff run signoff/bp_engine.toml || status=1; \
-	signoff run signoff/bp_top.toml || status=1; \
+	if $(MAKE) engine-finish engine-abstract; then \
+	    signoff run signoff/bp_engine.toml || status=1; \
+	    if $(MAKE) top-finish; then \
+	        signoff run signoff/bp_top.toml || status=1; \
+	    else \
+	        echo "signoff: the layout of bp_top did not build; bp_top is not signed off"; status=1; \
+	    fi; \
+	else \
+	    echo "signoff: the layout of bp_engine did not build; neither level is signed off"; status=1; \
+	fi; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 

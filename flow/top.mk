@@ -121,7 +121,7 @@ $(TOP_DIR)/6_trim.odb: $(TOP_DIR)/6_trim.hash $(TOP_DIR)/6_eco.odb
 	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/top/6_trim.tcl)
 
 $(TOP_DIR)/6_mend.hash: $(TOP_DIR)/6_trim.hash FORCE
-	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/6_mend.tcl $<)
+	$(call write_hash,$(TOP_SHARED) flow/top/top_reports.tcl flow/top/6_mend.tcl flow/top/clock_slew.tcl flow/extract.tcl $<)
 
 $(TOP_DIR)/6_mend.odb: LEVEL := bp_top
 $(TOP_DIR)/6_mend.odb: STAGE := 6_mend

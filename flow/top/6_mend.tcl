@@ -2,24 +2,27 @@
 # 6_mend.tcl    Top mends on the trimmed database that need a local route
 # ============================================================================
 
-# Sign-off of the trimmed layout of run top_route_10 (run top_signoff_11)
-# failed two items, each at one place of the west block:
-#   - clock slew at the typical corner: loader.read_data[66] at 68.3 ps
-#     against 60 ps, the only pin over. The register (an SDFHx2 after
-#     repair) stands 22 um east of its leaf buffer, whose 19 other sinks
-#     lie within 5 um of it.
-#   - static drop on VDD: 2.41% against 2.25%, along the rail at
-#     y = 49.41 um from x = 1 to 10 um. That rail's grid stacks at the two
-#     western straps lost their M3 pads in the ECO stage and the trim found
-#     no free M3 track for a single cut at either, so the rail is fed from
-#     the third strap, 18 um from its west end.
-# Both need routed changes, which the trim stage does not make. This stage
-# gives that register a clock buffer beside it, puts single-cut stacks
-# back where the trim found no free track by routing the blocking nets
-# again around them, and routes only the nets it changed.
+# Two sign-off items can fail at single places of the trimmed layout
+# whose repair needs a local route, which the trim stage does not make:
+#   - clock slew at the typical corner, at a register that stands far from
+#     the leaf buffer that drives it;
+#   - static drop along a rail whose grid stacks lost their M3 pads in the
+#     ECO stage, where the trim stage found no free M3 track for a single
+#     cut (reports/6_trim.restored).
+# This stage gives each such register a clock buffer beside it, puts
+# single-cut stacks back at those grid stacks by routing the blocking nets
+# again around them, and routes only the nets it changed. Run top_route_10
+# (runs/top_route_10.rst, sections 10 and 11) met one of each.
 
 source flow/top/top_common.tcl
 source flow/top/top_reports.tcl
+
+# The trim stage changes no signal wire, but its database is extracted
+# anew, so that the clock slew below is read on the wires that are routed
+# here.
+exec env EXTRACT_STAGE=6_trim openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+exec env SLEW_STAGE=6_trim SLEW_SPEF=$build_dir/6_trim.spef SLEW_OUT=$report_dir/6_mend.clock_slew \
+    openroad -no_init -no_splash -exit flow/top/clock_slew.tcl >@ stdout 2>@ stderr
 
 set ::clock_tree_built 1
 load_stage 6_trim $repair_corners
@@ -48,24 +51,59 @@ global_route -start_incremental
 # A register counts as far when its clock pin lies more than 15 um from
 # the leaf buffer that drives it and more than four times the median
 # distance of that net's sinks, on a leaf net of eight sinks or more (the
-# corridor's sparse leaf nets, whose sinks all lie far, are left out). In
-# this layout 15 registers are far; sign-off read one of them over the
-# slew limit, and only that one is changed, since each change delays the
-# register's clock on paths with a few picoseconds to spare.
-# The register cannot move to its leaf buffer: the west edge is full, and
-# legalized with every other cell held it went back to its own site
-# (22.2 um). Every leaf buffer of its clock stands within 6 um of the west
-# edge. It therefore gets a clock buffer of its own beside it, fed by the
-# leaf net, so that the long wire ends at a buffer input, which the clock
-# slew limit does not judge (it holds at register clock pins), and the
-# register's clock pin sees a short net.
-set far_sink   15.0
-set far_ratio  4.0
-set far_fanout 8
-set far_named  [list {loader.read_data[66]$_DFF_P_}]
-set far_buffer BUFx4_ASAP7_75t_L
+# corridor's sparse leaf nets, whose sinks all lie far, are left out).
+# A far register whose clock pin has more than 54 ps of slew at the
+# typical corner (sign-off's limit is 60 ps), read on the trim stage's
+# extraction in a session of that corner alone (flow/top/clock_slew.tcl),
+# gets a clock buffer of its own beside it, fed by the leaf net, so that
+# the long wire ends at a buffer input, which the clock slew limit does
+# not judge (it holds at register clock pins), and the register's clock
+# pin sees a short net. Every other far register is left as the tree built
+# it, since each buffer delays its register's clock on paths with a few
+# picoseconds to spare, and a port register's clock against the mean of
+# the port registers. In run top_route_10, 15 registers were far; sign-off
+# read 68.3 ps at one of them and at most 45.9 ps at every clock pin once
+# that one had its buffer (runs/top_route_10.rst, sections 10 to 12),
+# so the threshold lies between the two with room for the difference
+# between this extraction and sign-off's.
+# The register is not moved to its leaf buffer: in run top_route_10 the
+# west edge was full, and legalized with every other cell held the register
+# went back to its own site. Clock pins over the threshold on registers
+# that are not far are listed in the report and left; sign-off judges them.
+set far_sink    15.0
+set far_ratio   4.0
+set far_fanout  8
+set slew_select 54.0
+set far_buffer  BUFx4_ASAP7_75t_L
+
+set clock_slew [dict create]
+set slew_file [open $report_dir/6_mend.clock_slew]
+foreach line [split [read $slew_file] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    if {![regexp {^(\S+) ([0-9.]+)$} $line -> pin slew]} {
+        error "mend: unparsed line in $report_dir/6_mend.clock_slew: $line"
+    }
+    dict set clock_slew $pin $slew
+}
+close $slew_file
+if {![dict size $clock_slew]} {
+    error "mend: no clock slew in $report_dir/6_mend.clock_slew"
+}
+
+proc pin_slew {inst iterm} {
+    global clock_slew report_dir
+    set name [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+    if {![dict exists $clock_slew $name]} {
+        error "mend: no clock slew of $name in $report_dir/6_mend.clock_slew"
+    }
+    return [dict get $clock_slew $name]
+}
+
 set far_regs {}
 set far_left {}
+set far_pins {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -92,23 +130,22 @@ foreach net [$block getNets] {
     foreach sink $sinks {
         lassign $sink distance inst iterm
         if {$distance > $far_sink && $distance > $far_ratio * $median && [is_flop $inst]} {
-            if {[string map {\\ ""} [$inst getName]] in $far_named} {
-                lappend far_regs [list $inst $driver $distance $median $iterm]
+            set slew [pin_slew $inst $iterm]
+            lappend far_pins $iterm
+            if {$slew > $slew_select} {
+                lappend far_regs [list $inst $driver $distance $median $iterm $slew]
             } else {
-                lappend far_left [list $inst $driver $distance $median]
+                lappend far_left [list $inst $driver $distance $median $slew]
             }
         }
     }
-}
-if {[llength $far_regs] != [llength $far_named]} {
-    error "mend: [llength $far_regs] of the [llength $far_named] named registers found far from their leaf buffer"
 }
 
 set far_report [open $report_dir/6_mend.far_sinks w]
 set far_count 0
 set new_cells {}
 foreach item $far_regs {
-    lassign $item inst driver distance median iterm
+    lassign $item inst driver distance median iterm slew
     set leaf_net [$iterm getNet]
     lassign [inst_center $inst] x y
     set buffer_name clock_far_$far_count
@@ -127,14 +164,31 @@ foreach item $far_regs {
     lappend new_cells $buffer
     mark_net $leaf_net
     mark_net $new_net
-    puts $far_report [format "%s: %.1f um from %s (median of its net %.1f um), clock buffer %s %s" \
-        [$inst getName] $distance [$driver getName] $median [$buffer getName] $far_buffer]
+    puts $far_report [format "%s: %.1f um from %s (median of its net %.1f um), slew %.1f ps, clock buffer %s %s" \
+        [$inst getName] $distance [$driver getName] $median $slew [$buffer getName] $far_buffer]
     incr far_count
 }
 foreach item $far_left {
-    lassign $item inst driver distance median
-    puts $far_report [format "%s: %.1f um from %s (median of its net %.1f um), left" \
-        [$inst getName] $distance [$driver getName] $median]
+    lassign $item inst driver distance median slew
+    puts $far_report [format "%s: %.1f um from %s (median of its net %.1f um), slew %.1f ps, left" \
+        [$inst getName] $distance [$driver getName] $median $slew]
+}
+set near_over 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_flop $inst] || $iterm in $far_pins} {
+            continue
+        }
+        set slew [pin_slew $inst $iterm]
+        if {$slew > $slew_select} {
+            puts $far_report [format "%s/%s: not far, slew %.1f ps, left" [$inst getName] [[$iterm getMTerm] getName] $slew]
+            incr near_over
+        }
+    }
 }
 
 # The new buffers are legalized with every other cell held.
@@ -156,8 +210,10 @@ foreach buffer $new_cells {
     puts $far_report [format "%s legalized at (%.2f, %.2f)" [$buffer getName] $bx $by]
 }
 close $far_report
-puts "mend: $far_count registers far from their leaf buffer given a clock buffer"
+puts "mend: $far_count of [expr {$far_count + [llength $far_left]}] registers far from their leaf buffer given a clock buffer, $near_over other register clock pins over $slew_select ps left"
 dict set summary far_registers $far_count
+dict set summary far_left [llength $far_left]
+dict set summary near_over $near_over
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -384,6 +440,8 @@ if {[file exists $report_dir/6_mend.drc.rpt]} {
 }
 set report [open $report_dir/6_mend.summary w]
 puts $report [format "far_registers   %d" [dict get $summary far_registers]]
+puts $report [format "far_left        %d" [dict get $summary far_left]]
+puts $report [format "near_over       %d" [dict get $summary near_over]]
 puts $report [format "cut_sites       %d" [dict get $summary cut_sites]]
 puts $report [format "nets_rerouted   %d" [dict size $changed_nets]]
 puts $report [format "drc_violations  %d" $violations]

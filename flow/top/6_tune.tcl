@@ -294,14 +294,15 @@ proc covered {inst master} {
 
 set elements [chain]
 set delay_cells [lmap inst $elements {expr {[string match clk_cfg_delay_* [$inst getName]] ? $inst : [continue]}}]
-if {[llength $delay_cells] < 2 * $max_pairs + 2} {
-    error "tune: [llength $delay_cells] clk_cfg delay buffers in the routed database"
+if {![llength $delay_cells]} {
+    error "tune: no clk_cfg delay buffer in the routed database"
 }
 set original [lmap inst $delay_cells {list $inst [[$inst getMaster] getName]}]
 set tune_report [open $report_dir/6_tune.clk_cfg w]
 
 # Pairs are taken from the tree end of the chain, each of two delay buffers
-# next to each other in it, both covered.
+# next to each other in it, both covered, up to three where the chain has
+# them.
 set pairs {}
 for {set index [expr {[llength $elements] - 2}]} {$index >= 0 && [llength $pairs] < $max_pairs} {incr index -1} {
     set first  [lindex $elements $index]
