@@ -101,6 +101,11 @@ top_route_10 mend      bp_top     7_finish     0 (+1.2)    0          +2.9     n
 top_signoff_12         bp_top     sign-off     0 (+1.2)    0          +2.95    n/a       0      n/a     5953f4f
 top_route_10 tune      bp_top     7_finish     0 (+1.2)    0          +2.9     n/a       2,040  n/a     1019895
 top_signoff_13         bp_top     sign-off     0 (+1.2)    0          +2.95    n/a       0      n/a     1019895
+make_signoff_4 (fail)  both       6_mend       n/a         n/a        n/a      n/a       n/a    n/a     5996dc8
+engine_route_7         bp_engine  7_finish     0 (+20.8)   0          +4.7     0         0      56.7%   e7a46c8
+engine_signoff_8       bp_engine  sign-off     0 (+13.6)   0          +4.73    0         0      56.7%   e7a46c8
+top_route_11 place     bp_top     4_place      0 (+55.3)   0          n/a      n/a       n/a    n/a     e7a46c8
+top_route_11 tree      bp_top     5_cts        0 (+9.7)    0          +2.2     n/a       n/a    n/a     e7a46c8
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
@@ -108,6 +113,9 @@ had finished, so it has no verdict (``top_route_6.rst``, section 5).
 Run make_signoff_2 failed only because the kernel ended one session of
 the top's routing check for want of memory, beside other sign-off runs
 (``top_route_9.rst``, section 15); make_signoff_3 repeated it alone.
+Run make_signoff_4 is ``make signoff`` on a clean checkout of commit
+5996dc8, which stopped at the top's mend stage with no level signed off
+(``top_route_11.rst``, section 1).
 The utilization column is placed cells, taps and macros over the core.
 For the top it is not a single figure: the west block and the corridor are
 given in each record.
@@ -146,7 +154,10 @@ register file's ``STATUS`` mend and the ``clk_cfg`` offset range, with
 the engine's sign-off run engine_signoff_7 on its new route, the top's
 ECO and trim stages, sign-off run top_signoff_11, the mend stage,
 sign-off run top_signoff_12, the tune stage and sign-off run
-top_signoff_13). The
+top_signoff_13) and ``top_route_11.rst`` (the mend stage's stop in
+``make signoff`` on a clean checkout, run make_signoff_4, and both levels
+rebuilt from an empty build folder with the mend stage's slew measure,
+with the engine's sign-off run engine_signoff_8). The
 excerpts of reports that the records cite are in ``excerpts/``, and
 ``signoff.csv`` holds the figures of the last recorded sign-off run of
 each level.

@@ -1,0 +1,96 @@
+.. ===========================================================================
+.. top_route_11.rst    Both levels rebuilt from an empty build folder with
+..                     the mend stage's clock slew measure
+.. ===========================================================================
+
+=====================================================================
+Run top_route_11: Both levels from an empty build folder, mend by slew
+=====================================================================
+
+1. Run
+======
+
+``make signoff`` on a clean checkout of commit 5996dc8 (run
+make_signoff_4, on two machines other than this one) stopped at the
+top's mend stage:
+
+.. code-block:: text
+
+   Error: 6_mend.tcl, 105 mend: 0 of the 1 named registers found far from their leaf buffer
+   make[1]: *** [flow/top.mk:129: build/bp_top/6_mend.odb] Error 1
+
+The mend stage gave a clock buffer to one register named in the script,
+``loader.read_data[66]``, the one far register at which sign-off had read
+clock slew over its limit in the layout of run top_route_10. In a layout
+that make builds on another machine that register need not be far, and
+the stage stopped. Since ``make signoff`` ran the engine's and the top's
+sign-off only after both layouts were built, neither level was signed off.
+
+Commit e7a46c8 changes three things:
+
+- The mend stage extracts the trim stage's database and reads the clock
+  slew at every register clock pin at the typical corner, in a session
+  with that corner alone (``flow/top/clock_slew.tcl``). Every far register
+  (the rule of distance is unchanged) with more than 54 ps there, against
+  sign-off's 60 ps, gets a clock buffer beside it; the other far
+  registers, and any clock pin over 54 ps on a register that is not far,
+  are listed in ``reports/6_mend.far_sinks`` and left.
+- The tune stage needs one delay buffer in the ``clk_cfg`` chain, not
+  eight, and takes up to three inverter pairs where the chain has them.
+- ``make signoff`` signs off the engine once its layout is built and the
+  top once its own is, says which level was not signed off, and runs the
+  own checks in any case.
+
+Both levels were then built by make from an empty build folder on this
+machine:
+
+- ``make engine-finish engine-abstract THREADS=8`` (run engine_route_7);
+- ``make top-synth THREADS=6``, and ``make engine-abstract-placed
+  top-place THREADS=6`` with the placed engine's views, while the engine
+  routed;
+- ``make top-finish THREADS=14`` from the tree on, with the finished
+  engine's views.
+
+2. Engine
+=========
+
+Run engine_route_7 repeated the engine of releases 1.0 and 1.1 (runs
+engine_route_4 and engine_route_5), not that of run engine_route_6: the
+detailed route's passes left 11,035, 1,372, 934, 20 and 0 violations, the
+ECO stage put in 2 buffers and rerouted 3 nets, and the extracted engine
+(``reports/7_finish.corners``) has setup +20.8 ps at the slow corner,
+hold +4.7 ps at the fast corner and a latency of 323.7 ps, the figures of
+run engine_route_5. The stage times were 79 s for synthesis, 17 s for the
+floorplan, 55 s for the grid, 429 s for placement, 239 s for the tree,
+3,690 s for routing, 2,524 s for the ECO stage and 122 s for the finish.
+
+Sign-off run engine_signoff_8 (``signoff run signoff/bp_engine.toml -j 4
+--record``, sources of commit e7a46c8; ``excerpts/bp_engine_signoff_8.txt``)
+is SIGNOFF PASS with 28 checks passed: setup +13.6 ps and hold +4.7 ps at
+the worst corners, 73.0 mW, DRC on the 54 windows the command drew,
+mutants 100% and 85% in control (survivor 91), coverage 100% of lines and
+branches. Its figures are those of run engine_signoff_6 on the released
+engine, and they stand in ``signoff.csv``.
+
+3. Top placement and tree
+=========================
+
+Placement with the placed engine's views (1,081 s) repeated run
+top_route_10 (``reports/4_place.summary``): 48,673 instances, 13,214 scan
+flops, setup +55.3 ps with ideal clocks, the west block at 37.9%.
+
+The tree stage (2,157 s) with the finished engine's views put 17 delay
+buffers and 3 wire steps on ``clk_cfg`` (+14.9 ps after the west block at
+the slow corner and +46.2 ps at the fast one, as in run top_route_10)
+and 4,830 hold buffers (4,831 there), and ended with 67,904 instances
+(67,907 there). On placement estimates (``reports/5_cts.summary``):
+
+======  ==========  ==========
+Corner  Setup WNS   Hold WNS
+======  ==========  ==========
+Slow    +9.7 ps     +4.1 ps
+Fast    +241.5 ps   +2.2 ps
+======  ==========  ==========
+
+The top is therefore a new layout from here on, built against the views
+of the released engine.

@@ -18,16 +18,28 @@ all) in a row along a strip of 997.8 by 211.4 um.
 
 ![Finished bp_top with its six engines as abstracts, run top_route_10 after its tune stage (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
 
-The engine is **signed off**. Its sources and flow are unchanged, but
-make on this machine routed it differently at the same thread count (run
-engine_route_6, `runs/top_route_10.rst`, section 3), so it was signed off
-again: the whole sign-off run engine_signoff_7 (sources of commit
-69d9535) is SIGNOFF PASS with 28 checks passed, setup +20.9 ps, hold
-+12.2 ps and 73.0 mW (`runs/excerpts/bp_engine_signoff_7.txt`). The
-engine of releases 1.0 and 1.1 is the earlier layout of runs
-engine_route_4 and engine_route_5, signed off by run engine_signoff_6
-(commit f02ad7b) and release run engine_release_1
-(`runs/excerpts/bp_engine_release.txt`).
+The engine is **signed off**. Its sources and flow are unchanged since
+its RTL freeze. Built by make from an empty build folder (run
+engine_route_7, `runs/top_route_11.rst`, section 2), it is the layout of
+releases 1.0 and 1.1 again, and the whole sign-off run engine_signoff_8
+(sources of commit e7a46c8) is SIGNOFF PASS with 28 checks passed, setup
++13.6 ps, hold +4.7 ps and 73.0 mW (`runs/excerpts/bp_engine_signoff_8.txt`).
+Make on another machine has routed the same sources differently at the
+same thread count (run engine_route_6, `runs/top_route_10.rst`, section
+3; sign-off run engine_signoff_7, SIGNOFF PASS, setup +20.9 ps, hold
++12.2 ps), so the engine's layout depends on the machine that builds it.
+
+**`make signoff` from a clean checkout does not yet complete on these
+sources.** On commit 5996dc8 it stopped at the top's mend stage, which
+named the one register it mended, and that register was not far from its
+leaf buffer in the layout built there; neither level was signed off,
+since `make signoff` signed off only after both layouts were built.
+Commit e7a46c8 has the mend stage choose far registers by their clock
+slew at the typical corner, read on the trim stage's extraction, and
+`make signoff` sign off each level as soon as its layout is built. Run
+top_route_11 (`runs/top_route_11.rst`) rebuilds both levels from an
+empty build folder with it; its state is in that record and the status
+table below.
 
 The top's RTL and constraints changed at commit 2f414bb: the register
 file takes `RUNNING` and its refusals from the same sample of the main
@@ -57,9 +69,9 @@ signoff_checks_13, `runs/excerpts/signoff_checks_13.txt`). These runs
 read the build that make made stage by stage in one build folder (the
 tune stage's later comment change rebuilt the same layout, section 17 of
 the record);
-`make signoff` from a clean checkout, which rebuilds both levels, was
-not run on these sources. `make handoff` has written the hand-off views
-of this top and engine. This layout is not a release.
+`make signoff` from a clean checkout, which rebuilds both levels, did not
+complete on these sources (above). `make handoff` has written the
+hand-off views of this top and engine. This layout is not a release.
 The figures in the rest of this section are of the sources of commit
 9db73bb, releases 1.0 and 1.1, which have neither change.
 
@@ -97,13 +109,14 @@ run (records in `runs/`) and the commit whose sources made it.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Engine sign-off, every check | PASS | SIGNOFF PASS, 28 passed (engine_signoff_6 on the layout of releases 1.0 and 1.1, f02ad7b) | engine_signoff_7, 69d9535 | met |
-| Engine setup, slow corner, extracted | >= 0 | +20.9 ps (+13.6 ps in engine_signoff_6) | engine_signoff_7, 69d9535 | met |
-| Engine hold, fast corner, extracted | >= 0 | +12.2 ps (+4.7 ps in engine_signoff_6) | engine_signoff_7, 69d9535 | met |
-| Engine DRC, LVS, routing, electrical, clocks | clean | pass; IR 0.43% (VDD) and 0.54% (VSS) of 0.75%, clock slew 45.4 ps | engine_signoff_7, 69d9535 | met |
-| Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_7, 69d9535 | met |
+| Engine sign-off, every check | PASS | SIGNOFF PASS, 28 passed, on the layout of releases 1.0 and 1.1 rebuilt by make (run engine_route_7); also on another machine's layout (engine_signoff_7, 69d9535) | engine_signoff_8, e7a46c8 | met |
+| Engine setup, slow corner, extracted | >= 0 | +13.6 ps (+20.9 ps in engine_signoff_7) | engine_signoff_8, e7a46c8 | met |
+| Engine hold, fast corner, extracted | >= 0 | +4.7 ps (+12.2 ps in engine_signoff_7) | engine_signoff_8, e7a46c8 | met |
+| Engine DRC, LVS, routing, electrical, clocks | clean | pass; IR 0.43% (VDD) and 0.54% (VSS) of 0.75%, clock slew 45.8 ps, port skew 24.5 ps | engine_signoff_8, e7a46c8 | met |
+| Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_8, e7a46c8 | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
+| `make signoff` from a clean checkout | completes, SIGNOFF PASS at both levels | stopped at the top's mend stage on 5996dc8 (exit 2, neither level signed off); rerun on e7a46c8 (run top_route_11): engine built and signed off, top not yet past its route and ECO stages | top_route_11, e7a46c8 | open |
 | Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF PASS, 29 passed: setup +1.2 ps, hold +2.95 ps, IR 1.60% and 1.69%, clock slew 45.9 ps, port skew 38.4 ps, 460.1 mW | top_signoff_13, 1019895 | met |
 | Top sign-off, every check, sources of 9db73bb | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
@@ -126,9 +139,9 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine port budget at every placement | 300 ps in and out (func), 2.5 ns (shift), minima 0 ps | met at every copy: worst input 274.8 ps (engine 3's `tile_data[8]`), worst output 259.4 ps (engine 3's `vox_valid`), scan 201.6 ps in and 147.4 ps out in shift, minima +6.4 ps at the least | `check-flat-timing` on top_signoff_13, 1019895 | met |
 | Scan chains flushed | every chain | engine 4 of 4; top 32 of 32 through the column stages | `check-scan-shift`, `check-scan-shift-top` on the top_route_4 placement | met |
 | Throughput | >= 995 voxels per engine per kcycle | 1000 | bench `test=workload`, 0c78e49 | met |
-| Bench on RTL | every run passes | top: 11 of 11 runs (`status_poll` added); engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, 2f414bb; engine_signoff_7 | met |
+| Bench on RTL | every run passes | top: 11 of 11 runs (`status_poll` added); engine: 13 of 13 with the engine bench's 3 | `signoff --only bench`, 2f414bb; engine_signoff_8 | met |
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (the same four survivors); engine 100%, 95% (one survivor, 91) | `signoff --only mutants`, 2f414bb; engine_signoff_7 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (the same four survivors); engine 100%, 85% (one survivor, 91) | `signoff --only mutants`, 2f414bb; engine_signoff_8 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
 | CI time | about 20 minutes | 993 s (CI PASS) on a clean checkout of 66a3a5d with an empty HOME, at nice 15 beside the top's tune and finish stages and `make handoff`; 814 s at 095632e with the machine otherwise idle | `.ci/run`, 66a3a5d | met |
 
