@@ -94,3 +94,56 @@ Fast    +241.5 ps   +2.2 ps
 
 The top is therefore a new layout from here on, built against the views
 of the released engine.
+
+4. Route
+========
+
+The route stage restarted from its saved global route
+(``6_route_grt.odb``, whose stamp matched), so the global route and its
+repairs are those of the first session: on global-route parasitics
+(``reports/6_route_grt.summary``, ``reports/6_route_repaired.summary``)
+setup went from -14.5 ps (TNS -59.0 ps) to +11.2 ps at the slow corner,
+hold from -26.0 to -6.9 ps at the slow corner and from -12.7 to -6.3 ps at
+the fast one, with 75,650 instances, no gcell over capacity and the west
+block at 47.3%.
+
+The detailed route ran its passes 0 to 6 on 14 threads (3 h 30 min,
+peak 29.6 GB; the stage's restart took 13,166 s in all). The violations
+after each pass (``logs/6_route.log``) differ from run top_route_10's from
+the first pass on, so the top's route is a new one:
+
+=====  ================  ============
+Pass   top_route_11      top_route_10
+=====  ================  ============
+0      33,388            32,566
+1      6,607             6,317
+2      5,658             5,509
+3      1,196             813
+4      455               371
+5      257               237
+6      155               183
+=====  ================  ============
+
+Of the 155 markers in ``reports/6_route.drc.rpt``, 100 are shorts, 18
+end-of-line keep-outs, 17 metal spacings, 9 rechecks, 5 end-of-line
+spacings, 5 cut spacings and 1 cut short, 113 of them on M3. The stage's
+report on global-route parasitics (``reports/6_route.summary``) reads
+setup +11.5 ps, hold -7.0 ps slow and -6.4 ps fast.
+
+Before the ECO stage's changes, on the route stage's extraction
+(``reports/6_eco_before.summary``), setup is -30.8 ps at the slow corner
+(TNS -128.8 ps; -34.9 ps in run top_route_10) and hold -37.3 ps slow and
+-17.3 ps fast (-15.1 and -4.1 ps there).
+
+The mend stage's selection was tried on this routed database ahead of
+the ECO stage, in a scratch session that is not part of the flow: the
+route stage's extraction, ``flow/top/clock_slew.tcl`` on it, and the mend
+stage's selection code unchanged. Of 16,433 clock input pins, 14
+registers are far from their leaf buffer by the stage's rule, all under
+54 ps (at most 26.2 ps), so none would get a clock buffer;
+``loader.read_data[66]``, the register of run top_route_10, is not among
+them. Two register clock pins that are not far read over 54 ps: the
+corridor scan stage ``engine_column[3].scan_column[5].outbound_in[3]``
+at 67.1 ps, which the ECO stage moves to a nearer sibling leaf net
+(91.4 um to 34.3 um from its leaf buffer, ``logs/6_eco.log``), and
+``engine_column[0].scan_column[4].outbound_in[2]`` at 54.9 ps.
