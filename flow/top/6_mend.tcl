@@ -387,7 +387,10 @@ puts "mend: wires of [dict size $changed_nets] signal nets destroyed"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_mend.congestion.rpt
 
 # As in the ECO stage, the router can stop on a pin of an untouched net
-# without an access point (DRT-1231); that net is routed again too.
+# without an access point (DRT-1231); that net is routed again too. With no
+# net changed there is no detailed route, and no marker report of an
+# earlier run in this build folder is counted.
+file delete -force $report_dir/6_mend.drc.rpt
 if {[dict size $changed_nets]} {
     for {set attempt 0} {1} {incr attempt} {
         if {![catch {detailed_route -output_drc $report_dir/6_mend.drc.rpt -verbose 1 \
