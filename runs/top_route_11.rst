@@ -147,3 +147,32 @@ corridor scan stage ``engine_column[3].scan_column[5].outbound_in[3]``
 at 67.1 ps, which the ECO stage moves to a nearer sibling leaf net
 (91.4 um to 34.3 um from its leaf buffer, ``logs/6_eco.log``), and
 ``engine_column[0].scan_column[4].outbound_in[2]`` at 54.9 ps.
+
+5. ECO stage, stopped
+=====================
+
+The ECO stage (``flow/top/6_eco.tcl``, unchanged) started from the routed
+database and made its changes (``logs/6_eco.log``): it took out 590 grid
+vias within 3 um of the route's 155 markers, set ``clk_cfg`` to -16.9 ps
+and +11.2 ps from the west block at the slow and fast corners with 19
+delay buffers and 3 wire steps, moved the one far corridor scan stage
+named in section 4 to a nearer sibling leaf net, repaired 427 slew
+misses with 429 buffers and 39 resized cells, met the 17 setup misses
+with 15 resized cells (worst +5.2 ps by the stage's measure), and mended hold with 573 buffers, 378 of
+them then taken out of input paths, and 119 delay buffers in three
+rounds (16 endpoints kept for their setup), put 122 delay buffers at
+engine pins for their minimum budgets in five rounds, resized 60 drivers
+for their maximum budgets and added 62 repeaters on long nets. In all, 1,408 cells were new or
+resized, 2,828 nets changed and the wires of 70,218 signal nets were
+destroyed. The first pass of its detailed route left 28,341 violations
+(28,074 in run top_route_10).
+
+The run was stopped in the second pass of that detailed route, which at
+this run's pace (40 minutes for the first pass) would have ended the
+stage more than an hour later, past the time this session had left for
+it; the stage saved no database, and ``make top-finish THREADS=14``
+starts it again from the saved route. The trim, mend, tune and finish
+stages, the top's sign-off run and the own checks have not run on this
+route, so ``make signoff`` has not yet been shown to complete on these
+sources, and the top's figures in the README remain those of run
+top_route_10.

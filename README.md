@@ -37,9 +37,17 @@ since `make signoff` signed off only after both layouts were built.
 Commit e7a46c8 has the mend stage choose far registers by their clock
 slew at the typical corner, read on the trim stage's extraction, and
 `make signoff` sign off each level as soon as its layout is built. Run
-top_route_11 (`runs/top_route_11.rst`) rebuilds both levels from an
-empty build folder with it; its state is in that record and the status
-table below.
+top_route_11 (`runs/top_route_11.rst`) rebuilt both levels from an
+empty build folder with it. The engine came out as the released layout
+and was signed off (engine_signoff_8, above). The top's route is a new
+one (155 router markers after the detailed route, against 183 in run
+top_route_10); on it the mend stage's selection finds 14 far registers,
+none over its 54 ps, and `loader.read_data[66]` is not among them. The
+run was stopped in the ECO stage's detailed route, so the trim, mend,
+tune and finish stages, the top's sign-off and the own checks have not
+run on this route: `make signoff` has not yet been shown to complete on
+these sources, and the top's figures below are those of run
+top_route_10.
 
 The top's RTL and constraints changed at commit 2f414bb: the register
 file takes `RUNNING` and its refusals from the same sample of the main
@@ -116,7 +124,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_8, e7a46c8 | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| `make signoff` from a clean checkout | completes, SIGNOFF PASS at both levels | stopped at the top's mend stage on 5996dc8 (exit 2, neither level signed off); rerun on e7a46c8 (run top_route_11): engine built and signed off, top not yet past its route and ECO stages | top_route_11, e7a46c8 | open |
+| `make signoff` from a clean checkout | completes, SIGNOFF PASS at both levels | stopped at the top's mend stage on 5996dc8 (exit 2, neither level signed off); rerun on e7a46c8 (run top_route_11): engine built and signed off; top routed (155 markers), stopped in the ECO stage's detailed route, not signed off | top_route_11, e7a46c8 | open |
 | Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF PASS, 29 passed: setup +1.2 ps, hold +2.95 ps, IR 1.60% and 1.69%, clock slew 45.9 ps, port skew 38.4 ps, 460.1 mW | top_signoff_13, 1019895 | met |
 | Top sign-off, every check, sources of 9db73bb | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
