@@ -151,7 +151,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Coverage, lines and branches | 90% | 100% and 100%, top; engine passed | `signoff --only coverage`, 6c6bb4b; engine_signoff_4 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3%, 90% (the same four survivors); engine 100%, 85% (one survivor, 91) | `signoff --only mutants`, 2f414bb; engine_signoff_8 | met |
 | Tile and result latency | <= 5 cycles | 4 near, 5 far, checked exactly for every engine | `check-latency`, 0f5b14c | met |
-| CI time | about 20 minutes | 993 s (CI PASS) on a clean checkout of 66a3a5d with an empty HOME, at nice 15 beside the top's tune and finish stages and `make handoff`; 814 s at 095632e with the machine otherwise idle | `.ci/run`, 66a3a5d | met |
+| CI time | about 20 minutes | 744 s (CI PASS) on a clean checkout of e19fa7c with an empty HOME, at nice 5 with the machine otherwise idle; 993 s at 66a3a5d at nice 15 beside the top's tune and finish stages and `make handoff` | `.ci/run`, e19fa7c | met |
 
 The sign-off power of one engine is 73.0 mW (run engine_release_1), and
 that of the whole strip 460.3 mW (run top_signoff_10, with each engine
