@@ -18,44 +18,60 @@ all) in a row along a strip of 997.8 by 211.4 um.
 
 ![Finished bp_top with its six engines as abstracts, run top_route_10 after its tune stage (written by the finish stage, flow/top/7_finish.tcl)](runs/bp_top_final.png)
 
-The engine is **signed off**. Its sources and flow are unchanged since
-its RTL freeze. Built by make from an empty build folder (run
-engine_route_7, `runs/top_route_11.rst`, section 2), it is the layout of
-releases 1.0 and 1.1 again, and the whole sign-off run engine_signoff_8
-(sources of commit e7a46c8) is SIGNOFF PASS with 28 checks passed, setup
-+13.6 ps, hold +4.7 ps and 73.0 mW (`runs/excerpts/bp_engine_signoff_8.txt`).
-Make on another machine has routed the same sources differently at the
-same thread count (run engine_route_6, `runs/top_route_10.rst`, section
-3; sign-off run engine_signoff_7, SIGNOFF PASS, setup +20.9 ps, hold
-+12.2 ps), so the engine's layout depends on the machine that builds it.
+**The design is not signed off at these sources.** The requirements
+call it signed off when one `make signoff` from a clean checkout rebuilds
+both levels to GDS, gives SIGNOFF PASS at each level and passes every own
+check; at these sources that has not yet completed (row
+`project:make_signoff` in `signoff/pending`). The last finished layout of
+these sources' top is that of run top_route_10 (sources of commit
+1019895, with the engine of run engine_route_6), and its sign-off run
+top_signoff_13 is SIGNOFF PASS with 29 checks passed; make built that
+layout stage by stage in one build folder across several commits, not in
+one `make signoff` from a clean checkout. The layouts of releases 1.0 and
+1.1 (commit 9db73bb) passed sign-off in `make signoff` on a clean
+checkout whose `build/` was linked to the build folder that held them
+(run make_signoff_3), so no stage was rebuilt there either.
 
-**`make signoff` from a clean checkout does not yet complete on these
-sources.** On commit 5996dc8 it stopped at the top's mend stage, which
-named the one register it mended, and that register was not far from its
-leaf buffer in the layout built there; neither level was signed off,
-since `make signoff` signed off only after both layouts were built.
-Commit e7a46c8 has the mend stage choose far registers by their clock
-slew at the typical corner, read on the trim stage's extraction, and
-`make signoff` sign off each level as soon as its layout is built. Run
-top_route_11 (`runs/top_route_11.rst`) rebuilt both levels from an
-empty build folder with it. The engine came out as the released layout
-and was signed off (engine_signoff_8, above). The top's route is a new
-one (155 router markers after the detailed route, against 183 in run
-top_route_10); on it the mend stage's selection finds 14 far registers,
-none over its 54 ps, and `loader.read_data[66]` is not among them. The
-run was stopped in the ECO stage's detailed route, so the trim, mend,
-tune and finish stages, the top's sign-off and the own checks have not
-run on this route: `make signoff` has not yet been shown to complete on
-these sources, and the top's figures below are those of run
-top_route_10.
+The engine passed sign-off on a build from an empty folder. Its sources
+and flow are unchanged since its RTL freeze. Built by make from an empty
+build folder (run engine_route_7, `runs/top_route_11.rst`, section 2),
+it is the layout of releases 1.0 and 1.1 again, and the whole sign-off
+run engine_signoff_8 (sources of commit e7a46c8) is SIGNOFF PASS with 28
+checks passed, setup +13.6 ps, hold +4.7 ps and 73.0 mW
+(`runs/excerpts/bp_engine_signoff_8.txt`). Make on another machine has
+routed the same sources differently at the same thread count (run
+engine_route_6, `runs/top_route_10.rst`, section 3; sign-off run
+engine_signoff_7, SIGNOFF PASS, setup +20.9 ps, hold +12.2 ps), so the
+engine's layout depends on the machine that builds it.
+
+On commit 5996dc8, `make signoff` from a clean checkout stopped at the
+top's mend stage, which named the one register it mended, and that
+register was not far from its leaf buffer in the layout built there;
+neither level was signed off, since `make signoff` signed off only after
+both layouts were built. Commit e7a46c8 has the mend stage choose far
+registers by their clock slew at the typical corner, read on the trim
+stage's extraction, and `make signoff` sign off each level as soon as
+its layout is built. Run top_route_11 (`runs/top_route_11.rst`) rebuilt
+both levels from an empty build folder with it. The engine came out as
+the released layout and passed sign-off (engine_signoff_8, above). The
+top's route is a new one (155 router markers after the detailed route,
+against 183 in run top_route_10); on it the mend stage's selection finds
+14 far registers, none over its 54 ps, and `loader.read_data[66]` is not
+among them. That run was stopped in the ECO stage's detailed route, and
+its build folder did not outlast the machine, so the trim, mend, tune
+and finish stages, the top's sign-off and the own checks have not run on
+a top that these sources built from clean. Run top_route_12
+(`runs/top_route_12.rst`) builds both levels again by make from an empty
+build folder at the flow sources of commit 77009b2; the top's figures
+below are those of run top_route_10.
 
 The top's RTL and constraints changed at commit 2f414bb: the register
 file takes `RUNNING` and its refusals from the same sample of the main
 domain as `DONE` and `MAIN_BUSY`, so that no read of `STATUS` returns
 `DONE` with `RUNNING` (testbench run `status_poll`), and both mode SDCs
 time every transfer between `clk` and `clk_cfg` across a port offset of
--20 to +20 ps (integration notes, section 3). **The top of these sources
-is signed off**: the whole sign-off run top_signoff_13 (`signoff run
+-20 to +20 ps (integration notes, section 3). The last finished top of
+these sources passed sign-off: the whole sign-off run top_signoff_13 (`signoff run
 signoff/bp_top.toml --record`, commit 1019895) is SIGNOFF PASS with 29
 checks passed on the top that make built in run top_route_10, with its
 ECO, trim, mend and tune stages (`runs/top_route_10.rst`,
@@ -83,7 +99,7 @@ hand-off views of this top and engine. This layout is not a release.
 The figures in the rest of this section are of the sources of commit
 9db73bb, releases 1.0 and 1.1, which have neither change.
 
-The top of commit 9db73bb is **signed off**: its whole sign-off run top_signoff_10
+The top of commit 9db73bb passed sign-off: its whole sign-off run top_signoff_10
 (`signoff run signoff/bp_top.toml --record`, commit 9db73bb) is SIGNOFF
 PASS with 29 checks passed, on the top that make built in run
 top_route_9 attempt e (`runs/top_route_9.rst`, sections 14 and 15). Its
@@ -124,7 +140,7 @@ run (records in `runs/`) and the commit whose sources made it.
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_8, e7a46c8 | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| `make signoff` from a clean checkout | completes, SIGNOFF PASS at both levels | stopped at the top's mend stage on 5996dc8 (exit 2, neither level signed off); rerun on e7a46c8 (run top_route_11): engine built and signed off; top routed (155 markers), stopped in the ECO stage's detailed route, not signed off | top_route_11, e7a46c8 | open |
+| `make signoff` from a clean checkout | completes, SIGNOFF PASS at both levels | not completed: stopped at the top's mend stage on 5996dc8 (exit 2, neither level signed off); rerun on e7a46c8 (run top_route_11): engine built, SIGNOFF PASS; top routed (155 markers), stopped in the ECO stage's detailed route, build folder lost; rebuilt from empty in run top_route_12 | top_route_11, e7a46c8; top_route_12, 77009b2 | open |
 | Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF PASS, 29 passed: setup +1.2 ps, hold +2.95 ps, IR 1.60% and 1.69%, clock slew 45.9 ps, port skew 38.4 ps, 460.1 mW | top_signoff_13, 1019895 | met |
 | Top sign-off, every check, sources of 9db73bb | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
