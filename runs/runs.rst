@@ -106,6 +106,10 @@ engine_route_7         bp_engine  7_finish     0 (+20.8)   0          +4.7     0
 engine_signoff_8       bp_engine  sign-off     0 (+13.6)   0          +4.73    0         0      56.7%   e7a46c8
 top_route_11 place     bp_top     4_place      0 (+55.3)   0          n/a      n/a       n/a    n/a     e7a46c8
 top_route_11 tree      bp_top     5_cts        0 (+9.7)    0          +2.2     n/a       n/a    n/a     e7a46c8
+engine_route_8         bp_engine  7_finish     0 (+29.8)   0          +8.7     0         0      56.7%   77009b2
+engine_signoff_9       bp_engine  sign-off     0 (+20.9)   0          +12.2    0         0      56.7%   77009b2
+top_route_12 place     bp_top     4_place      0 (+55.3)   0          n/a      n/a       n/a    n/a     77009b2
+top_route_12 tree      bp_top     5_cts        0 (+9.7)    0          +2.2     n/a       n/a    n/a     77009b2
 =====================  =========  ===========  ==========  =========  =======  ========  =====  ======  ======================
 
 Run top_signoff_2 was ended with its machine before four of its checks
@@ -157,7 +161,10 @@ sign-off run top_signoff_12, the tune stage and sign-off run
 top_signoff_13) and ``top_route_11.rst`` (the mend stage's stop in
 ``make signoff`` on a clean checkout, run make_signoff_4, and both levels
 rebuilt from an empty build folder with the mend stage's slew measure,
-with the engine's sign-off run engine_signoff_8). The
+with the engine's sign-off run engine_signoff_8) and ``top_route_12.rst``
+(both levels rebuilt again from an empty build folder for ``make
+signoff`` from a clean checkout, with the engine's sign-off run
+engine_signoff_9). The
 excerpts of reports that the records cite are in ``excerpts/``, and
 ``signoff.csv`` holds the figures of the last recorded sign-off run of
 each level.
