@@ -80,3 +80,32 @@ corner, hold from -27.9 to -4.0 ps at the slow corner and from -14.1 to
 and the west block at 47.3%; the stage then started its detailed route.
 Run top_route_10 read +10.8 ps and -5.4 ps there, and run top_route_11
 +11.2 ps and -6.9 / -6.3 ps with 75,650 instances.
+
+4. Route
+========
+
+The detailed route ran its passes 0 to 6 on 14 threads (1 h 26 min,
+peak 32.1 GB; the stage took 6,153 s in all). Its violations after each
+pass (``logs/6_route.log``) differ from both earlier runs' from the first
+pass on, so the top's route is a new one again:
+
+=====  ============  ============  ============
+Pass   top_route_12  top_route_11  top_route_10
+=====  ============  ============  ============
+0      32,853        33,388        32,566
+1      6,308         6,607         6,317
+2      5,293         5,658         5,509
+3      971           1,196         813
+4      466           455           371
+5      278           257           237
+6      241           155           183
+=====  ============  ============  ============
+
+Of the 241 markers in ``reports/6_route.drc.rpt``, 114 are shorts, 51
+end-of-line keep-outs, 29 metal spacings, 20 rechecks, 13 cut spacings,
+12 end-of-line spacings and 2 cut shorts, 135 of them on M3 and 58 on
+M2. The stage's report on global-route parasitics
+(``reports/6_route.summary``) reads setup +10.7 ps, hold -4.0 ps slow and
+-5.5 ps fast. Before the ECO stage's changes, on the route stage's
+extraction (``reports/6_eco_before.summary``), setup is -34.0 ps at the
+slow corner (TNS -160.6 ps) and hold -38.6 ps slow and -20.8 ps fast.
