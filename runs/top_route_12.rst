@@ -109,3 +109,67 @@ M2. The stage's report on global-route parasitics
 -5.5 ps fast. Before the ECO stage's changes, on the route stage's
 extraction (``reports/6_eco_before.summary``), setup is -34.0 ps at the
 slow corner (TNS -160.6 ps) and hold -38.6 ps slow and -20.8 ps fast.
+
+5. ECO stage
+============
+
+The ECO stage (``flow/top/6_eco.tcl``) made its changes
+(``logs/6_eco.log``): it took out 708 grid vias within 3 um of the
+route's 241 markers, set ``clk_cfg`` to +1.9 ps and +19.1 ps from the
+west block at the slow and fast corners with 20 delay buffers and 3 wire
+steps, moved the far corridor scan stage
+``engine_column[3].scan_column[5].outbound_in[3]`` to a nearer sibling
+leaf net (91.4 um to 34.3 um from its leaf buffer), gave no register a
+clock buffer, repaired 429 slew misses with 434 buffers and 38 resized
+cells, met the 21 setup misses with 20 resized cells (worst +6.3 ps by
+the stage's measure), mended hold with 320 buffers, 385 of the input
+paths' hold buffers then taken out, and 81 delay buffers in three rounds
+(18 endpoints kept for their setup), put 111 delay buffers at engine
+pins for their minimum budgets in six rounds, resized 60 drivers for
+their maximum budgets and added 63 repeaters on long nets. In all,
+1,115 cells were new or resized, 2,290 nets changed and the wires of
+70,243 signal nets were destroyed. The first pass of its detailed route
+left 28,332 violations.
+
+The detailed route's passes left 28,332, 4,380, 3,736, 281, 51, 34 and
+34 violations (the stage took 5,396 s). Its 34 markers
+(``reports/6_eco.drc.rpt``) are 18 shorts and 16 metal spacings, 33 of
+them on M3. On the ECO stage's extraction, before the trim
+(``reports/6_trim_before.summary``), setup is -13.6 ps at the slow
+corner (TNS -21.0 ps) and hold +5.8 ps slow and -16.3 ps fast, and the
+``clk_cfg`` registers are clocked +45.4 ps (slow) and +58.2 ps (fast)
+after the west block (``reports/6_trim.balance``).
+
+6. Trim stage
+=============
+
+The trim stage (``flow/top/6_trim.tcl``, 219 s; ``logs/6_trim.log``)
+made 2 of the 20 ``clk_cfg`` delay buffers SLVT, 7 engine input drivers
+SLVT, 74 cells one flavour slower for hold and 8 one flavour faster for
+setup, and 2 drivers of pins over 300 ps of slew one flavour faster; it
+took out 58 grid vias under 30 M3 supply markers and restored single
+cuts at 370 of the 383 grid stacks left without M3 pads
+(``reports/6_trim.restored``). On the ECO stage's extraction
+(``reports/6_trim.summary``) setup is +7.3 ps at the slow corner and
+hold +5.8 ps slow and +3.1 ps fast, and ``clk_cfg`` +22.3 ps and
++50.4 ps after the west block, which the tune stage sets again on the
+extracted wires.
+
+7. Mend stage
+=============
+
+The mend stage (``flow/top/6_mend.tcl``) read the clock slew at 16,438
+clock pins of the trim stage's database at the typical corner
+(``reports/6_mend.clock_slew``). Of 18 registers far from their leaf
+buffer by its rule, 2 are over 54 ps and got a clock buffer
+(``reports/6_mend.far_sinks``): ``loader.read_data[114]`` (22.1 um from
+its leaf buffer, 57.9 ps) and ``loader.read_data[90]`` (23.1 um,
+58.0 ps); ``loader.read_data[66]``, the register that the stage named
+before commit e7a46c8, reads 29.4 ps here and was left. Two register
+clock pins that are not far read over 54 ps and were left to sign-off's
+clock slew check: ``scan_out[17]`` (54.4 ps) and
+``engine_column[0].scan_column[2].inbound_stage.q[2]`` (54.7 ps). So
+the stage found its registers by query, in a layout where the named
+register would not have been far. It then put single cuts at 13 grid
+stacks and destroyed the wires of 103 signal nets for its detailed
+route.
