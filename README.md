@@ -32,17 +32,17 @@ one `make signoff` from a clean checkout. The layouts of releases 1.0 and
 checkout whose `build/` was linked to the build folder that held them
 (run make_signoff_3), so no stage was rebuilt there either.
 
-The engine passed sign-off on a build from an empty folder. Its sources
-and flow are unchanged since its RTL freeze. Built by make from an empty
-build folder (run engine_route_7, `runs/top_route_11.rst`, section 2),
-it is the layout of releases 1.0 and 1.1 again, and the whole sign-off
-run engine_signoff_8 (sources of commit e7a46c8) is SIGNOFF PASS with 28
-checks passed, setup +13.6 ps, hold +4.7 ps and 73.0 mW
-(`runs/excerpts/bp_engine_signoff_8.txt`). Make on another machine has
-routed the same sources differently at the same thread count (run
-engine_route_6, `runs/top_route_10.rst`, section 3; sign-off run
-engine_signoff_7, SIGNOFF PASS, setup +20.9 ps, hold +12.2 ps), so the
-engine's layout depends on the machine that builds it.
+The engine passed sign-off on builds from an empty folder. Its sources
+and flow are unchanged since its RTL freeze, and make builds one of two
+layouts from them at the same thread count, depending on the machine.
+On this machine (run engine_route_8, `runs/top_route_12.rst`, section 2)
+it is the layout of run engine_route_6, and the whole sign-off run
+engine_signoff_9 (sources of commit 77009b2) is SIGNOFF PASS with 28
+checks passed, setup +20.9 ps, hold +12.2 ps and 73.0 mW
+(`runs/excerpts/bp_engine_signoff_9.txt`). On the last machine (run
+engine_route_7, `runs/top_route_11.rst`, section 2) it was the layout of
+releases 1.0 and 1.1, signed off in run engine_signoff_8 (sources of
+commit e7a46c8, SIGNOFF PASS, 28 passed, setup +13.6 ps, hold +4.7 ps).
 
 On commit 5996dc8, `make signoff` from a clean checkout stopped at the
 top's mend stage, which named the one register it mended, and that
@@ -61,9 +61,18 @@ among them. That run was stopped in the ECO stage's detailed route, and
 its build folder did not outlast the machine, so the trim, mend, tune
 and finish stages, the top's sign-off and the own checks have not run on
 a top that these sources built from clean. Run top_route_12
-(`runs/top_route_12.rst`) builds both levels again by make from an empty
-build folder at the flow sources of commit 77009b2; the top's figures
-below are those of run top_route_10.
+(`runs/top_route_12.rst`) built both levels again by make from an empty
+build folder at the flow sources of commit 77009b2, on another machine.
+Its top came through the tree, route, ECO and trim stages (34 router
+markers after the ECO stage; setup +7.3 ps, hold +3.1 ps on the ECO
+stage's extraction), and its mend stage found by query the two far
+registers over 54 ps on this layout and gave each a clock buffer
+(`loader.read_data[66]` reads 29.4 ps here). The run was stopped in the
+mend stage's detailed route, since the session's time was spent; the
+tune and finish stages, the top's sign-off and the own checks have not
+run on this top, so `make signoff` has still not been shown to complete
+on these sources, and the top's figures below are those of run
+top_route_10.
 
 The top's RTL and constraints changed at commit 2f414bb: the register
 file takes `RUNNING` and its refusals from the same sample of the main
@@ -133,14 +142,14 @@ run (records in `runs/`) and the commit whose sources made it.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Engine sign-off, every check | PASS | SIGNOFF PASS, 28 passed, on the layout of releases 1.0 and 1.1 rebuilt by make (run engine_route_7); also on another machine's layout (engine_signoff_7, 69d9535) | engine_signoff_8, e7a46c8 | met |
-| Engine setup, slow corner, extracted | >= 0 | +13.6 ps (+20.9 ps in engine_signoff_7) | engine_signoff_8, e7a46c8 | met |
-| Engine hold, fast corner, extracted | >= 0 | +4.7 ps (+12.2 ps in engine_signoff_7) | engine_signoff_8, e7a46c8 | met |
-| Engine DRC, LVS, routing, electrical, clocks | clean | pass; IR 0.43% (VDD) and 0.54% (VSS) of 0.75%, clock slew 45.8 ps, port skew 24.5 ps | engine_signoff_8, e7a46c8 | met |
+| Engine sign-off, every check | PASS | SIGNOFF PASS, 28 passed, on each layout make builds: that of runs engine_route_6 and engine_route_8 (engine_signoff_9, 77009b2; engine_signoff_7, 69d9535) and that of releases 1.0 and 1.1 (engine_route_7, engine_signoff_8, e7a46c8) | engine_signoff_9, 77009b2; engine_signoff_8, e7a46c8 | met |
+| Engine setup, slow corner, extracted | >= 0 | +20.9 ps (engine_route_6 layout); +13.6 ps (released layout, engine_signoff_8) | engine_signoff_9, 77009b2 | met |
+| Engine hold, fast corner, extracted | >= 0 | +12.2 ps (engine_route_6 layout); +4.7 ps (released layout, engine_signoff_8) | engine_signoff_9, 77009b2 | met |
+| Engine DRC, LVS, routing, electrical, clocks | clean | pass; IR 0.43% (VDD) and 0.54% (VSS) of 0.75%, clock slew 45.4 ps, port skew 25.0 ps (45.8 and 24.5 ps in engine_signoff_8) | engine_signoff_9, 77009b2 | met |
 | Engine die area | <= 25,540 um2 | 25,539 um2 | engine_signoff_8, e7a46c8 | met |
 | Engine utilization at RTL freeze | 53% | 52.99% with scan twins, 56.7% routed | engine_route_4, 7b76b26 | met |
 | SLVT share | <= 35% | 6.8% engine routed, 9.2% top placed | `check-vt-share`, engine_route_4 and top_route_1 | met |
-| `make signoff` from a clean checkout | completes, SIGNOFF PASS at both levels | not completed: stopped at the top's mend stage on 5996dc8 (exit 2, neither level signed off); rerun on e7a46c8 (run top_route_11): engine built, SIGNOFF PASS; top routed (155 markers), stopped in the ECO stage's detailed route, build folder lost; rebuilt from empty in run top_route_12 | top_route_11, e7a46c8; top_route_12, 77009b2 | open |
+| `make signoff` from a clean checkout | completes, SIGNOFF PASS at both levels | not completed: stopped at the top's mend stage on 5996dc8 (exit 2, neither level signed off); run top_route_11 (e7a46c8) stopped in the top's ECO stage, build folder lost; run top_route_12 (77009b2) from an empty build folder: engine SIGNOFF PASS (engine_signoff_9), top through the trim stage and the mend stage's selection (2 far registers buffered), stopped in the mend stage's detailed route, top not signed off | top_route_12, 77009b2 | open |
 | Top sign-off at the sources of 2f414bb on (STATUS mend, `clk_cfg` offset range) | PASS | SIGNOFF PASS, 29 passed: setup +1.2 ps, hold +2.95 ps, IR 1.60% and 1.69%, clock slew 45.9 ps, port skew 38.4 ps, 460.1 mW | top_signoff_13, 1019895 | met |
 | Top sign-off, every check, sources of 9db73bb | PASS | SIGNOFF PASS, 29 passed, alone and in `make signoff` on a clean checkout; release run SIGNOFF PASS, 30 passed | top_signoff_10, 9db73bb; make_signoff_3, 1467a17; top_release_2 | met |
 | Top setup, sign-off | >= 0 | +5.6 ps at the slow corner (-58.0 ps in top_signoff_4, +6.8 ps in top_signoff_8) | top_signoff_10, 9db73bb | met |
