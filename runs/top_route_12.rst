@@ -173,3 +173,12 @@ the stage found its registers by query, in a layout where the named
 register would not have been far. It then put single cuts at 13 grid
 stacks and destroyed the wires of 103 signal nets for its detailed
 route.
+
+The first passes of that detailed route left 2,410 and 1,400 violations
+(``logs/6_mend.log``). The run was stopped in the third pass, about
+1 h 10 min into the stage, since this session's time was spent; the
+stage saved no database, and ``make top-finish THREADS=14`` starts it
+again from the trim stage's database. The tune and finish stages, the
+top's sign-off run and ``make -k signoff-checks`` have not run on this
+top, so ``make signoff`` from a clean checkout has not yet been shown to
+complete on these sources.
